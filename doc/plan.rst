@@ -1,0 +1,508 @@
+Joaquinite-CMP design plan
+==========================
+
+Joaquinite-CMP is an inline Deflate compression engine for ASAP7 at 1.1 GHz
+(909 ps). Flows arrive as 128-bit beats tagged with an 8-bit flow ID. The
+engine binds each flow to one of twelve resident contexts, finds matches in a
+4 KB history per context, and sends raw Deflate (fixed-Huffman blocks) back out
+under credits. Three match lanes of four contexts each issue one input position
+per cycle, so that with all twelve contexts active the engine takes about 2.9
+input bytes per cycle. This document is the specification: it fixes the units,
+the pipeline, the compression rule down to the bit, the floorplan and the
+clocking. What is seen at the ports is in the interface specification
+(interface.rst).
+
+Sizes and names
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Top module, sign-off level
+     - ``joaquinite``
+   * - ``NUM_LANES``
+     - 3 (the architects accept 2 or 3); contexts = 4 x ``NUM_LANES``
+   * - ``OUT_CREDITS``
+     - 8 (depth of the egress receiver)
+   * - Clocks
+     - ``clk`` 909 ps in func and mbist, 10 ns in shift; ``tck`` 20 ns
+   * - Resets
+     - ``rst_n`` (core), ``trst_n`` (TAP), both active low
+   * - SRAMs
+     - 6 x fakeram7_256x256 (windows), 7 x fakeram_256x64 (six hash banks,
+       one context store)
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``jq_ingress``
+     - Skid register on the west port, beat-count normalisation, type decode.
+   * - ``jq_dispatch``
+     - Binding table, victim choice, swap sequence, configuration packets,
+       flow counters, initialisation and BIST entry, routing of beats and
+       commands to contexts.
+   * - ``jq_ctx_store``
+     - Context store (one 64-bit word per flow ID) behind ``jq_sram_256x64``.
+   * - ``jq_lane``
+     - One match lane: ``jq_lane_stage``, ``jq_issue``, ``jq_hash``,
+       ``jq_window``, ``jq_align``, ``jq_compare``, ``jq_match``,
+       ``jq_huff``, ``jq_pack``, ``jq_lane_queue``.
+   * - ``jq_merge``
+     - Round-robin over the lane queues and the reply queue, per-context beat
+       counts, egress credit counter, ``out_*`` registers.
+   * - ``jq_tap``
+     - IEEE 1149.1 TAP controller, IR, BYPASS, IDCODE, BIST registers.
+   * - ``jq_mbist``
+     - March C- controller at speed on ``clk``.
+   * - Wrappers
+     - ``jq_sram_256x256``, ``jq_sram_256x64`` (macro, BIST multiplexers,
+       comparator, sticky fail bit), ``jq_icg`` (ICGx1 cell), ``jq_sync``
+       (two flops), ``jq_reset_sync``.
+
+Compression rule
+----------------
+
+This section is the reference for the RTL and for the Python model. Every
+output byte follows from it and from the order of the beats at the ingress
+port; no cycle timing enters.
+
+Positions and history
+~~~~~~~~~~~~~~~~~~~~~
+
+Each bound context keeps a position counter ``pos`` (12 bits, modulo 4096), a
+history length ``hist`` (12 bits, saturating at 4095), an epoch ``epoch``
+(4 bits) and a mode bit ``literal_only``. Binding a flow (BIND) and closing its
+stream (CLOSE) both *retire the history*: ``pos`` and ``hist`` become 0 and the
+epoch advances (1, 2, ..., 15, then 1 again; 0 is never used by a bound
+context). Each input byte of the flow, in arrival order, is one position;
+after the position is processed ``pos`` and ``hist`` count up by one.
+
+Segments
+~~~~~~~~
+
+The bytes of a context are cut into *segments*. A segment ends after the last
+byte of a message (a data beat with ``in_last``), and in front of every command
+that reaches the context (CLOSE, STATUS, MODE, EVICT) while a message is open.
+No match and no lookahead crosses a segment end. For a position ``p`` the
+lookahead is the bytes ``p .. p+15`` cut at the segment end; its length is
+``L`` (1 to 16).
+
+Hash and buckets
+~~~~~~~~~~~~~~~~
+
+The hash of position ``p`` is taken over four bytes ``b0 .. b3`` (``b0`` at
+``p``), where bytes beyond the segment end read as 0. With
+``t = {b3, b2, b1, b0}`` (32 bits)::
+
+    bucket = t[6:0] ^ t[13:7] ^ t[20:14] ^ t[27:21] ^ {3'b000, t[31:28]}
+
+Each context owns 128 buckets. A bucket is a 64-bit row of four ways; way ``k``
+is bits ``16k+15 .. 16k``, holding ``{position[11:0], epoch[3:0]}`` with the
+epoch in the low four bits. Way 0 is the most recent. Every position, in
+literal-only mode too, is inserted: the new row is
+``{way2, way1, way0, {p, epoch}}`` (the position enters way 0 and way 3 is
+dropped). The initialisation writes every row with zeros, so epoch 0 marks an
+empty way.
+
+Candidate
+~~~~~~~~~
+
+For position ``p`` the row read before its own insertion gives, for each way,
+``d = (p - position) mod 4096``. A way is *valid* when its epoch equals the
+context's epoch, ``47 <= d`` and ``d <= hist``. The candidate is the valid way
+with the lowest index; its distance is ``d`` and its source is ``s = p - d``.
+In literal-only mode no way is valid.
+
+The lower bound of 47 is the window write lag. A window word is written in the
+context's slot that follows its last byte, so when ``p`` reads the window
+every byte at or below ``p - 32`` is there; the compared bytes ``s .. s+15``
+end at ``s + 15 <= p - 32`` only when ``d >= 47``. Shorter distances are not
+searched; they are not served from the input buffer. No upper bound beyond
+``d <= 4095`` is needed: the window word that would overwrite byte ``s`` ends
+at least 32 positions after ``p``. After 15 retirements of one context, ways
+left by an earlier flow can carry the current epoch again. They can then steer
+which candidate is compared (and so the output), but never which bytes are
+compared, because ``d <= hist`` keeps ``s`` inside the current history.
+
+Compare and match length
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compare of ``p`` counts the leading equal bytes of the window at ``s`` and
+the lookahead at ``p``, at most ``L``. A result of 3 or more starts a match. A
+result of 16 makes the match *run*: 16 positions later, at ``p + 16`` (if that
+position is in the same segment) the compare of that position is spent on the
+continuation, bytes ``s+16 ..`` against the lookahead at ``p+16``, and so on
+every 16 positions. The length is the sum, capped at 258. In short, the match
+length equals the common prefix of the history at ``s`` and the input at
+``p``, at most 258 and never past the segment end.
+
+Match decision
+~~~~~~~~~~~~~~
+
+Positions are decided in order (greedy, no lazy evaluation):
+
+1. A position covered by a match (``p < start + length``) emits nothing.
+2. Otherwise, with a candidate whose compare gave 3 or more, a match
+   ``(length, d)`` is emitted, once its length is final.
+3. Otherwise the byte at ``p`` is emitted as a literal.
+
+A running match whose next continuation position lies beyond the segment end is
+final at the segment end.
+
+Deflate output
+~~~~~~~~~~~~~~
+
+Each context's output is a raw Deflate stream (RFC 1951) of fixed-Huffman
+blocks. The first literal or match after a block was closed opens a new block
+with the three bits BFINAL = 0, BTYPE = 01. Codes follow RFC 1951, section
+3.2.6 (literal/length codes 0 to 287, five-bit distance codes, extra bits).
+
+- At a message end the block is closed with end-of-block (code 256) and a
+  sync flush: a stored block header (three zero bits), zero bits up to the
+  byte boundary, then the bytes ``00 00 FF FF``. The message's output ends
+  there, byte-aligned, with ``out_last`` on its last beat.
+- EVICT closes an open block the same way, without ``out_last``.
+- CLOSE closes an open block the same way, then writes a final empty block
+  (BFINAL = 1, BTYPE = 01, code 256) and zero bits to the byte boundary,
+  which after a byte-aligned stream is exactly ``03 00``, with ``out_last``.
+  The history is then retired.
+
+Output beats carry 1 to 16 bytes of one context. The bytes of one message,
+eviction or CLOSE output may be cut into beats in any way; only the last beat
+of a message's output or of a CLOSE carries ``out_last``.
+
+Binding and eviction
+--------------------
+
+The dispatcher handles the beats in arrival order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Flow bound
+     - Flow not bound
+   * - Data
+     - Routed to its context.
+     - Bound first: the lowest-numbered context that was never bound since
+       the last initialisation, else the least recently used context.
+   * - CLOSE
+     - Command to the context.
+     - ``03 00`` from the reply queue; the flow's counters are cleared.
+   * - STATUS
+     - Command to the context, which sends the reply.
+     - Reply from the reply queue.
+   * - MODE
+     - Command to the context.
+     - Written to the flow's word in the context store.
+   * - Type 2 or 3, unknown opcode
+     - Dropped.
+     - Dropped.
+
+*Least recently used* counts data beats and commands routed to a context; the
+context that was used longest ago is the victim. A context is never freed
+except by the initialisation after a core reset or after BIST.
+
+A swap takes these steps. EVICT is queued behind the victim's input. The lane
+processes that input, finishes any running match, closes an open block and
+reports the eviction. The dispatcher then waits until the merger holds no beat
+of the victim context (its per-context count is zero), so a flow never has
+beats in two lanes' queues. It writes the victim flow's 64-bit word to the
+context store, reads the new flow's word, queues BIND (flow ID, mode) and then
+the beat. A flow is not bound while the reply queue is not empty, so that no
+beat of a new binding can leave ahead of a reply that the dispatcher made for
+that flow while it was unbound.
+
+The 64-bit flow word holds the input byte count since the stream's start
+(bits 31:0), the count of finished messages (bits 47:32) and ``literal_only``
+(bit 48). CLOSE clears both counts.
+
+Pipeline
+--------
+
+A lane has one issue slot per cycle. Contexts 0 and 1 (hash bank A) own the
+even cycles and contexts 2 and 3 (bank B) the odd ones; within a pair the slot
+goes round-robin among the contexts that are ready. A slot with no ready
+context stays empty and never moves later slots. An item in a slot is a
+position, a window write or a command. Cycle 1 is the issue register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - Slot choice, lookahead from the input buffer, hazard check.
+   * - 1
+     - Issue register: kind, context, position, ``L``, segment-end flag,
+       16 lookahead bytes.
+   * - 2
+     - Hash and bucket address; bank read launched.
+   * - 3
+     - Bucket read data registered.
+   * - 4
+     - Per way epoch and distance check, candidate, new row, window read
+       address; registered.
+   * - 5
+     - Bank write; window read launched (or window write, for a write item).
+   * - 6
+     - Both window words registered.
+   * - 7
+     - Alignment: 16 bytes at ``s`` from the 64 bytes of the two words.
+   * - 8
+     - Compare and match length.
+   * - 9
+     - Match decision.
+   * - 10
+     - Huffman codes and bit count.
+   * - 11
+     - Bit packing into the context's accumulator.
+   * - 12
+     - Beat assembly into the lane queue.
+
+Bank schedule. Bank A reads in odd cycles (cycle 2 of an even-slot item) and
+writes in even cycles (cycle 5), so it never reads and writes in one cycle, and
+bank B the other way round. With both contexts of a pair active, a context's
+next position issues four cycles later and reads after its own last write,
+with no forwarding. A context alone in its pair may issue every second cycle;
+the hazard check then holds its next position when its bucket equals the
+bucket of the position issued two cycles earlier, whose write is still in
+flight. The next position's bucket is computed from bytes 1 to 4 of the
+current lookahead; when the current position is the last of its segment the
+next bucket is unknown and the hold is taken.
+
+Window. A context's 4 KB window is a ring of 128 words of 32 bytes, word
+``w = pos[11:5]``. Even words lie in the even macro and odd words in the odd
+macro, at row ``{context, w[6:1]}``. Each position's byte enters the context's
+32-byte accumulator in cycle 5. When a position ends a word (``pos[4:0] = 31``)
+the context's next slot carries a write item, which writes the whole
+accumulator in its cycle 5. One slot in 33 is lost this way. A position with a
+candidate reads both macros (the words holding ``s`` and ``s + 32``); a
+position without one reads neither.
+
+Output queue. Each lane queue holds 16 beats. A lane issues a position only
+while the queue can take every beat that the items in flight may still make,
+so the pipeline never stalls after issue.
+
+Resets, initialisation and BIST
+-------------------------------
+
+``rst_n`` is sampled by ``jq_reset_sync`` (two flops), which asserts and
+releases the core reset on clock edges; every core flop has a synchronous
+reset. In scan (``test_mode`` = 1) the raw pin drives the reset.
+
+Core reset alone. From the first edge at which reset is in effect,
+``in_ready`` and ``out_valid`` are low, and they stay low until the
+initialisation ends. A beat accepted before that edge and not yet sent is
+dropped. Bindings, contexts, counts and the credit counter (back to
+``OUT_CREDITS``) start anew. A BIST in progress is stopped, and the TAP
+reports it as aborted. The receiver's credit return must be reset by the same
+``rst_n``.
+
+Initialisation. After every core reset and after BIST, 256 cycles with
+``in_ready`` low write every row of the context store and of the six hash
+banks with zeros. Every context is then unbound, with epoch 0, and the flow
+words (counts and mode) are zero.
+
+TAP reset alone. ``trst_n`` (asynchronous) returns the TAP to Test-Logic-Reset
+with IDCODE in the IR and clears the BIST request. A BIST in progress stops
+when the core sees the request fall, and the core then runs the
+initialisation and reopens ingress; functional traffic is otherwise
+undisturbed.
+
+BIST entry. The core starts BIST on a rising edge of the synchronised request
+(the request must be seen low after a core reset before it counts). Ingress
+closes, every bound context gets EVICT, the lane queues empty, and only then
+does the controller take the 13 macros. The lane clocks run throughout. BIST
+exit runs the initialisation and frees every context; each flow's next data
+starts a new block with empty history, which continues its stream correctly,
+and its counts restart at zero. The credit counter is not touched by BIST.
+
+Clock gating plan
+-----------------
+
+Each lane has one ``jq_icg`` near the branch point of the clock tree. Its
+enable is high while any context of the lane has input or a command queued,
+any pipeline stage holds an item, the packer or the queue holds bits, the
+dispatcher routes a beat or a command to the lane in the next cycle, reset or
+initialisation is in progress, or BIST is active. The enable is registered on
+the ungated clock, asserted one cycle ahead of the routed beat. In a stopped
+lane every macro's ``ce_in`` is low. Register banks (input buffers,
+accumulators, binding table, flow counters) use enables that synthesis turns
+into clock gates; every such gate is forced open by reset. Every gate's test
+enable is ``scan_en``. The target is 90% of flops behind a gate, counted on
+the final netlist.
+
+Vt plan
+-------
+
+Synthesis maps to LVT cells; SLVT cells are allowed only where timing repair
+needs them, up to 35% of cells. Flops and clock buffers are LVT.
+
+Floorplan
+---------
+
+The outline is 1.3:1 (height 1.3 times width), sized from 53% utilisation of
+the synthesised netlist. Three lane stripes are stacked north to south. Each
+runs west to east with the data: hash banks (pins east), issue and hash logic,
+even window macro (mirrored, pins east), a channel holding ``jq_align`` and
+``jq_compare``, odd window macro (pins west), then ``jq_huff`` and
+``jq_pack``. The three channels lie on one vertical line. The west column holds
+``jq_ingress``, ``jq_dispatch`` and the context store; the east column holds
+``jq_merge``. Ingress pins sit centred on the west edge and egress pins on the
+east edge. The TAP, BIST controller, reset synchroniser, clock and scan pins sit
+at the centre of the south edge.
+
+Clock tree and power grid
+-------------------------
+
+``clk`` enters at the south centre; a trunk on M7 runs north along the channel
+line to the middle stripe, where the lane gates and the shared gates sit; each
+lane's tree branches from there. Insertion delay is at most 350 ps and skew at
+most 80 ps, SRAM clock pins included, at the slow corner.
+
+The grid has M1 rails, M5 and M6 straps (which cross the macros' M4 supply
+pins), and M7, M8 and M9 straps. Bumps at 50 um pitch over the block,
+alternating VDD and VSS, feed M9. Signals use M1 to M7. The static drop
+budget is 2.4% of the supply per rail at full-load power.
+
+Unit interfaces
+---------------
+
+All core signals are on ``clk``; ``rst`` is the synchronous core reset from
+``jq_reset_sync`` (active high). Buses are little-endian: byte 0 of a beat is
+bits 7:0.
+
+Ingress to dispatcher
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``beat_valid``, ``beat_ready``
+     - out, in
+     - Handshake from the skid register.
+   * - ``beat_data[127:0]``, ``beat_flow[7:0]``, ``beat_type[1:0]``, ``beat_last``
+     - out
+     - As on the port.
+   * - ``beat_bytes[4:0]``
+     - out
+     - 1 to 16: ``in_bytes`` on a last data beat (0 and values above 16 read
+       as 16), else 16.
+   * - ``ingress_open``
+     - in
+     - Low during reset, initialisation and BIST; ``in_ready`` is
+       ``ingress_open`` and a free skid entry, from a register.
+
+Dispatcher to lane (one set per lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``cmd_valid``
+     - in
+     - An entry for a context, from a register of the dispatcher.
+   * - ``cmd_ctx[1:0]``
+     - in
+     - Context within the lane.
+   * - ``cmd_kind[2:0]``
+     - in
+     - 0 DATA, 1 BIND, 2 EVICT, 3 CLOSE, 4 STATUS, 5 MODE.
+   * - ``cmd_data[127:0]``
+     - in
+     - DATA: the bytes. BIND: flow ID in 7:0, ``literal_only`` in bit 8.
+       STATUS: the 16-byte reply. MODE: ``literal_only`` in bit 0.
+   * - ``cmd_bytes[4:0]``, ``cmd_last``
+     - in
+     - DATA only: byte count (1 to 16), last beat of a message.
+   * - ``ctx_room[3:0]``
+     - out
+     - The context's input queue (three entries) has a free entry beyond
+       the one that ``cmd_valid`` may be writing in this cycle.
+   * - ``evict_done[3:0]``
+     - out
+     - One-cycle pulse: the context's EVICT has left the packer, and all its
+       beats are in the lane queue.
+   * - ``ctx_queued[3:0]``
+     - out
+     - The lane queue holds a beat of the context.
+   * - ``ctx_flow[31:0]``
+     - out
+     - Flow ID of each context (8 bits each), for the merger's check.
+   * - ``busy``
+     - out
+     - An entry is queued, a stage holds an item, or the lane queue holds a
+       beat. With ``cmd_valid``, reset, initialisation and BIST it forms the
+       lane's clock enable.
+   * - ``init_active``, ``init_row[7:0]``
+     - in
+     - Initialisation: both hash banks write zeros at ``init_row``.
+
+Lane queue to merger
+~~~~~~~~~~~~~~~~~~~~
+
+``q_valid``, ``q_flow[7:0]``, ``q_type`` (0 data, 1 status),
+``q_data[127:0]``, ``q_bytes[4:0]`` and ``q_last`` show the head beat of the
+lane queue; ``q_pop`` from the merger takes it. The dispatcher's reply queue
+(two entries, inside ``jq_merge``) has the same fields with ``rep_valid`` and
+``rep_ready`` on the dispatcher side, and ``rep_empty`` back to it.
+
+Match decision to Huffman coder (inside the lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One item per cycle, in the order of the actions listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``m_valid``, ``m_ctx[1:0]``
+     - An item for a context.
+   * - ``m_open``
+     - Write a block header (BFINAL 0, BTYPE 01) first.
+   * - ``m_code``, ``m_match``
+     - A code follows: a match when ``m_match``, else a literal.
+   * - ``m_lit[7:0]``, ``m_len[8:0]``, ``m_dist[11:0]``
+     - Literal byte; match length 3 to 258 and distance 47 to 4095.
+   * - ``m_flush``
+     - Then end-of-block and a sync flush.
+   * - ``m_final``
+     - Then a final empty fixed block and zero bits to the byte boundary.
+   * - ``m_emit``, ``m_last``
+     - Then send every byte held for the context as the end of a segment,
+       with ``out_last`` = ``m_last`` on the last beat.
+   * - ``m_evicted``
+     - Then pulse ``evict_done`` for the context.
+   * - ``m_status``, ``m_bind``, ``m_payload[127:0]``
+     - Send ``m_payload`` as a status beat; or take flow ID
+       ``m_payload[7:0]`` and clear the context's packer state.
+
+SRAM wrappers and BIST
+~~~~~~~~~~~~~~~~~~~~~~
+
+``jq_sram_256x256`` and ``jq_sram_256x64`` have a functional port (``ce``,
+``we``, ``addr[7:0]``, ``wdata``, ``rdata``; read data is valid in the cycle
+after a read) and a BIST port shared by all 13 wrappers: ``bist_active``,
+``bist_ce``, ``bist_we``, ``bist_addr[7:0]``, ``bist_invert`` (write or expect
+the complement of the background), ``bist_checker`` (checkerboard background,
+bit ``i`` of a row is ``i[0] ^ addr[0]``, else solid zeros), ``bist_check``
+(compare the data of the read issued in the previous cycle) and ``bist_clear``.
+Each wrapper keeps a sticky ``fail`` bit. The BIST bus reaches every wrapper
+through the same number of registers. The fail bits are numbered: 0 context
+store, 1 + 2l and 2 + 2l the hash banks A and B of lane l, 7 + 2l and 8 + 2l
+the even and odd window macros of lane l.
