@@ -154,7 +154,13 @@ Positions are decided in order (greedy, no lazy evaluation):
 3. Otherwise the byte at ``p`` is emitted as a literal.
 
 A running match whose next continuation position lies beyond the segment end is
-final at the segment end.
+final at the segment end. A continuation position whose compare gives 0 is not
+covered, but its compare was spent on the continuation, so it is emitted as a
+literal.
+
+Note that a run of one repeated byte finds no match: its bucket's four ways
+hold the last four positions, all closer than 47. Such input leaves as
+literals.
 
 Deflate output
 ~~~~~~~~~~~~~~
@@ -206,8 +212,10 @@ The dispatcher handles the beats in arrival order.
      - Dropped.
      - Dropped.
 
-*Least recently used* counts data beats and commands routed to a context; the
-context that was used longest ago is the victim. A context is never freed
+*Least recently used* counts data beats and the CLOSE, STATUS and MODE
+commands routed to a bound context; the context that was used longest ago is
+the victim. Dropped beats and beats of unbound flows answered from the reply
+queue do not count, and do not end a segment. A context is never freed
 except by the initialisation after a core reset or after BIST.
 
 A swap takes these steps. EVICT is queued behind the victim's input. The lane
@@ -222,7 +230,8 @@ that flow while it was unbound.
 
 The 64-bit flow word holds the input byte count since the stream's start
 (bits 31:0), the count of finished messages (bits 47:32) and ``literal_only``
-(bit 48). CLOSE clears both counts.
+(bit 48). Byte counts use the normalised beat size, and a data beat with
+``in_last`` counts one message. CLOSE clears both counts and keeps the mode.
 
 Pipeline
 --------
