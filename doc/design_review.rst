@@ -71,7 +71,7 @@ First round
      - ``rst_n`` falls just before an edge with a handshake; the sender
        counts the beat while the skid register is reset.
      - Medium
-     - Reset acts two edges after ``rst_n`` is sampled low, and
+     - Reset acts three edges after ``rst_n`` is sampled low, and
        ``in_ready`` and ``out_valid`` are already low on that edge; the
        beats taken before it are dropped, as the interface states.
      - ``reset_core`` run (reset at several offsets in the cycle, no

@@ -204,10 +204,10 @@ Ordering
    * - A beat when the credit count is 0
      - Waits in the engine; ``out_valid`` stays low.
    * - ``rst_n`` asserted on the edge of a handshake
-     - The reset takes effect on the edge at which the synchronised reset
-       is high; ``in_ready`` and ``out_valid`` are low on that edge and
-       every later one until initialisation ends, so no handshake
-       completes in reset. A beat taken before that edge is dropped.
+     - If ``rst_n`` is low at rising edge k, the reset acts at edge k+3;
+       ``in_ready`` and ``out_valid`` are low on that edge and every later
+       one until initialisation ends, so no handshake completes in reset.
+       Beats taken at edges k, k+1 and k+2 are dropped.
 
 Arrival contract
 ----------------
@@ -221,7 +221,7 @@ wait. Messages sent whole, one flow after another, give less (the
 Reset and initialisation
 ------------------------
 
-After ``rst_n`` rises the engine takes two cycles to release its reset and
+After ``rst_n`` rises the engine takes three cycles to release its reset and
 then 256 cycles to clear its tables; ``in_ready`` rises after that. A core
 reset alone restarts all bindings, counts and the credit counter, and aborts
 a BIST in progress. A TAP reset alone returns the TAP to Test-Logic-Reset and

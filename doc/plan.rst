@@ -296,6 +296,12 @@ accumulator in its cycle 5. One slot in 33 is lost this way. A position with a
 candidate reads both macros (the words holding ``s`` and ``s + 32``); a
 position without one reads neither.
 
+Continuation. The lane runs a running match's continuation compares every 15
+positions, one byte overlapping the bytes already matched, so that the final
+length is known while the match still covers the position. The result is the
+rule's: the length is the same, and a position ``p + 16k`` of a match that
+ends at exactly ``16k`` bytes is still sent as a literal.
+
 Output queue. Each lane queue holds 16 beats. A lane issues a position only
 while the queue can take every beat that the items in flight may still make,
 so the pipeline never stalls after issue.
@@ -303,9 +309,12 @@ so the pipeline never stalls after issue.
 Resets, initialisation and BIST
 -------------------------------
 
-``rst_n`` is sampled by ``jq_reset_sync`` (two flops), which asserts and
-releases the core reset on clock edges; every core flop has a synchronous
-reset. In scan (``test_mode`` = 1) the raw pin drives the reset.
+``rst_n`` is sampled by ``jq_reset_sync`` (a two-flop synchroniser and one
+more stage), which asserts and releases the core reset on clock edges; every
+core flop has a synchronous reset. The synchroniser's output, one edge ahead
+of the reset, clears the ``in_ready`` and ``out_valid`` registers, so both are
+low on the first edge at which the reset acts. In scan (``test_mode`` = 1)
+the raw pin drives the reset.
 
 Core reset alone. From the first edge at which reset is in effect,
 ``in_ready`` and ``out_valid`` are low, and they stay low until the

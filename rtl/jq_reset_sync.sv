@@ -10,18 +10,25 @@ module jq_reset_sync (
 
   logic first;
   logic second;
+  logic third;
 
-  // Sample the reset pin
+  // Synchronise the reset pin
   always_ff @(posedge clk) begin
     first <= !rst_n;
     second <= first;
   end
 
+  // Delay the reset by one edge
+  always_ff @(posedge clk) begin
+    third <= second;
+  end
+
   // Bypass the flops in scan
-  assign rst = test_mode ? !rst_n : second;
+  assign rst = test_mode ? !rst_n : third;
 
   // The early reset rises one edge ahead of rst, so that the port handshakes
-  // are already low on the first edge at which rst acts.
-  assign rst_early = test_mode ? !rst_n : first || second;
+  // are already low on the first edge at which rst acts. It is taken after
+  // the second stage, so the first stage feeds nothing but the second.
+  assign rst_early = test_mode ? !rst_n : second || third;
 
 endmodule

@@ -1,0 +1,375 @@
+// Issue slot choice
+
+module jq_issue (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              init_active,
+  input  logic [4:0]        q_free,
+  input  logic [3:0][2:0]   head_kind,
+  input  logic [3:0][127:0] head_data,
+  input  logic [3:0][127:0] next_data,
+  input  logic [3:0][3:0]   offset,
+  input  logic [3:0]        command_ready,
+  input  logic [3:0]        position_ready,
+  input  logic [3:0][4:0]   lookahead_length,
+  input  logic [3:0]        entry_end,
+  input  logic [3:0]        message_end,
+  output logic [3:0]        advance,
+  output logic [3:0]        pop,
+  output logic              issue_valid,
+  output logic [2:0]        issue_kind,
+  output logic [1:0]        issue_ctx,
+  output logic [11:0]       issue_pos,
+  output logic              issue_saturated,
+  output logic [3:0]        issue_epoch,
+  output logic              issue_literal_only,
+  output logic [4:0]        issue_length,
+  output logic              issue_message_end,
+  output logic [127:0]      issue_data,
+  output logic              issue_busy
+);
+
+  localparam logic [2:0] KIND_DATA = 3'd0;
+  localparam logic [2:0] KIND_BIND = 3'd1;
+  localparam logic [2:0] KIND_EVICT = 3'd2;
+  localparam logic [2:0] KIND_CLOSE = 3'd3;
+  localparam logic [2:0] KIND_STATUS = 3'd4;
+  localparam logic [2:0] KIND_MODE = 3'd5;
+  localparam logic [2:0] KIND_WRITE = 3'd6;
+
+  // Items in flight span the issue register, stages 2 to 9, the match
+  // decision register, the coder's register and one cycle more. The packer
+  // claims queue entries from the coder's register into q_free, which is
+  // registered again here, so the local copy counts an item only after it
+  // has left this span.
+  localparam int FLIGHT = 12;
+
+  function automatic logic [6:0] fold(input logic [31:0] key);
+    fold = key[6:0] ^ key[13:7] ^ key[20:14] ^ key[27:21] ^ {3'b000, key[31:28]};
+  endfunction
+
+  // Hold the context state
+  logic [3:0][11:0] position;
+  logic [3:0]       saturated;
+  logic [3:0][3:0]  epoch;
+  logic [3:0]       literal_only;
+  logic [3:0]       bound;
+  logic [3:0]       write_pending;
+
+  // Register the next slot's choice
+  logic       slot_valid;
+  logic [1:0] slot_ctx;
+  logic [2:0] slot_kind;
+  logic [1:0] slot_need;
+  logic [4:0] slot_length;
+  logic       slot_message_end;
+  logic [3:0] slot_offset;
+  logic [3:0] slot_select;
+  logic [3:0] slot_advance;
+  logic [3:0] slot_pop;
+
+  // Track slot parity and turns
+  logic       phase;
+  logic [1:0] last_served;
+
+  // Count reserved queue beats
+  logic [FLIGHT-1:0][1:0] need_line;
+  logic [4:0]             committed;
+
+  // Find each context's next item
+  logic [3:0][2:0] item_kind;
+  logic [3:0][1:0] need;
+  logic [3:0]      allowed;
+  logic [3:0]      ready;
+
+  always_comb begin
+    for (int ctx = 0; ctx < 4; ctx++) begin
+      if (write_pending[ctx]) begin
+        item_kind[ctx] = KIND_WRITE;
+      end else if (command_ready[ctx]) begin
+        item_kind[ctx] = head_kind[ctx];
+      end else begin
+        item_kind[ctx] = KIND_DATA;
+      end
+
+      case (item_kind[ctx])
+        KIND_DATA: need[ctx] = message_end[ctx] ? 2'd2 : 2'd1;
+        KIND_EVICT: need[ctx] = 2'd2;
+        KIND_CLOSE: need[ctx] = 2'd2;
+        KIND_STATUS: need[ctx] = 2'd2;
+        default: need[ctx] = 2'd0;
+      endcase
+
+      allowed[ctx] = bound[ctx] || (command_ready[ctx] && head_kind[ctx] == KIND_BIND);
+      ready[ctx] = !init_active && (write_pending[ctx] || (allowed[ctx] && (command_ready[ctx] || position_ready[ctx])));
+    end
+  end
+
+  // Check queue room
+  // The free count comes from the far end of the lane, so it is taken into
+  // a register beside the slot choice first.
+  logic [4:0] queue_free;
+  logic       fit_one;
+  logic       fit_two;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_free <= 5'd0;
+    end else begin
+      queue_free <= q_free;
+    end
+  end
+
+  assign fit_one = committed < queue_free;
+  assign fit_two = {1'b0, committed} + 6'd1 < {1'b0, queue_free};
+
+  // Hold a repeated bucket
+  // The issue register holds the item of this pair's previous slot. Its
+  // bucket write lands after the next slot's read, so the same context's
+  // next position waits when it may hit that bucket.
+  logic       issue_repeat;
+  logic [3:0] hold;
+  logic [3:0] fits;
+  logic [3:0] eligible;
+
+  always_comb begin
+    for (int ctx = 0; ctx < 4; ctx++) begin
+      hold[ctx] = item_kind[ctx] == KIND_DATA && issue_valid && issue_kind == KIND_DATA && issue_ctx == ctx[1:0] && issue_repeat;
+      case (need[ctx])
+        2'd0: fits[ctx] = 1'b1;
+        2'd1: fits[ctx] = fit_one;
+        default: fits[ctx] = fit_two;
+      endcase
+      eligible[ctx] = ready[ctx] && fits[ctx] && !hold[ctx];
+    end
+  end
+
+  // Pick within the owning pair
+  logic [1:0] pair_valid;
+  logic [1:0] pair_pick;
+  logic       pick;
+  logic       choice_valid;
+  logic [1:0] choice_ctx;
+
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      pair_valid[pair] = eligible[2 * pair] || eligible[2 * pair + 1];
+      if (eligible[2 * pair] && eligible[2 * pair + 1]) begin
+        pair_pick[pair] = !last_served[pair];
+      end else begin
+        pair_pick[pair] = eligible[2 * pair + 1];
+      end
+    end
+  end
+
+  assign choice_valid = pair_valid[phase];
+  assign pick = pair_pick[phase];
+  assign choice_ctx = {phase, pick};
+
+  // Register the chosen context's strobes
+  // They fan out to every entry of the context's input queue.
+  logic [3:0] chosen;
+  logic [3:0] chosen_command;
+
+  always_comb begin
+    for (int ctx = 0; ctx < 4; ctx++) begin
+      chosen[ctx] = choice_valid && choice_ctx == ctx[1:0];
+      chosen_command[ctx] = item_kind[ctx] != KIND_DATA && item_kind[ctx] != KIND_WRITE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= 1'b0;
+      last_served <= 2'b00;
+      slot_valid <= 1'b0;
+      slot_need <= 2'd0;
+      slot_select <= 4'd0;
+      slot_advance <= 4'd0;
+      slot_pop <= 4'd0;
+    end else begin
+      phase <= !phase;
+      if (choice_valid) begin
+        last_served[phase] <= pick;
+      end
+      slot_valid <= choice_valid;
+      slot_need <= choice_valid ? need[choice_ctx] : 2'd0;
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        slot_select[ctx] <= chosen[ctx];
+        slot_advance[ctx] <= chosen[ctx] && item_kind[ctx] == KIND_DATA;
+        slot_pop[ctx] <= chosen[ctx] && (chosen_command[ctx] || (item_kind[ctx] == KIND_DATA && entry_end[ctx]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choice_valid) begin
+      slot_ctx <= choice_ctx;
+      slot_kind <= item_kind[choice_ctx];
+      slot_length <= lookahead_length[choice_ctx];
+      slot_message_end <= message_end[choice_ctx];
+      slot_offset <= offset[choice_ctx];
+    end
+  end
+
+  // Update the reservation count
+  // The three possible sums are formed ahead of the choice, which then only
+  // selects one.
+  logic [4:0] committed_base;
+  logic [4:0] committed_next;
+
+  assign committed_base = committed - {3'd0, need_line[FLIGHT-1]};
+
+  always_comb begin
+    if (!choice_valid) begin
+      committed_next = committed_base;
+    end else begin
+      case (need[choice_ctx])
+        2'd0: committed_next = committed_base;
+        2'd1: committed_next = committed_base + 5'd1;
+        default: committed_next = committed_base + 5'd2;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      need_line <= '0;
+      committed <= 5'd0;
+    end else begin
+      need_line <= {need_line[FLIGHT-2:0], slot_need};
+      committed <= committed_next;
+    end
+  end
+
+  // Apply the slot item
+  logic [3:0] apply;
+
+  assign apply = slot_select;
+  assign advance = slot_advance;
+  assign pop = slot_pop;
+
+  // Update binding, epoch and mode
+  always_ff @(posedge clk) begin
+    if (rst || init_active) begin
+      bound <= 4'd0;
+      epoch <= '0;
+      literal_only <= 4'd0;
+    end else begin
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        if (apply[ctx]) begin
+          case (slot_kind)
+            KIND_BIND: begin
+              bound[ctx] <= 1'b1;
+              epoch[ctx] <= (epoch[ctx] == 4'd15) ? 4'd1 : epoch[ctx] + 4'd1;
+              literal_only[ctx] <= head_data[ctx][8];
+            end
+            KIND_CLOSE: begin
+              epoch[ctx] <= (epoch[ctx] == 4'd15) ? 4'd1 : epoch[ctx] + 4'd1;
+            end
+            KIND_EVICT: begin
+              bound[ctx] <= 1'b0;
+            end
+            KIND_MODE: begin
+              literal_only[ctx] <= head_data[ctx][0];
+            end
+            default: begin
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  // Advance position and history
+  // BIND and CLOSE retire the history.
+  always_ff @(posedge clk) begin
+    for (int ctx = 0; ctx < 4; ctx++) begin
+      if (apply[ctx] && (slot_kind == KIND_BIND || slot_kind == KIND_CLOSE)) begin
+        position[ctx] <= 12'd0;
+        saturated[ctx] <= 1'b0;
+      end else if (advance[ctx]) begin
+        position[ctx] <= position[ctx] + 12'd1;
+        if (position[ctx] == 12'hfff) begin
+          saturated[ctx] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Owe a write after each word
+  always_ff @(posedge clk) begin
+    if (rst || init_active) begin
+      write_pending <= 4'd0;
+    end else begin
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        if (advance[ctx] && position[ctx][4:0] == 5'd31) begin
+          write_pending[ctx] <= 1'b1;
+        end else if (apply[ctx] && slot_kind == KIND_WRITE) begin
+          write_pending[ctx] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Select the lookahead bytes
+  logic [255:0] entry_pair;
+  logic [255:0] lookahead;
+
+  always_comb begin
+    entry_pair = '0;
+    for (int ctx = 0; ctx < 4; ctx++) begin
+      if (slot_select[ctx]) begin
+        entry_pair = entry_pair | {next_data[ctx], head_data[ctx]};
+      end
+    end
+  end
+
+  assign lookahead = entry_pair >> {slot_offset, 3'b000};
+
+  // Compare the next bucket
+  // The fold is linear, so the two buckets are equal when the fold of the
+  // difference of the two keys is zero. Within four bytes of a segment end
+  // the hold is taken without a compare. Formed here and registered, so that
+  // the slot choice only reads a flag.
+  logic repeat_next;
+
+  assign repeat_next = slot_length < 5'd5 || fold(lookahead[31:0] ^ lookahead[39:8]) == 7'd0;
+
+  // Load the issue register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= slot_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_valid) begin
+      issue_kind <= slot_kind;
+      issue_ctx <= slot_ctx;
+      issue_pos <= position[slot_ctx];
+      issue_saturated <= saturated[slot_ctx];
+      issue_epoch <= epoch[slot_ctx];
+      issue_literal_only <= literal_only[slot_ctx];
+      issue_length <= slot_length;
+      issue_message_end <= slot_message_end;
+      issue_data <= lookahead[127:0];
+      issue_repeat <= repeat_next;
+    end
+  end
+
+  assign issue_busy = slot_valid || issue_valid || write_pending != 4'd0;
+
+  // Check the binding order
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(slot_valid && slot_kind == KIND_BIND && bound[slot_ctx])) else $error("jq_issue: BIND of a bound context");
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        assert (bound[ctx] || !(position_ready[ctx] || (command_ready[ctx] && head_kind[ctx] != KIND_BIND))) else $error("jq_issue: entry other than BIND for unbound context %0d", ctx);
+      end
+    end
+  end
+
+endmodule
