@@ -226,6 +226,17 @@ module jq_merge #(
   always_ff @(posedge clk) begin
     if (send) begin
       out_data <= send_data;
+    end
+  end
+
+  // Reset the beat's control fields, so that no control output is unknown
+  always_ff @(posedge clk) begin
+    if (rst_early) begin
+      out_bytes <= 5'd0;
+      out_flow <= 8'd0;
+      out_type <= 2'd0;
+      out_last <= 1'b0;
+    end else if (send) begin
       out_bytes <= send_bytes;
       out_flow <= send_flow;
       out_type <= {1'b0, send_type};
