@@ -1,0 +1,47 @@
+# Checks of the targets that the sign-off command does not measure
+
+CHECK_DIR := $(BUILD_DIR)/checks
+CHECK_STAGE ?= 3_3_place
+CHECK_DATABASE := $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+CHECK_NETLIST := $(CHECK_DIR)/$(CHECK_STAGE).v
+GATED_NETLIST ?= $(CHECK_NETLIST)
+VT_DESIGN ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
+POWER_REPORT_DIR ?= $(BUILD_DIR)/signoff/power
+
+# Simulator commands, with the file list, top module and seed filled in by the scripts
+FOUR_STATE_SIMULATOR ?= poppy sim -f {files} --top {top} --seed {seed}
+NETLIST_SIMULATOR ?= poppy sim -nospecify -f {files} --top {top} --seed {seed}
+
+.PHONY: checks scan_chains four_state gated_flops vt_mix idle_srams power_ratios
+checks: scan_chains four_state gated_flops vt_mix idle_srams power_ratios
+
+# Write the netlist of the checked stage
+$(CHECK_NETLIST): $(CHECK_DATABASE) scripts/write_netlist.tcl
+	mkdir -p $(CHECK_DIR)
+	NETLIST_DATABASE=$< NETLIST_VERILOG=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECK_DIR)/write_netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/write_netlist.log; exit 1; }
+
+# Shift a pattern through every scan chain
+scan_chains: $(CHECK_NETLIST)
+	python3 scripts/scan_chains.py $(CHECK_NETLIST) --simulator "$(NETLIST_SIMULATOR)" --out $(CHECK_DIR)/scan_chains
+
+# Control outputs after reset, in four states
+four_state:
+	python3 scripts/four_state.py --simulator "$(FOUR_STATE_SIMULATOR)" --out $(CHECK_DIR)/four_state
+
+# Flops behind clock gates
+gated_flops: $(GATED_NETLIST)
+	python3 scripts/gated_flops.py $(GATED_NETLIST)
+
+# Threshold-voltage mix
+vt_mix: $(VT_DESIGN)
+	python3 scripts/vt_mix.py $(VT_DESIGN)
+
+# SRAM enables of idle lanes
+idle_srams:
+	python3 scripts/idle_srams.py --out $(CHECK_DIR)/idle_srams
+
+# Standard-cell power of the idle and one-lane workloads
+# Each report comes from a power run of the sign-off command with its own
+# --out folder, named after the workload.
+power_ratios:
+	python3 scripts/power_ratios.py --full-load $(POWER_REPORT_DIR)/full_load/report.json --one-lane $(POWER_REPORT_DIR)/one_lane/report.json --idle $(POWER_REPORT_DIR)/idle/report.json

@@ -1,0 +1,4 @@
+# Verilog netlist of a layout database
+
+read_db $::env(NETLIST_DATABASE)
+write_verilog $::env(NETLIST_VERILOG)
