@@ -1,0 +1,123 @@
+# Procedures shared by the layout stages
+
+source flow/config.tcl
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set layout_dir $build_dir/layout
+set report_dir $layout_dir/reports
+file mkdir $layout_dir $report_dir
+
+# Read the slow-corner views
+proc read_views {} {
+  global lvt_slow_libs slvt_slow_libs macro_libs
+  foreach lib [concat $lvt_slow_libs $slvt_slow_libs $macro_libs] {
+    read_liberty $lib
+  }
+}
+
+# Read the constraints of one mode
+proc read_mode {mode} {
+  global platform dont_use_cells slvt_cells
+  read_sdc constraints/$mode.sdc
+  source $platform/setRC.tcl
+  set_dont_use $dont_use_cells
+
+  # SLVT is held back for timing repair after the clock tree.
+  set_dont_use $slvt_cells
+}
+
+# Open the database of an earlier stage
+proc open_stage {name {mode func}} {
+  global layout_dir signal_layers clock_layers
+  set_thread_count 8
+  read_views
+  read_db $layout_dir/$name.odb
+  read_mode $mode
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Save the database and a DEF for sign-off and pictures
+proc save_stage {name} {
+  global layout_dir
+  write_db $layout_dir/$name.odb
+  write_def $layout_dir/$name.def
+  puts "Saved $layout_dir/$name.odb and $layout_dir/$name.def"
+}
+
+# Follow a clock net back through buffers, inverters and clock gates to its port
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Flops of the core clock domain, which all become scan flops
+proc core_flops {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFFHQN|SDFH)x[0-9]_ASAP7_75t_} $master]} {
+      continue
+    }
+    if {[clock_port [[$inst findITerm CLK] getNet]] eq "clk"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Scan twin of a flop master, of the same size and threshold voltage
+proc scan_twin {master_name} {
+  regsub {^DFFHQN(x[0-9])_} $master_name {SDFH\1_} twin
+  return $twin
+}
+
+# Tell whether a flop samples a port or another clock domain
+# Such a flop is the first stage of a synchroniser, and a chain must not end on
+# it: the scan output would then load a stage that must feed the next flop alone.
+proc samples_asynchronous {flop} {
+  set net [[$flop findITerm D] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      return [expr {[clock_port [[$driver findITerm CLK] getNet]] ne "clk"}]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
