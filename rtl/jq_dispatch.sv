@@ -548,9 +548,24 @@ module jq_dispatch #(
     end
   end
 
+  // Register the drain condition
+  // The lanes' busy flags cross the die, so the drain test uses them one
+  // cycle late. It waits one cycle in the drain mode first, so that the
+  // last EVICT command is already seen as busy.
+  logic drain_settled;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lanes_idle <= 1'b0;
+      drain_settled <= 1'b0;
+    end else begin
+      lanes_idle <= ~|cmd_valid & ~|lane_busy & rep_empty;
+      drain_settled <= mode[MODE_DRAIN];
+    end
+  end
+
   // Sequence the engine modes
   always_comb begin
-    lanes_idle = ~|cmd_valid & ~|lane_busy & rep_empty;
     evict_step = ~|(bound & evict_onehot) | issue_valid;
     mode_next = mode;
     if (mode[MODE_INIT] & (init_row == 8'hFF)) begin
@@ -565,7 +580,7 @@ module jq_dispatch #(
     if (mode[MODE_EVICT] & evict_step & (int'(evict_index) == CONTEXTS - 1)) begin
       mode_next = 6'd1 << MODE_DRAIN;
     end
-    if (mode[MODE_DRAIN] & lanes_idle) begin
+    if (mode[MODE_DRAIN] & drain_settled & lanes_idle) begin
       mode_next = 6'd1 << MODE_GRANT;
     end
     if (mode[MODE_GRANT] & release_pulse) begin
