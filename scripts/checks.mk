@@ -45,3 +45,12 @@ idle_srams:
 # --out folder, named after the workload.
 power_ratios:
 	python3 scripts/power_ratios.py --full-load $(POWER_REPORT_DIR)/full_load/report.json --one-lane $(POWER_REPORT_DIR)/one_lane/report.json --idle $(POWER_REPORT_DIR)/idle/report.json
+
+# Layout picture of a stage, reduced for runs/
+PICTURE_STAGE ?= 3_3_place
+PICTURE_OUT ?= runs/layout_placed.png
+.PHONY: picture
+picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).def scripts/layout_picture.tcl scripts/shrink_picture.py
+	mkdir -p $(CHECK_DIR)
+	PICTURE_DEF=$< PICTURE_PNG=$(CHECK_DIR)/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(CHECK_DIR)/picture.log 2>&1 || { tail -20 $(CHECK_DIR)/picture.log; exit 1; }
+	python3 scripts/shrink_picture.py $(CHECK_DIR)/$(PICTURE_STAGE).png $(PICTURE_OUT)
