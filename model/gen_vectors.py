@@ -157,7 +157,26 @@ def swaps(material):
             items += message_beats(flow, material.text(20))
     for flow in residents:
         items += resident_queues[flow]
+
+    # Twelve new flows then take every context in turn, each after its beats have left
+    sweep = list(range(0x36, 0x42))
+    for flow in sweep:
+        items += message_beats(flow, material.text(material.random.randint(20, 60)))
+    probe = Engine()
+    for item in items:
+        probe.offer(item)
+    assert sorted(probe.bound) == sweep, "the sweep must evict every context"
     return items
+
+
+def bucket_probe(material):
+    # Five equal bytes give two positions in a row with one bucket, the second of which the hazard
+    # check must hold; the copy 47 bytes later then finds the first of them at the shortest distance
+    units = []
+    for marker in b"#%&@":
+        unit = bytes([marker]) * 5 + material.text(42)
+        units.append(unit + unit)
+    return b"".join(units)
 
 
 def starved(material):
@@ -165,13 +184,25 @@ def starved(material):
     flows = list(range(0x50, 0x5C))
     for flow in flows:
         items += message_beats(flow, material.text(material.random.randint(20, 40)))
-    busy = [flows[index] for index in (0, 4, 6, 8, 9)]
+
+    # Contexts 0, 4, 6 and 11 are alone in their pairs, and 8 and 9 share one
+    busy = [flows[index] for index in (0, 4, 6, 8, 9, 11)]
+    alone = [flows[index] for index in (0, 4, 6, 11)]
     streams = []
     for flow in busy:
         phrase = material.text(material.random.randint(150, 400))
-        payload = (phrase * 8)[:1200]
-        streams.append(flow_beats(flow, [payload]))
-    return items + rotate(streams)
+        messages = [(phrase * 8)[:1200]]
+
+        # Run past 4096 positions, so that the position wraps under a full history
+        if flow in alone:
+            messages += [material.text(size) for size in split_sizes(material.random, 3400, 600, 1300)]
+        streams.append(flow_beats(flow, messages))
+    items += rotate(streams)
+
+    # Each lone context then takes the bucket probe at full rate, one after another
+    for flow in alone:
+        items += message_beats(flow, bucket_probe(material))
+    return items
 
 
 def config(material):
@@ -179,9 +210,11 @@ def config(material):
     flow_a, flow_b, flow_c, flow_d = 0x60, 0x61, 0x62, 0x63
     never_data, never_seen = 0x6E, 0x6F
 
-    # Unbound flows first, while the bench withholds credits
+    # Unbound flows first, while the bench withholds credits; twelve replies fill the egress and the reply queue
     items.append(config_beat(never_seen, OPCODE_STATUS))
     items.append(config_beat(never_data, OPCODE_CLOSE))
+    for flow in range(0xE0, 0xEA):
+        items.append(config_beat(flow, OPCODE_STATUS if flow % 2 else OPCODE_CLOSE))
     items += message_beats(never_data, material.text(70))
 
     # Status and mode on a bound flow
@@ -246,6 +279,34 @@ def config(material):
     # Close every stream
     for flow in sorted({flow_a, flow_b, flow_c, flow_d, evicted}):
         items.append(config_beat(flow, OPCODE_CLOSE))
+
+    # Fifteen retirements of one binding: the epoch wraps at a CLOSE, and the ways of the first stream
+    # carry the epoch of the last one
+    flow_e = 0x7B
+    repeated = material.text(100, 7000)
+    items += message_beats(flow_e, repeated)
+    for _ in range(15):
+        items.append(config_beat(flow_e, OPCODE_CLOSE))
+    items += message_beats(flow_e, repeated + repeated)
+
+    # Dropped beats of the three flows used longest ago leave them the next victims
+    probe = Engine()
+    for item in items:
+        probe.offer(item)
+    order = sorted(probe.bound, key=lambda flow: probe.last_use[probe.bound[flow]])
+    oldest = order[:3]
+    mark = len(items)
+    items.append(Beat(oldest[0], 2, False, 16, material.text(16)))
+    items.append(Beat(oldest[1], 3, True, 16, material.text(16)))
+    items.append(Beat(oldest[2], TYPE_CONFIG, False, 16, bytes([0x04]) + material.text(15)))
+    newcomers = [0x78, 0x79, 0x7A]
+    for flow in newcomers:
+        items += message_beats(flow, material.text(30))
+    for flow in order[:4]:
+        items.append(config_beat(flow, OPCODE_STATUS))
+    for item in items[mark:]:
+        probe.offer(item)
+    assert all(probe.context_of(flow) is None for flow in oldest) and probe.context_of(order[3]) is not None
     return items
 
 

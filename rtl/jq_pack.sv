@@ -132,10 +132,8 @@ module jq_pack (
             claim_count = 2'd0;
         end else if (h_emit || h_status) begin
             claim_count = 2'd2;
-        end else if (h_code_count != 6'd0 || h_flush || h_final) begin
-            claim_count = 2'd1;
         end else begin
-            claim_count = 2'd0;
+            claim_count = 2'd1;
         end
     end
 
