@@ -13,6 +13,7 @@ MODES := func shift mbist
 FLOW_COMMON := flow/config.tcl flow/common.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc)
 
 .PHONY: all synth floorplan grid scan global_place stitch place place_report early check versions clean
+.PHONY: cts global_route route eco final gds picture clock_report views signoff
 all: place_report check
 
 # Synthesis
@@ -36,12 +37,24 @@ $(eval $(call stage,3_1_global_place,place,$(LAYOUT_DIR)/2_3_scan_swap.odb))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(LAYOUT_DIR)/3_1_global_place.odb))
 $(eval $(call stage,3_3_place,detail_place,$(LAYOUT_DIR)/3_2_scan_stitch.odb))
 
+$(eval $(call stage,4_1_cts,cts,$(LAYOUT_DIR)/3_3_place.odb))
+$(eval $(call stage,4_2_repair,repair,$(LAYOUT_DIR)/4_1_cts.odb))
+$(eval $(call stage,5_1_global_route,global_route,$(LAYOUT_DIR)/4_2_repair.odb))
+$(eval $(call stage,5_2_route,detail_route,$(LAYOUT_DIR)/5_1_global_route.odb))
+$(eval $(call stage,5_3_eco,eco,$(LAYOUT_DIR)/5_2_route.odb))
+$(eval $(call stage,6_final,fill,$(LAYOUT_DIR)/5_3_eco.odb))
+
 floorplan: $(LAYOUT_DIR)/2_1_floorplan.odb
 grid: $(LAYOUT_DIR)/2_2_grid.odb
 scan: $(LAYOUT_DIR)/2_3_scan_swap.odb
 global_place: $(LAYOUT_DIR)/3_1_global_place.odb
 stitch: $(LAYOUT_DIR)/3_2_scan_stitch.odb
 place: $(LAYOUT_DIR)/3_3_place.odb
+cts: $(LAYOUT_DIR)/4_2_repair.odb
+global_route: $(LAYOUT_DIR)/5_1_global_route.odb
+route: $(LAYOUT_DIR)/5_2_route.odb
+eco: $(LAYOUT_DIR)/5_3_eco.odb
+final: $(LAYOUT_DIR)/6_final.odb
 
 # Placed timing in every mode
 PLACE_REPORTS := $(foreach mode,$(MODES),$(LAYOUT_DIR)/reports/place_$(mode).txt)
@@ -63,3 +76,19 @@ versions:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
+
+# Checks of the targets that the sign-off command does not measure
+include scripts/checks.mk
+-include tools/eqcheck.mk
+
+# Reference model tests
+.PHONY: model_tests function ci
+model_tests:
+	python3 -m pytest -q model
+
+# Bench, coverage and mutants on the RTL
+function:
+	signoff run signoff/joaquinite.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
+
+# Continuous integration: the README's test command
+ci: model_tests function place_report check early four_state gated_flops vt_mix scan_chains

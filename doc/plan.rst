@@ -378,6 +378,17 @@ even window macro (mirrored, pins east), a channel holding ``jq_align`` and
 east edge. The TAP, BIST controller, reset synchroniser, clock and scan pins sit
 at the centre of the south edge.
 
+The sizes follow from the first full netlist (about 78,000 cells and
+35,000 um2 including 21,300 um2 of macros, every flop counted at its scan
+twin's size). At 53% the core is 233.1 um wide and 302.9 um high, so each
+stripe is 101 um high around the 84 um window macros. Every macro has a 2 um
+halo; the channel between the two windows is 20 um wide, which leaves room
+for the alignment and compare logic and for hold buffers at the macro pins,
+and the hash logic between the banks and the even window gets 20 um. The
+east column, at least 40 um wide, holds the coders and the merger. Rows
+between macros stay at least 14 um long, so that each row piece gets a tap.
+The flow's settings are in ``flow/config.tcl``.
+
 Clock tree and power grid
 -------------------------
 

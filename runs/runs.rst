@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each layout run that decided something. Slacks are at SS in func
+mode (ps), with ideal clocks before the tree; hold is the worst hold slack;
+area is the standard-cell area that the stage reports. Records of the runs
+are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - First placement
+     - (working tree)
+     - 3_3_place
+     - -117.1
+     - -2,866
+     - n/a
+     - n/a
+     - n/a
+     - 79,917
+     - first_placement.rst
+   * - Issue logic reworked
+     - (working tree)
+     - 3_3_place
+     - -79.0
+     - -825
+     - +11.1
+     - n/a
+     - n/a
+     - 78,406
+     - first_placement.rst
+   * - Trial netlist
+     - 6d2e8dd
+     - 3_3_place
+     - -18.7
+     - -18.7
+     - +11.2
+     - n/a
+     - n/a
+     - 78,175
+     - placed_timing.txt
