@@ -39,10 +39,13 @@ unset_path_exceptions -from [get_ports rst_n]
 set_input_delay -clock clk 0 [get_ports rst_n]
 
 # Build the netlist
-synthesize
+# The stages and hints let the equivalence checker prove the layout's netlist
+# against the RTL in about a minute; without them it stays undecided.
+synthesize -stages $out_dir/hints
 
 # Write the netlist and reports
 write_netlist $out_dir/$design.v
+write_hints $out_dir/hints
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
