@@ -13,7 +13,7 @@ MODES := func shift mbist
 FLOW_COMMON := flow/config.tcl flow/common.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc)
 
 .PHONY: all synth floorplan grid scan global_place stitch place place_report early check versions clean
-.PHONY: cts global_route route eco final gds picture clock_report views signoff
+.PHONY: cts global_route route eco final gds clock_report views signoff
 all: place_report check
 
 # Synthesis
@@ -63,6 +63,48 @@ $(LAYOUT_DIR)/reports/place_%.txt: $(LAYOUT_DIR)/3_3_place.odb flow/report_place
 	BUILD_DIR=$(BUILD_DIR) MODE=$* $(LAYOUT) flow/report_place.tcl > $(LOG_DIR)/report_$*.log 2>&1 || { tail -30 $(LOG_DIR)/report_$*.log; exit 1; }
 	head -4 $@
 
+# GDS of the final layout, streamed with the platform's layer map
+gds: $(LAYOUT_DIR)/6_final.gds
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/6_final.def -rd gds_file=$@ > $(LOG_DIR)/6_final_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_final_gds.log; exit 1; }
+	tail -1 $(LOG_DIR)/6_final_gds.log
+
+# Clock insertion delay and skew at each corner, on the extracted final layout
+CORNERS := slow typical fast
+CLOCK_REPORTS := $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/reports/clock_$(corner).txt)
+clock_report: $(CLOCK_REPORTS)
+	tail -qn 1 $(CLOCK_REPORTS)
+$(LAYOUT_DIR)/reports/clock_%.txt: $(LAYOUT_DIR)/6_final.odb scripts/clock_tree.tcl
+	CLOCK_DATABASE=$< CLOCK_CORNER=$* CLOCK_REPORT=$@.new $(LAYOUT) scripts/clock_tree.tcl > $(LOG_DIR)/clock_$*.log 2>&1; status=$$?; tail -1 $(LOG_DIR)/clock_$*.log; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
+
+# Hand-off views: LEF, netlist and SDC per mode, then SPEF and Liberty per corner, and the GDS
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_FILES := $(VIEW_DIR)/joaquinite.lef $(foreach corner,$(CORNERS),$(VIEW_DIR)/joaquinite_$(corner).lib) $(VIEW_DIR)/joaquinite.gds
+views: $(VIEW_FILES)
+$(VIEW_DIR)/joaquinite.lef: $(LAYOUT_DIR)/6_final.odb flow/views.tcl
+	mkdir -p $(VIEW_DIR)
+	BUILD_DIR=$(BUILD_DIR) VIEW=abstract $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_abstract.log 2>&1 || { tail -20 $(LOG_DIR)/views_abstract.log; exit 1; }
+	tail -1 $(LOG_DIR)/views_abstract.log
+$(VIEW_DIR)/joaquinite_%.lib: $(LAYOUT_DIR)/6_final.odb flow/views.tcl
+	mkdir -p $(VIEW_DIR)
+	BUILD_DIR=$(BUILD_DIR) VIEW=$* $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+	tail -1 $(LOG_DIR)/views_$*.log
+$(VIEW_DIR)/joaquinite.gds: $(LAYOUT_DIR)/6_final.gds
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+# Sign-off of the whole block, built from the sources up to its GDS
+# The clock reports run even when the sign-off command fails, so that one run
+# shows every miss.
+signoff: $(LAYOUT_DIR)/6_final.gds views
+	status=0; signoff run signoff/joaquinite.toml || status=1; \
+	for corner in $(CORNERS); do \
+	  CLOCK_DATABASE=$(LAYOUT_DIR)/6_final.odb CLOCK_CORNER=$$corner CLOCK_REPORT=$(LAYOUT_DIR)/reports/clock_$$corner.txt \
+	    $(LAYOUT) scripts/clock_tree.tcl > $(LOG_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	  tail -1 $(LOG_DIR)/clock_$$corner.log; \
+	done; exit $$status
+
 # Constraints and taps on the placed design
 early: $(LAYOUT_DIR)/3_3_place.odb
 	signoff run signoff/joaquinite.toml --early $(LAYOUT_DIR)/3_3_place.def
@@ -75,7 +117,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD_DIR)/views
 
 # Checks of the targets that the sign-off command does not measure
 include scripts/checks.mk

@@ -402,6 +402,29 @@ pins), and M7, M8 and M9 straps. Bumps at 50 um pitch over the block,
 alternating VDD and VSS, feed M9. Signals use M1 to M7. The static drop
 budget is 2.4% of the supply per rail at full-load power.
 
+The bump centres lie on a 50 um grid whose origin is at (19.26, 31.76) um from
+the lower left corner of the die, in five columns and six rows. A bump carries
+VDD where its column and row numbers, counted from 0 at the origin, add up to
+an even number, and VSS elsewhere. The M8 and M9 straps come in VSS and VDD
+pairs 3.2 um apart at a pitch of 12.5 um, which divides the bump pitch, so
+each bump centre lies midway between two pairs and the bump lands on the
+crossing of its own net's straps 1.6 um away.
+
+For power and IR drop the specification estimates an SRAM at 5 mW for a
+256x256 and 1.5 mW for a 256x64 at one access per cycle. The sign-off adds a
+fixed figure for each macro type to the power that the macro's Liberty gives
+at the workload's activity. That Liberty charges 1.345 pJ for
+every clock edge of either macro, which is 2.96 mW at 1.1 GHz, and 0.129 mW of
+leakage. In the full-load run on the routed database (sign-off folder
+``build/signoff/power/full_load``) a 256x256 draws 3.174 to 3.202 mW by its
+Liberty, 3.187 mW on average, so 1.81 mW is added to each. A 256x64 already
+draws 3.107 to 3.142 mW there, twice the estimate, and nothing is added to it,
+so the drop is computed with about 11 mW more than the estimate over the seven
+256x64 macros. The added figures apply in every run, and a stopped macro
+draws only its leakage by Liberty, so the macro power of the one-lane and idle
+runs is not a measurement. Those runs are judged by their standard-cell power
+alone.
+
 Unit interfaces
 ---------------
 

@@ -35,6 +35,83 @@ proc open_stage {name {mode func}} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Cells and macros of one corner
+proc corner_views {corner} {
+  global lvt_slow_libs slvt_slow_libs lvt_fast_libs slvt_fast_libs lvt_typical_libs slvt_typical_libs macro_libs
+  switch $corner {
+    slow { return [concat $lvt_slow_libs $slvt_slow_libs $macro_libs] }
+    fast { return [concat $lvt_fast_libs $slvt_fast_libs $macro_libs] }
+    typical { return [concat $lvt_typical_libs $slvt_typical_libs $macro_libs] }
+  }
+  error "Unknown corner $corner"
+}
+
+# Open the database of an earlier stage for timing in several modes and corners
+# Each mode is timed at each corner in a scene named MODE_CORNER. The slow
+# cells are read first, since the first library sets the units.
+proc open_stage_scenes {name modes corners} {
+  global layout_dir signal_layers clock_layers platform dont_use_cells slvt_cells
+  set_thread_count 8
+  set views {}
+  foreach corner $corners {
+    dict set views $corner [corner_views $corner]
+  }
+  set loaded {}
+  foreach corner $corners {
+    foreach lib [dict get $views $corner] {
+      if {$lib ni $loaded} {
+        read_liberty $lib
+        lappend loaded $lib
+      }
+    }
+  }
+  read_db $layout_dir/$name.odb
+
+  # Each mode gets its scenes before its constraints, because the port
+  # delays of an SDC read the clock arrivals of the mode's scenes.
+  foreach mode $modes {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $views $corner]
+    }
+    read_sdc -mode $mode constraints/$mode.sdc
+  }
+  source $platform/setRC.tcl
+  set_dont_use $dont_use_cells
+  set_dont_use $slvt_cells
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Print the worst setup slack, its total and the worst hold slack of each scene
+# The lines also go to a report file when one is named.
+proc report_scenes {title {file ""}} {
+  set lines [list $title [format "%-14s %10s %12s %10s" scene "setup ps" "setup TNS" "hold ps"]]
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    lappend lines [format "%-14s %10.1f %12.1f %10.1f" $name \
+      [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] [worst_slack -min -scene $name]]
+  }
+  foreach line $lines {
+    puts $line
+  }
+  if {$file ne ""} {
+    set out [open $file a]
+    puts $out [join $lines \n]
+    puts $out ""
+    close $out
+  }
+}
+
+# Extract the routed wires and time with them
+# The extraction reaches the timer through a SPEF file, which is kept beside
+# the stage's database.
+proc extract_for_timing {name} {
+  global platform layout_dir
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $layout_dir/$name.spef
+  read_spef $layout_dir/$name.spef
+}
+
 # Save the database and a DEF for sign-off and pictures
 proc save_stage {name} {
   global layout_dir

@@ -26,6 +26,11 @@ set slvt_slow_libs [list \
   $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
   $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz]
+# The same cells at the fast and typical corners, for hold repair and reports
+set lvt_fast_libs [string map {_SS_ _FF_} $lvt_slow_libs]
+set slvt_fast_libs [string map {_SS_ _FF_} $slvt_slow_libs]
+set lvt_typical_libs [string map {_SS_ _TT_} $lvt_slow_libs]
+set slvt_typical_libs [string map {_SS_ _TT_} $slvt_slow_libs]
 # The macros' Liberty comes last, because the first file sets the units.
 set macro_libs [list $lib_dir/fakeram7_256x256.lib $lib_dir/fakeram_256x64.lib]
 
@@ -64,10 +69,12 @@ set south_pin_layer M5
 set pin_pitch 0.384
 
 # Taps and routing layers
+# Clock nets above the registers' own leaf nets, the trunk among them, run on
+# M5 to M7, whose wires have a third to a half of the lower layers' resistance.
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 
 # Global placement
 set place_density 0.62
@@ -75,3 +82,51 @@ set place_density 0.62
 # Scan
 set chain_count 8
 set chain_band 5.4
+
+# Clock tree
+# The trunk and the lane gates drive long wires at the root, and the tree uses
+# mid-size and large buffers. Leaf clusters of up to 40 sinks within 60 um take
+# a level out of each lane tree. An inferred gate whose registers span more
+# than gated_net_span um (half perimeter) is copied beside each group of them.
+# Each SRAM clock pin (25 fF) gets a buffer of its own, fed so that the macro
+# is clocked about macro_clock_lead ps ahead of its tree's registers, which
+# eases hold at its inputs.
+set trunk_buffer_cell BUFx16f_ASAP7_75t_L
+set lane_gate_cell ICGx4_ASAP7_75t_L
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_buffer_cells {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_estimate_layer M5
+set clock_skew_target 40
+set clock_tree_options {-sink_clustering_size 40 -sink_clustering_max_diameter 60}
+set gated_net_span 20
+set branch_delay_cell BUFx12_ASAP7_75t_L
+set branch_overshoot 5
+set macro_clock_cell BUFx12f_ASAP7_75t_L
+set macro_clock_delay 35
+set macro_clock_lead 10
+set macro_clock_reach 60
+
+# Timing repair after the tree
+# Every mode is timed at the slow and fast corners. Setup repair aims a little
+# past zero for the wires to come; hold repair keeps a margin at both corners.
+set timing_modes {func shift mbist}
+set setup_margin 10
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Global routing
+# Each layer keeps a share of its tracks free for detailed routing.
+set routing_adjustment 0.25
+
+# ECO on the routed block
+# Rounds of repair on extracted wires, each followed by routing the changed
+# nets again. Hold is aimed a little past zero, as extraction is final here.
+set eco_rounds 3
+set eco_hold_margin 3
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Views
+# Fillers and taps carry no logic and stay out of the hand-off netlist.
+set physical_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L}

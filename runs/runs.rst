@@ -4,7 +4,9 @@ Runs
 One row for each layout run that decided something. Slacks are at SS in func
 mode (ps), with ideal clocks before the tree; hold is the worst hold slack;
 area is the standard-cell area that the stage reports. Records of the runs
-are beside this file.
+are beside this file. From the clock tree on, slacks are on extracted wires,
+hold is the worst of every mode at both corners, DRC counts the router's own
+violations, and cells leave out taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +51,23 @@ are beside this file.
      - n/a
      - 78,175
      - placed_timing.txt
+   * - Clock tree to GDS, chains by place
+     - 2916a14
+     - 6_final
+     - +70.3
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 99,866
+     - clock_tree.rst
+   * - Chains along the clock tree
+     - 2916a14
+     - 6_final, views
+     - +84.7
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 89,414
+     - route.rst

@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/joaquinite.v"
-def = "build/layout/3_3_place.def"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
 
 # Power runs: full_load, one_lane or idle, chosen by -D workload=NAME
 [vars]
@@ -17,44 +18,54 @@ workload = "test=$workload"
 from_ns = "${workload}_start_ns"
 to_ns = "${workload}_end_ns"
 
+# SRAM power at one access per cycle, as the specification estimates it
+# The sign-off adds macro_mw to the power that each macro's Liberty gives. In
+# the full_load run Liberty gives a 256x256 3.17 to 3.20 mW (2.95 mW of it is
+# 1.345 pJ per clock edge), so 1.81 mW more makes the specification's 5 mW.
+# A 256x64 already gets 3.09 to 3.14 mW from the same clock energy, more than
+# its 1.5 mW, and no negative figure can be added, so it counts with its
+# Liberty power alone.
+macro_mw.fakeram7_256x256 = 1.81
+
 # Bumps at 50 um pitch, VDD and VSS alternating in both directions
-# Bump centres lie at x = 19.26 + 50 i and y = 28.63 + 50 j, each over a VSS
-# and a VDD strap on M9, 3.2 um apart; a bump feeds the strap of its own net.
-# VDD where i + j is even.
+# Bump centres lie at x = 19.26 + 50 i and y = 31.76 + 50 j (i = 0 to 4,
+# j = 0 to 5), VDD where i + j is even. Each centre lies between two pairs of
+# VSS and VDD straps on M8 and M9, and a bump lands on the crossing of its own
+# net's straps 1.6 um away (north-east for VDD, south-west for VSS).
 [power.sources]
 VDD = [
-  ["M9", 20.86, 28.63],
-  ["M9", 120.86, 28.63],
-  ["M9", 220.86, 28.63],
-  ["M9", 70.86, 78.63],
-  ["M9", 170.86, 78.63],
-  ["M9", 20.86, 128.63],
-  ["M9", 120.86, 128.63],
-  ["M9", 220.86, 128.63],
-  ["M9", 70.86, 178.63],
-  ["M9", 170.86, 178.63],
-  ["M9", 20.86, 228.63],
-  ["M9", 120.86, 228.63],
-  ["M9", 220.86, 228.63],
-  ["M9", 70.86, 278.63],
-  ["M9", 170.86, 278.63],
+  ["M9", 20.86, 33.36],
+  ["M9", 120.86, 33.36],
+  ["M9", 220.86, 33.36],
+  ["M9", 70.86, 83.36],
+  ["M9", 170.86, 83.36],
+  ["M9", 20.86, 133.36],
+  ["M9", 120.86, 133.36],
+  ["M9", 220.86, 133.36],
+  ["M9", 70.86, 183.36],
+  ["M9", 170.86, 183.36],
+  ["M9", 20.86, 233.36],
+  ["M9", 120.86, 233.36],
+  ["M9", 220.86, 233.36],
+  ["M9", 70.86, 283.36],
+  ["M9", 170.86, 283.36],
 ]
 VSS = [
-  ["M9", 67.66, 28.63],
-  ["M9", 167.66, 28.63],
-  ["M9", 17.66, 78.63],
-  ["M9", 117.66, 78.63],
-  ["M9", 217.66, 78.63],
-  ["M9", 67.66, 128.63],
-  ["M9", 167.66, 128.63],
-  ["M9", 17.66, 178.63],
-  ["M9", 117.66, 178.63],
-  ["M9", 217.66, 178.63],
-  ["M9", 67.66, 228.63],
-  ["M9", 167.66, 228.63],
-  ["M9", 17.66, 278.63],
-  ["M9", 117.66, 278.63],
-  ["M9", 217.66, 278.63],
+  ["M9", 67.66, 30.16],
+  ["M9", 167.66, 30.16],
+  ["M9", 17.66, 80.16],
+  ["M9", 117.66, 80.16],
+  ["M9", 217.66, 80.16],
+  ["M9", 67.66, 130.16],
+  ["M9", 167.66, 130.16],
+  ["M9", 17.66, 180.16],
+  ["M9", 117.66, 180.16],
+  ["M9", 217.66, 180.16],
+  ["M9", 67.66, 230.16],
+  ["M9", 167.66, 230.16],
+  ["M9", 17.66, 280.16],
+  ["M9", 117.66, 280.16],
+  ["M9", 217.66, 280.16],
 ]
 
 [[macro]]
@@ -90,7 +101,7 @@ reason = "The layout flow swaps every core flop for its scan twin, stitches eigh
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "rst_n enters the two-flop reset synchroniser, which asserts and releases the core reset on clock edges."
+reason = "rst_n enters the reset synchroniser, a two-flop synchroniser and one more flop, which asserts and releases the core reset on clock edges. The early reset for the port handshakes is taken after the second flop."
 
 [[crossing]]
 scheme = "other"
@@ -102,7 +113,7 @@ reason = "In test mode the reset synchroniser is bypassed and the tester drives 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "trst_n clears the TAP flops asynchronously, as IEEE 1149.1 defines it. TMS is held high while it rises, so the TAP stays in Test-Logic-Reset."
+reason = "trst_n clears the TAP flops asynchronously, as IEEE 1149.1 defines it. It is released while TCK is quiet or with TMS high, so the TAP stays in Test-Logic-Reset."
 
 # BIST control and status between TCK and the core clock.
 [[crossing]]
