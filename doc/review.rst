@@ -34,7 +34,7 @@ model's vectors.
      - Gate-level runs of every bench run from three random starts and from
        all ones (sign-off's gatesim); ``swaps`` with one context bound 31
        times (epoch wrap; 58 old-epoch ways chosen as candidates).
-     - RTL runs pass; gatesim not yet run
+     - Passes on the synthesised and placed netlists (24 of 24)
    * - R4
      - The lane clock enable misses reset, BIST or work in flight.
      - ``short_message`` (``out_last`` within 200 cycles); ``mbist`` (BIST
