@@ -19,9 +19,10 @@ is hidden. The placed block is in `runs/layout_placed.png`.
 
 The design is **not signed off**. RTL, bench, constraints and the layout flow
 from synthesis to GDS and hand-off views are complete. Static IR drop misses
-its limit with the present grid; the whole sign-off run on the routed block
-is listed in `runs/` with its verdict once it has finished, and every failing
-item stands in `signoff/pending`.
+its limit with the present grid (`signoff/pending`). The whole sign-off run
+on the routed block had not finished when these figures were committed;
+`runs/signoff.txt` lists the checks that had been judged on the routed block,
+in that run and in runs of single groups.
 
 RTL freeze: the RTL was frozen at commit 2916a14, whose synthesis gives
 78,168 cells (27,785 registers). Any later RTL change carries the report,
