@@ -133,4 +133,4 @@ function:
 	signoff run signoff/joaquinite.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
 # Continuous integration: the README's test command
-ci: model_tests function place_report check early eqcheck four_state gated_flops vt_mix scan_chains
+ci: model_tests function place_report check early eqcheck four_state gated_flops vt_mix scan_chains bump_sources

@@ -402,13 +402,21 @@ pins), and M7, M8 and M9 straps. Bumps at 50 um pitch over the block,
 alternating VDD and VSS, feed M9. Signals use M1 to M7. The static drop
 budget is 2.4% of the supply per rail at full-load power.
 
-The bump centres lie on a 50 um grid whose origin is at (19.26, 31.76) um from
-the lower left corner of the die, in five columns and six rows. A bump carries
-VDD where its column and row numbers, counted from 0 at the origin, add up to
-an even number, and VSS elsewhere. The M8 and M9 straps come in VSS and VDD
-pairs 3.2 um apart at a pitch of 12.5 um, which divides the bump pitch, so
-each bump centre lies midway between two pairs and the bump lands on the
-crossing of its own net's straps 1.6 um away.
+The bump centres lie on a 50 um grid whose origin is at (18.665, 28.63) um
+from the lower left corner of the die, in five columns and six rows; the grid
+stage centres the array on the die. A bump carries VDD where its column and
+row numbers, counted from 0 at the origin, add up to an even number, and VSS
+elsewhere. The M8 and M9 straps are 2 um wide and come in VSS and VDD pairs
+at a pitch of 6.25 um, which divides the bump pitch, with the two straps of a
+pair 3.125 um apart; every bump centre lies midway inside a pair on both
+layers. A bump's pad is taken as 16 um square: it feeds its net at the nine
+crossings of that net's M8 and M9 straps under it, at +1.5625, -4.6875 and
++7.8125 um from the centre in x and in y for a VDD bump and at the negatives
+of these for a VSS bump. The grid stage checks that each point lies on both
+straps of its own net and writes the points in the form of the sign-off
+configuration's ``[power.sources]``. M5 straps tap the rails every 3.6 um of
+each net, M6 straps (0.288 um) stand at 5.4 um and M7 straps (0.544 um) at
+10.8 um.
 
 For power and IR drop the specification estimates an SRAM at 5 mW for a
 256x256 and 1.5 mW for a 256x64 at one access per cycle. The sign-off adds a

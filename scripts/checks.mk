@@ -12,8 +12,8 @@ POWER_REPORT_DIR ?= $(BUILD_DIR)/signoff/power
 FOUR_STATE_SIMULATOR ?= poppy sim -f {files} --top {top} --seed {seed}
 NETLIST_SIMULATOR ?= poppy sim -nospecify -f {files} --top {top} --seed {seed}
 
-.PHONY: checks scan_chains four_state gated_flops vt_mix idle_srams power_ratios
-checks: scan_chains four_state gated_flops vt_mix idle_srams power_ratios
+.PHONY: checks scan_chains four_state gated_flops vt_mix idle_srams power_ratios bump_sources
+checks: scan_chains four_state gated_flops vt_mix idle_srams power_ratios bump_sources
 
 # Write the netlist of the checked stage
 $(CHECK_NETLIST): $(CHECK_DATABASE) scripts/write_netlist.tcl
@@ -45,6 +45,10 @@ idle_srams:
 # --out folder, named after the workload.
 power_ratios:
 	python3 scripts/power_ratios.py --full-load $(POWER_REPORT_DIR)/full_load/report.json --one-lane $(POWER_REPORT_DIR)/one_lane/report.json --idle $(POWER_REPORT_DIR)/idle/report.json
+
+# Feed points of the IR drop analysis against those of the grid stage
+bump_sources: $(LAYOUT_DIR)/2_2_grid.odb
+	python3 scripts/bump_sources.py signoff/joaquinite.toml $(LAYOUT_DIR)/reports/bump_sources.toml
 
 # Layout picture of a stage, reduced for runs/
 PICTURE_STAGE ?= 3_3_place

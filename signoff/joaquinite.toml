@@ -28,44 +28,289 @@ to_ns = "${workload}_end_ns"
 macro_mw.fakeram7_256x256 = 1.81
 
 # Bumps at 50 um pitch, VDD and VSS alternating in both directions
-# Bump centres lie at x = 19.26 + 50 i and y = 31.76 + 50 j (i = 0 to 4,
-# j = 0 to 5), VDD where i + j is even. Each centre lies between two pairs of
-# VSS and VDD straps on M8 and M9, and a bump lands on the crossing of its own
-# net's straps 1.6 um away (north-east for VDD, south-west for VSS).
+# Bump centres lie at x = 18.665 + 50 i and y = 28.63 + 50 j (i = 0 to 4,
+# j = 0 to 5, die coordinates), VDD where i + j is even. Each centre lies
+# midway between the VSS and VDD straps of a pair on M8 and on M9 (2 um straps,
+# pairs at 6.25 um, 3.125 um apart). A bump's 16 um pad feeds its net at the
+# nine crossings of that net's M8 and M9 straps under it: at +1.5625, -4.6875
+# and +7.8125 um from the centre in x and in y for VDD, at the negatives of
+# these for VSS.
+# Generated: the points below are reports/bump_sources.toml as the grid stage
+# (flow/grid.tcl) writes it; make bump_sources compares the two.
 [power.sources]
 VDD = [
-  ["M9", 20.86, 33.36],
-  ["M9", 120.86, 33.36],
-  ["M9", 220.86, 33.36],
-  ["M9", 70.86, 83.36],
-  ["M9", 170.86, 83.36],
-  ["M9", 20.86, 133.36],
-  ["M9", 120.86, 133.36],
-  ["M9", 220.86, 133.36],
-  ["M9", 70.86, 183.36],
-  ["M9", 170.86, 183.36],
-  ["M9", 20.86, 233.36],
-  ["M9", 120.86, 233.36],
-  ["M9", 220.86, 233.36],
-  ["M9", 70.86, 283.36],
-  ["M9", 170.86, 283.36],
+  ["M9", 13.978, 23.942],
+  ["M9", 13.978, 30.192],
+  ["M9", 13.978, 36.442],
+  ["M9", 20.228, 23.942],
+  ["M9", 20.228, 30.192],
+  ["M9", 20.228, 36.442],
+  ["M9", 26.478, 23.942],
+  ["M9", 26.478, 30.192],
+  ["M9", 26.478, 36.442],
+  ["M9", 113.978, 23.942],
+  ["M9", 113.978, 30.192],
+  ["M9", 113.978, 36.442],
+  ["M9", 120.228, 23.942],
+  ["M9", 120.228, 30.192],
+  ["M9", 120.228, 36.442],
+  ["M9", 126.478, 23.942],
+  ["M9", 126.478, 30.192],
+  ["M9", 126.478, 36.442],
+  ["M9", 213.978, 23.942],
+  ["M9", 213.978, 30.192],
+  ["M9", 213.978, 36.442],
+  ["M9", 220.228, 23.942],
+  ["M9", 220.228, 30.192],
+  ["M9", 220.228, 36.442],
+  ["M9", 226.478, 23.942],
+  ["M9", 226.478, 30.192],
+  ["M9", 226.478, 36.442],
+  ["M9", 63.978, 73.943],
+  ["M9", 63.978, 80.193],
+  ["M9", 63.978, 86.443],
+  ["M9", 70.228, 73.943],
+  ["M9", 70.228, 80.193],
+  ["M9", 70.228, 86.443],
+  ["M9", 76.478, 73.943],
+  ["M9", 76.478, 80.193],
+  ["M9", 76.478, 86.443],
+  ["M9", 163.978, 73.943],
+  ["M9", 163.978, 80.193],
+  ["M9", 163.978, 86.443],
+  ["M9", 170.228, 73.943],
+  ["M9", 170.228, 80.193],
+  ["M9", 170.228, 86.443],
+  ["M9", 176.478, 73.943],
+  ["M9", 176.478, 80.193],
+  ["M9", 176.478, 86.443],
+  ["M9", 13.978, 123.943],
+  ["M9", 13.978, 130.193],
+  ["M9", 13.978, 136.443],
+  ["M9", 20.228, 123.943],
+  ["M9", 20.228, 130.193],
+  ["M9", 20.228, 136.443],
+  ["M9", 26.478, 123.943],
+  ["M9", 26.478, 130.193],
+  ["M9", 26.478, 136.443],
+  ["M9", 113.978, 123.943],
+  ["M9", 113.978, 130.193],
+  ["M9", 113.978, 136.443],
+  ["M9", 120.228, 123.943],
+  ["M9", 120.228, 130.193],
+  ["M9", 120.228, 136.443],
+  ["M9", 126.478, 123.943],
+  ["M9", 126.478, 130.193],
+  ["M9", 126.478, 136.443],
+  ["M9", 213.978, 123.943],
+  ["M9", 213.978, 130.193],
+  ["M9", 213.978, 136.443],
+  ["M9", 220.228, 123.943],
+  ["M9", 220.228, 130.193],
+  ["M9", 220.228, 136.443],
+  ["M9", 226.478, 123.943],
+  ["M9", 226.478, 130.193],
+  ["M9", 226.478, 136.443],
+  ["M9", 63.978, 173.943],
+  ["M9", 63.978, 180.193],
+  ["M9", 63.978, 186.443],
+  ["M9", 70.228, 173.943],
+  ["M9", 70.228, 180.193],
+  ["M9", 70.228, 186.443],
+  ["M9", 76.478, 173.943],
+  ["M9", 76.478, 180.193],
+  ["M9", 76.478, 186.443],
+  ["M9", 163.978, 173.943],
+  ["M9", 163.978, 180.193],
+  ["M9", 163.978, 186.443],
+  ["M9", 170.228, 173.943],
+  ["M9", 170.228, 180.193],
+  ["M9", 170.228, 186.443],
+  ["M9", 176.478, 173.943],
+  ["M9", 176.478, 180.193],
+  ["M9", 176.478, 186.443],
+  ["M9", 13.978, 223.943],
+  ["M9", 13.978, 230.193],
+  ["M9", 13.978, 236.443],
+  ["M9", 20.228, 223.943],
+  ["M9", 20.228, 230.193],
+  ["M9", 20.228, 236.443],
+  ["M9", 26.478, 223.943],
+  ["M9", 26.478, 230.193],
+  ["M9", 26.478, 236.443],
+  ["M9", 113.978, 223.943],
+  ["M9", 113.978, 230.193],
+  ["M9", 113.978, 236.443],
+  ["M9", 120.228, 223.943],
+  ["M9", 120.228, 230.193],
+  ["M9", 120.228, 236.443],
+  ["M9", 126.478, 223.943],
+  ["M9", 126.478, 230.193],
+  ["M9", 126.478, 236.443],
+  ["M9", 213.978, 223.943],
+  ["M9", 213.978, 230.193],
+  ["M9", 213.978, 236.443],
+  ["M9", 220.228, 223.943],
+  ["M9", 220.228, 230.193],
+  ["M9", 220.228, 236.443],
+  ["M9", 226.478, 223.943],
+  ["M9", 226.478, 230.193],
+  ["M9", 226.478, 236.443],
+  ["M9", 63.978, 273.943],
+  ["M9", 63.978, 280.193],
+  ["M9", 63.978, 286.443],
+  ["M9", 70.228, 273.943],
+  ["M9", 70.228, 280.193],
+  ["M9", 70.228, 286.443],
+  ["M9", 76.478, 273.943],
+  ["M9", 76.478, 280.193],
+  ["M9", 76.478, 286.443],
+  ["M9", 163.978, 273.943],
+  ["M9", 163.978, 280.193],
+  ["M9", 163.978, 286.443],
+  ["M9", 170.228, 273.943],
+  ["M9", 170.228, 280.193],
+  ["M9", 170.228, 286.443],
+  ["M9", 176.478, 273.943],
+  ["M9", 176.478, 280.193],
+  ["M9", 176.478, 286.443],
 ]
 VSS = [
-  ["M9", 67.66, 30.16],
-  ["M9", 167.66, 30.16],
-  ["M9", 17.66, 80.16],
-  ["M9", 117.66, 80.16],
-  ["M9", 217.66, 80.16],
-  ["M9", 67.66, 130.16],
-  ["M9", 167.66, 130.16],
-  ["M9", 17.66, 180.16],
-  ["M9", 117.66, 180.16],
-  ["M9", 217.66, 180.16],
-  ["M9", 67.66, 230.16],
-  ["M9", 167.66, 230.16],
-  ["M9", 17.66, 280.16],
-  ["M9", 117.66, 280.16],
-  ["M9", 217.66, 280.16],
+  ["M9", 60.853, 20.817],
+  ["M9", 60.853, 27.067],
+  ["M9", 60.853, 33.317],
+  ["M9", 67.103, 20.817],
+  ["M9", 67.103, 27.067],
+  ["M9", 67.103, 33.317],
+  ["M9", 73.353, 20.817],
+  ["M9", 73.353, 27.067],
+  ["M9", 73.353, 33.317],
+  ["M9", 160.853, 20.817],
+  ["M9", 160.853, 27.067],
+  ["M9", 160.853, 33.317],
+  ["M9", 167.103, 20.817],
+  ["M9", 167.103, 27.067],
+  ["M9", 167.103, 33.317],
+  ["M9", 173.353, 20.817],
+  ["M9", 173.353, 27.067],
+  ["M9", 173.353, 33.317],
+  ["M9", 10.853, 70.818],
+  ["M9", 10.853, 77.068],
+  ["M9", 10.853, 83.318],
+  ["M9", 17.103, 70.818],
+  ["M9", 17.103, 77.068],
+  ["M9", 17.103, 83.318],
+  ["M9", 23.353, 70.818],
+  ["M9", 23.353, 77.068],
+  ["M9", 23.353, 83.318],
+  ["M9", 110.853, 70.818],
+  ["M9", 110.853, 77.068],
+  ["M9", 110.853, 83.318],
+  ["M9", 117.103, 70.818],
+  ["M9", 117.103, 77.068],
+  ["M9", 117.103, 83.318],
+  ["M9", 123.353, 70.818],
+  ["M9", 123.353, 77.068],
+  ["M9", 123.353, 83.318],
+  ["M9", 210.853, 70.818],
+  ["M9", 210.853, 77.068],
+  ["M9", 210.853, 83.318],
+  ["M9", 217.103, 70.818],
+  ["M9", 217.103, 77.068],
+  ["M9", 217.103, 83.318],
+  ["M9", 223.353, 70.818],
+  ["M9", 223.353, 77.068],
+  ["M9", 223.353, 83.318],
+  ["M9", 60.853, 120.818],
+  ["M9", 60.853, 127.068],
+  ["M9", 60.853, 133.318],
+  ["M9", 67.103, 120.818],
+  ["M9", 67.103, 127.068],
+  ["M9", 67.103, 133.318],
+  ["M9", 73.353, 120.818],
+  ["M9", 73.353, 127.068],
+  ["M9", 73.353, 133.318],
+  ["M9", 160.853, 120.818],
+  ["M9", 160.853, 127.068],
+  ["M9", 160.853, 133.318],
+  ["M9", 167.103, 120.818],
+  ["M9", 167.103, 127.068],
+  ["M9", 167.103, 133.318],
+  ["M9", 173.353, 120.818],
+  ["M9", 173.353, 127.068],
+  ["M9", 173.353, 133.318],
+  ["M9", 10.853, 170.818],
+  ["M9", 10.853, 177.068],
+  ["M9", 10.853, 183.318],
+  ["M9", 17.103, 170.818],
+  ["M9", 17.103, 177.068],
+  ["M9", 17.103, 183.318],
+  ["M9", 23.353, 170.818],
+  ["M9", 23.353, 177.068],
+  ["M9", 23.353, 183.318],
+  ["M9", 110.853, 170.818],
+  ["M9", 110.853, 177.068],
+  ["M9", 110.853, 183.318],
+  ["M9", 117.103, 170.818],
+  ["M9", 117.103, 177.068],
+  ["M9", 117.103, 183.318],
+  ["M9", 123.353, 170.818],
+  ["M9", 123.353, 177.068],
+  ["M9", 123.353, 183.318],
+  ["M9", 210.853, 170.818],
+  ["M9", 210.853, 177.068],
+  ["M9", 210.853, 183.318],
+  ["M9", 217.103, 170.818],
+  ["M9", 217.103, 177.068],
+  ["M9", 217.103, 183.318],
+  ["M9", 223.353, 170.818],
+  ["M9", 223.353, 177.068],
+  ["M9", 223.353, 183.318],
+  ["M9", 60.853, 220.818],
+  ["M9", 60.853, 227.068],
+  ["M9", 60.853, 233.318],
+  ["M9", 67.103, 220.818],
+  ["M9", 67.103, 227.068],
+  ["M9", 67.103, 233.318],
+  ["M9", 73.353, 220.818],
+  ["M9", 73.353, 227.068],
+  ["M9", 73.353, 233.318],
+  ["M9", 160.853, 220.818],
+  ["M9", 160.853, 227.068],
+  ["M9", 160.853, 233.318],
+  ["M9", 167.103, 220.818],
+  ["M9", 167.103, 227.068],
+  ["M9", 167.103, 233.318],
+  ["M9", 173.353, 220.818],
+  ["M9", 173.353, 227.068],
+  ["M9", 173.353, 233.318],
+  ["M9", 10.853, 270.818],
+  ["M9", 10.853, 277.068],
+  ["M9", 10.853, 283.318],
+  ["M9", 17.103, 270.818],
+  ["M9", 17.103, 277.068],
+  ["M9", 17.103, 283.318],
+  ["M9", 23.353, 270.818],
+  ["M9", 23.353, 277.068],
+  ["M9", 23.353, 283.318],
+  ["M9", 110.853, 270.818],
+  ["M9", 110.853, 277.068],
+  ["M9", 110.853, 283.318],
+  ["M9", 117.103, 270.818],
+  ["M9", 117.103, 277.068],
+  ["M9", 117.103, 283.318],
+  ["M9", 123.353, 270.818],
+  ["M9", 123.353, 277.068],
+  ["M9", 123.353, 283.318],
+  ["M9", 210.853, 270.818],
+  ["M9", 210.853, 277.068],
+  ["M9", 210.853, 283.318],
+  ["M9", 217.103, 270.818],
+  ["M9", 217.103, 277.068],
+  ["M9", 217.103, 283.318],
+  ["M9", 223.353, 270.818],
+  ["M9", 223.353, 277.068],
+  ["M9", 223.353, 283.318],
 ]
 
 [[macro]]
