@@ -71,3 +71,13 @@ violations, and cells leave out taps and fill.
      - 0
      - 89,414
      - route.rst
+   * - Grid reworked for static drop
+     - 2916a14 (flow a758e9e)
+     - 6_final, views
+     - +80.5
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 88,803
+     - grid.rst

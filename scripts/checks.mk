@@ -7,6 +7,7 @@ CHECK_NETLIST := $(CHECK_DIR)/$(CHECK_STAGE).v
 GATED_NETLIST ?= $(CHECK_NETLIST)
 VT_DESIGN ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
 POWER_REPORT_DIR ?= $(BUILD_DIR)/signoff/power
+POWER_FULL_LOAD ?= $(POWER_REPORT_DIR)/full_load/report.json
 
 # Simulator commands, with the file list, top module and seed filled in by the scripts
 FOUR_STATE_SIMULATOR ?= poppy sim -f {files} --top {top} --seed {seed}
@@ -44,7 +45,7 @@ idle_srams:
 # Each report comes from a power run of the sign-off command with its own
 # --out folder, named after the workload.
 power_ratios:
-	python3 scripts/power_ratios.py --full-load $(POWER_REPORT_DIR)/full_load/report.json --one-lane $(POWER_REPORT_DIR)/one_lane/report.json --idle $(POWER_REPORT_DIR)/idle/report.json
+	python3 scripts/power_ratios.py --full-load $(POWER_FULL_LOAD) --one-lane $(POWER_REPORT_DIR)/one_lane/report.json --idle $(POWER_REPORT_DIR)/idle/report.json
 
 # Feed points of the IR drop analysis against those of the grid stage
 bump_sources: $(LAYOUT_DIR)/2_2_grid.odb
