@@ -221,29 +221,34 @@ or load misses.
 Sign-off checks
 ---------------
 
-The layout checks of the sign-off command ran on the final layout and its
-GDS, with the new feed points:
+The whole sign-off run on the build of commit a758e9e (``runs/signoff.txt``)
+judged the new grid with the gate-level power of the final netlist at
+full_load (117.06 mW) and the 135 feed points a net of
+``reports/bump_sources.toml``:
 
 .. code-block:: text
 
-   PASS  grid         7 of 7 items passed, 329 s
-   PASS  macros       11 of 11 items passed, 415 s
-   PASS  routing      6 of 6 items passed, 1890 s
-   PASS  drc          3 of 3 items passed, 1542 s
-         note: the deck ran on 149 of the die's 744 windows; --seed draws others
+   FAIL  ir           2 of 3 items passed, 5174 s
+         fail pending/*: nothing fails under the pending row joaquinite:ir: remove the row
+         note: static, with ideal supplies: VDD at the 135 points of power.sources; VSS at the 135 points of power.sources
+   ir/VDD.log  Worstcase IR drop: 6.91e-03 V   Percentage drop  : 0.99 %
+   ir/VSS.log  Worstcase IR drop: 6.44e-03 V   Percentage drop  : 0.92 %
+   PASS  grid         7 of 7 items passed, 3250 s
+   PASS  drc          3 of 3 items passed, 4478 s
          note: 169426 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  macros       11 of 11 items passed, 4647 s
+   PASS  routing      6 of 6 items passed, 6662 s
 
-The old grid's layout gave 110,425 such markers in the same 16 rules. Most of
-the increase is V7.M8.AUX.2 (94,074 against 39,798), from the via arrays
+The drop is within 0.01 point of the estimate. The pending row was then
+removed. At 1.25 times full-load power the drop scales to about 1.24% and
+1.15%, against the specification's 3%.
+
+The old grid's layout gave 110,425 unjudged markers in the same 16 rules. Most
+of the increase is V7.M8.AUX.2 (94,074 against 39,798), from the via arrays
 between M7 and the denser M8 straps.
 
-What was not run
-----------------
+Assumption
+----------
 
-The sign-off IR check itself was not run on the new grid, since it needs the
-gate-level power run of the final netlist; the figures above are the same
-solver's with the same settings. The sign-off configuration's
-``[power.sources]`` must list the points of ``reports/bump_sources.toml``,
-which follow the new straps. The 16 um pad is an assumption about the
-package; with one point a bump, the final grid still reads 1.46% at
-117.0 mW.
+The 16 um pad is an assumption about the package. With one feed point a bump
+the final grid's estimate is 1.46% at 117.0 mW, still within the limit.
