@@ -17,39 +17,49 @@ is hidden. The placed block is in `runs/layout_placed.png`.
 
 ## Status
 
-The design is **not signed off**. RTL, bench, constraints and the layout flow
-from synthesis to GDS and hand-off views are complete. Static IR drop misses
-its limit with the present grid (`signoff/pending`). The whole sign-off run
-on the routed block had not finished when these figures were committed;
-`runs/signoff.txt` lists the checks that had been judged on the routed block,
-in that run and in runs of single groups.
+**SIGNOFF PASS.** The whole sign-off run (`signoff run
+signoff/joaquinite.toml`: every check, in the func, shift and mbist modes,
+timing at SS and FF, power at TT) on the routed block built at commit a758e9e
+ends in SIGNOFF PASS:
+30 checks pass; frozen, antenna (the kit has no antenna rules), rebuilt and
+levels do not apply. That run was made at commit f40d646 with an empty
+`signoff/pending`, and its record check finds its figures within 2% of
+`runs/signoff.csv` (`runs/signoff.txt`, run 2). The run before it on the same
+build (run 1, `--record`) failed only the IR check's pending row, which the
+reworked grid no longer needed.
 
 RTL freeze: the RTL was frozen at commit 2916a14, whose synthesis gives
 78,168 cells (27,785 registers). Any later RTL change carries the report,
 review or failing test that calls for it in its commit message. The outline
 that 53% utilisation gave is a core of 233.0 x 302.9 um (a die of
-237.3 x 307.3 um, 72,900 um2).
+237.3 x 307.3 um, 72,922 um2 by the sign-off's `die_area_um2`).
+
+Figures are from the build of commit a758e9e (RTL 2916a14) unless a row says
+otherwise.
 
 | Target | Specification | Measured | Run (see `runs/`) | State |
 |---|---|---|---|---|
-| Throughput, twelve contexts | at least 2.85 bytes/cycle | 2.886 (lanes 0.963, 0.964, 0.965) | bench `test=full_load`, commit 2916a14 (`function.txt`) | met |
-| Cells | about 50,000 (ceiling 100,000) | 79,740 first synthesis; 78,168 at freeze; 89,414 routed | `make synth` (`synth_cells.txt`), `route.rst` | over the estimate, see below |
+| Throughput, twelve contexts | at least 2.85 bytes/cycle | 2.886 (lanes 0.963, 0.964, 0.965) | whole sign-off run, bench `test=full_load` (`signoff.csv`) | met |
+| Cells | about 50,000 (ceiling 100,000) | 79,740 first synthesis; 78,168 at freeze; 88,803 routed | `make synth` (`synth_cells.txt`), `runs.rst` | over the estimate, see below |
 | Placed setup slack at SS | -45 ps or better | -18.7 ps func and mbist | `make place_report`, RTL 6d2e8dd (`placed_timing.txt`) | met |
-| Routed setup at SS, hold at FF | not negative | +84.7 ps, +6.0 ps (flow's extraction) | `make final`, RTL 2916a14 (`route.rst`) | met by the flow; sign-off's figures in the whole run |
-| Clock insertion delay | at most 350 ps | 317.5 SS, 248.5 TT, 211.2 FF (max) | `make clock_report` (`clock_tree.rst`) | met |
-| Clock skew, SRAM pins included | at most 80 ps | 50.1 SS, 41.3 TT, 38.3 FF | `make clock_report` | met |
+| Setup at SS, hold at FF, every mode | not negative | +91.5 ps, +2.1 ps (sign-off `slack`, 63 of 63 items) | whole sign-off run (`signoff.txt`, `signoff.csv`) | met |
+| Clock insertion delay | at most 350 ps | 323.3 SS, 252.4 TT, 214.5 FF (max) | `make clock_report` | met |
+| Clock skew, SRAM pins included | at most 80 ps | 50.3 SS, 40.7 TT, 38.0 FF | `make clock_report` | met |
 | Early sign-off | clean | lock, placement, sdc, constrained, exceptions pass | `make early` (`early.txt`) | met |
-| Utilisation | 53% at RTL freeze | 54.1% placed, 58% routed (cells after tree and repair) | `make check`, `route.rst` | outline set at 53% |
-| Flops behind clock gates | at least 90% | 98.6% of 27,785 | `make gated_flops` | met |
-| SLVT share | at most 35% | 0% (setup met with LVT) | `make vt_mix` | met |
+| Utilisation | 53% at RTL freeze | 54.1% placed; 58% routed (40,693 um2 of cells and macros, after tree and repair) | `make check`, flow ECO stage log | outline set at 53% |
+| Flops behind clock gates | at least 90% | 98.6% of 27,785 (final netlist) | `make gated_flops CHECK_STAGE=6_final` | met |
+| SLVT share | at most 35% | 0% of 88,803 cells (setup met with LVT) | `make vt_mix CHECK_STAGE=6_final` | met |
+| Scan chains shift through | every chain | 8 chains of 3,464 to 3,465 flops (final netlist) | `make scan_chains CHECK_STAGE=6_final` | met |
 | No SRAM enabled in an idle lane | none | none in `one_lane` (lanes 1, 2) and `idle` | `make idle_srams` | met (RTL) |
-| Standard-cell power, idle | at most 15% of full load | 5.0% (3.25 of 65.18 mW) | `--only power` runs (`power.txt`) | met (estimate: typical-only SRAM model) |
-| Standard-cell power, one lane | at most 45% of full load | 36.3% (23.68 of 65.18 mW) | `--only power` runs (`power.txt`) | met (estimate) |
-| Static IR drop at full load | at most 2.4% per rail | 2.73% VDD, 2.51% VSS | `--only ir` (`power.txt`) | **missed**: grid too weak at M8/M9 |
-| Line and branch coverage | at least 90% | 99.86% lines, 99.39% branches | `make function` (`function.txt`) | met |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `make function` | met |
-| Bench on netlists, random and all-ones starts | every run | 24 of 24 (synthesised and placed netlists) | `--only gatesim` (`gatesim.txt`) | met before freeze; routed netlist in the whole run |
+| Power at full load | figure | 117.06 mW, 65.25 mW of it standard cells | whole sign-off run, `power` (`power.txt`) | estimate: typical-only SRAM model |
+| Standard-cell power, idle | at most 15% of full load | 5.0% (3.26 of 65.25 mW) | `--only power` run, `make power_ratios` (`power.txt`) | met (estimate) |
+| Standard-cell power, one lane | at most 45% of full load | 36.3% (23.71 of 65.25 mW) | `--only power` run, `make power_ratios` (`power.txt`) | met (estimate) |
+| Static IR drop at full load | at most 2.4% per rail | 0.99% VDD, 0.92% VSS | whole sign-off run, `ir` (`power.txt`, `grid.rst`) | met |
+| Line and branch coverage | at least 90% | 99.86% lines, 99.39% branches | `make function`, commit 2916a14 (`function.txt`) | met |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `make function`, commit 2916a14; `mutants` passes in the whole run | met |
+| Bench on netlists, random and all-ones starts | every run | 24 of 24 (synthesised and routed netlists) | whole sign-off run, `gatesim` | met |
 | Equivalence, placed netlist to RTL | proved | equivalent in about a minute | `make eqcheck` | met |
+| Equivalence, final netlist | proved | `equiv` and `rtl` pass | whole sign-off run | met |
 
 Cell count. The first synthesis of the full design gave 79,740 cells
 (28,489 registers). With `NUM_LANES` = 2 the same RTL gives 53,207 cells,
@@ -80,6 +90,24 @@ Whole messages sent one flow after another give 0.487 bytes per cycle
 (`whole_messages` run). That case is outside the arrival contract, under which
 the sender rotates among flows one beat at a time.
 
+Open items and known weaknesses:
+
+- The locked limits carry no goal on `die_area_um2` yet; the outline that
+  53% utilisation gave at RTL freeze (72,922 um2 of die) is stated above for
+  that goal.
+- Hold slack at FF is +2.1 ps at sign-off. It is met, with little margin for
+  a later ECO. The flow's ECO stage starts a round only when an end misses,
+  and then repairs hold to a 3 ps margin.
+- The comment above `lane_enable` in `rtl/joaquinite.sv` calls its terms
+  register outputs, but `lane_busy` comes through about five logic levels
+  from the lane's state. The lane gates' enable paths meet timing after
+  repair (a 226 ps miss at the early branch-point clock before repair). The
+  RTL is frozen, and the comment stays until a change is called for.
+- The drop analysis takes each bump's pad as 16 um square; with one feed
+  point a bump the estimate on this grid is 1.46% (`runs/grid.rst`).
+- The power of the 256x64 macros is the kit Liberty's, about twice the
+  specification's estimate (see SRAM power above).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -105,7 +133,7 @@ synthesis, layout, four-state simulation and equivalence programs named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, bench, coverage and mutants, synthesis and placement with timing reports, the floorplan and scan checks, the early sign-off, equivalence of the placed netlist, and the own checks |
+| `make ci` | The test command: model tests, bench, coverage and mutants, synthesis and placement with timing reports, the floorplan and scan checks, the early sign-off, equivalence of the placed netlist, and the own checks (among them that the sign-off's bump feed points are the grid stage's) |
 | `make final`, `make gds`, `make views`, `make clock_report` | Clock tree, routing, ECO and fill; the GDS; LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode; the clock report at SS, TT and FF |
 | `make signoff` | Everything from a clean checkout to GDS and views, then the whole sign-off run |
 | `make synth`, `make place`, `make place_report` | Synthesis, layout through detailed placement, placed timing per mode |
