@@ -222,8 +222,10 @@ module joaquinite #(
   );
 
   // Gate each lane's clock
-  // The enable terms are all register outputs: the lane's own busy, the
-  // dispatcher's command, reset, initialisation and the registered BIST flag.
+  // The lane's busy flag is an OR of its stage flags and counter, about five
+  // logic levels after their registers, and it meets the early clock at the
+  // gate. The other terms (the dispatcher's command, reset, initialisation and
+  // the BIST flag) are register outputs.
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     assign lane_enable[lane] = lane_busy[lane] | cmd_valid[lane] | rst | init_active | bist_active;
 
