@@ -13,7 +13,7 @@ How the drop was estimated
 --------------------------
 
 The figures in the tables below are design estimates, not sign-off figures.
-They come from OpenROAD's static drop analysis in scratch sessions on routed
+They come from the layout tool's static drop analysis in scratch sessions on routed
 DEFs, with the kit's layer and via resistances (0.4 ohm a square on M8 and
 M9), the power of each instance from the sign-off power run of full_load on
 the first full run's layout (117.0 mW, with the specification's 5 mW for each

@@ -1,7 +1,7 @@
 # Clock insertion delay and skew
 
-# Run it from the repository root, once a corner, in a layout session:
-#   CLOCK_DATABASE=build/layout/6_final.odb CLOCK_CORNER=slow laypnr -exit scripts/clock_tree.tcl
+# make clock_report runs it from the repository root, once a corner, in a
+# layout session with CLOCK_DATABASE, CLOCK_CORNER and CLOCK_REPORT set.
 # Seen to fail: on build/layout/3_3_place.odb, whose clocks have no tree yet.
 source flow/config.tcl
 

@@ -11,7 +11,7 @@
 EQ_STAGE ?= 3_3_place
 EQ_WALL ?= 600
 EQ_THREADS ?= 8
-EQ_DIR := $(BUILD_DIR)/eqcheck
+EQ_DIR := $(BUILD_DIR)/equivalence
 EQ_HINTS := $(SYNTH_DIR)/hints
 EQ_CLOCKS := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
 EQ_CONSTANTS := scan_en=0
@@ -26,9 +26,9 @@ EQ_CHECK = eqcheck
 # The checker refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real folder with the netlist and reference in in/.
 # Every run writes the netlist, reference and job anew, which takes seconds.
-.PHONY: eqcheck
-eqcheck: $(LAYOUT_DIR)/$(EQ_STAGE).odb
-	@test -f $(EQ_HINTS)/hints.lec || { echo "eqcheck FAIL: synthesis wrote no hints in $(EQ_HINTS); the proof needs them"; exit 1; }
+.PHONY: equivalence
+equivalence: $(LAYOUT_DIR)/$(EQ_STAGE).odb
+	@test -f $(EQ_HINTS)/hints.lec || { echo "equivalence FAIL: synthesis wrote no hints in $(EQ_HINTS); the proof needs them"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	EQ_ODB=$(LAYOUT_DIR)/$(EQ_STAGE).odb EQ_NETLIST=$(EQ_DIR)/in/net.v EQ_REMOVED_PORTS="$(EQ_REMOVED_PORTS)" $(LAYOUT) tools/eqcheck_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -30 $(EQ_DIR)/netlist.log; exit 1; }
@@ -40,8 +40,8 @@ eqcheck: $(LAYOUT_DIR)/$(EQ_STAGE).odb
 	seconds=$$(( $$(date +%s) - start )); \
 	grep -h "Verdict" $$work/eqcheck.out; \
 	if [ $$status -eq 0 ]; then \
-	  echo "eqcheck PASS: $(EQ_STAGE) equals the RTL ($$seconds s)"; \
+	  echo "equivalence PASS: $(EQ_STAGE) equals the RTL ($$seconds s)"; \
 	else \
-	  echo "eqcheck FAIL: exit $$status on $(EQ_STAGE) ($$seconds s); see $$work/eqcheck.out"; \
+	  echo "equivalence FAIL: exit $$status on $(EQ_STAGE) ($$seconds s); see $$work/eqcheck.out"; \
 	fi; \
 	exit $$status

@@ -1,7 +1,7 @@
 # GDS of the final layout
 #
-# Run it with KLayout from the repository root:
-#   klayout -zz -r flow/gds.py -rd def_file=build/layout/6_final.def -rd gds_file=build/layout/6_final.gds
+# Run it with KLayout from the repository root (make gds):
+#   klayout -zz -r tools/stream_gds.py -rd def_file=build/layout/6_final.def -rd gds_file=build/layout/6_final.gds
 
 import glob
 import os
