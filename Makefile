@@ -65,8 +65,8 @@ $(LAYOUT_DIR)/reports/place_%.txt: $(LAYOUT_DIR)/3_3_place.odb flow/report_place
 
 # GDS of the final layout, streamed with the platform's layer map
 gds: $(LAYOUT_DIR)/6_final.gds
-$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.py
-	klayout -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/6_final.def -rd gds_file=$@ > $(LOG_DIR)/6_final_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_final_gds.log; exit 1; }
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb tools/stream_gds.py
+	$(STREAM_GDS) -rd def_file=$(LAYOUT_DIR)/6_final.def -rd gds_file=$@ > $(LOG_DIR)/6_final_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_final_gds.log; exit 1; }
 	tail -1 $(LOG_DIR)/6_final_gds.log
 
 # Clock insertion delay and skew at each corner, on the extracted final layout
@@ -77,6 +77,16 @@ clock_report: $(CLOCK_REPORTS)
 $(LAYOUT_DIR)/reports/clock_%.txt: $(LAYOUT_DIR)/6_final.odb scripts/clock_tree.tcl
 	CLOCK_DATABASE=$< CLOCK_CORNER=$* CLOCK_REPORT=$@.new $(LAYOUT) scripts/clock_tree.tcl > $(LOG_DIR)/clock_$*.log 2>&1; status=$$?; tail -1 $(LOG_DIR)/clock_$*.log; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
+
+# Slack by endpoint class in every mode, at the slow and fast corners
+TIMING_CLASS_REPORTS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(LAYOUT_DIR)/reports/classes_$(mode)_$(corner).txt))
+.PHONY: timing_classes
+timing_classes: $(TIMING_CLASS_REPORTS)
+	cat $(TIMING_CLASS_REPORTS)
+$(LAYOUT_DIR)/reports/classes_%.txt: $(LAYOUT_DIR)/6_final.odb scripts/timing_classes.tcl $(BUILD_DIR)/views/joaquinite_slow.lib $(BUILD_DIR)/views/joaquinite_fast.lib
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	BUILD_DIR=$(BUILD_DIR) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_REPORT=$@.new $(LAYOUT) scripts/timing_classes.tcl > $(LOG_DIR)/classes_$*.log 2>&1; status=$$?; \
+	tail -1 $(LOG_DIR)/classes_$*.log; if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
 
 # Hand-off views: LEF, netlist and SDC per mode, then SPEF and Liberty per corner, and the GDS
 VIEW_DIR := $(BUILD_DIR)/views
@@ -94,20 +104,31 @@ $(VIEW_DIR)/joaquinite.gds: $(LAYOUT_DIR)/6_final.gds
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-# Sign-off of the whole block, built from the sources up to its GDS
-# The clock reports run even when the sign-off command fails, so that one run
-# shows every miss.
+# Sign-off of the whole block, built from the sources up to its GDS and views
+# The whole run records its figures in runs/signoff.csv. The one_lane and idle
+# power runs go beside it, each in its own folder, and the project's own checks
+# of the final layout follow. Every part runs even when another fails, so that
+# one run shows every miss.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/joaquinite
+.PHONY: signoff signoff_whole signoff_power signoff_scripts
 signoff: $(LAYOUT_DIR)/6_final.gds views
-	status=0; signoff run signoff/joaquinite.toml || status=1; \
-	for corner in $(CORNERS); do \
-	  CLOCK_DATABASE=$(LAYOUT_DIR)/6_final.odb CLOCK_CORNER=$$corner CLOCK_REPORT=$(LAYOUT_DIR)/reports/clock_$$corner.txt \
-	    $(LAYOUT) scripts/clock_tree.tcl > $(LOG_DIR)/clock_$$corner.log 2>&1 || status=1; \
-	  tail -1 $(LOG_DIR)/clock_$$corner.log; \
-	done; exit $$status
+	status=0; \
+	$(MAKE) -k -j 3 signoff_whole $(foreach workload,one_lane idle,signoff_power_$(workload)) || status=1; \
+	$(MAKE) -k signoff_scripts CHECK_STAGE=6_final EQ_STAGE=6_final POWER_FULL_LOAD=$(SIGNOFF_OUT)/report.json || status=1; \
+	echo "make signoff: exit $$status"; exit $$status
+signoff_whole:
+	$(SIGNOFF) run signoff/joaquinite.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD_DIR)/signoff_whole.log 2>&1; \
+	  status=$$?; grep -v '^ *$$' $(BUILD_DIR)/signoff_whole.log | tail -3; exit $$status
+signoff_power_%:
+	$(SIGNOFF) run signoff/joaquinite.toml --only power -D workload=$* -j 2 --out $(POWER_REPORT_DIR)/$* > $(BUILD_DIR)/signoff_power_$*.log 2>&1; \
+	  status=$$?; grep -v '^ *$$' $(BUILD_DIR)/signoff_power_$*.log | tail -2; exit $$status
+signoff_scripts: clock_report timing_classes equivalence scan_chains four_state gated_flops vt_mix idle_srams idle_srams_netlist power_ratios bump_sources abstract_timing
 
 # Constraints and taps on the placed design
 early: $(LAYOUT_DIR)/3_3_place.odb
-	signoff run signoff/joaquinite.toml --early $(LAYOUT_DIR)/3_3_place.def
+	$(SIGNOFF) run signoff/joaquinite.toml --early $(LAYOUT_DIR)/3_3_place.def
 
 # Floorplan and scan targets on the placed design
 check: $(LAYOUT_DIR)/3_3_place.odb
@@ -121,7 +142,9 @@ clean:
 
 # Checks of the targets that the sign-off command does not measure
 include scripts/checks.mk
--include tools/eqcheck.mk
+include tools/equivalence.mk
+-include tools/hierarchy.mk
+-include scripts/abstract.mk
 
 # Reference model tests
 .PHONY: model_tests function ci
@@ -130,7 +153,7 @@ model_tests:
 
 # Bench, coverage and mutants on the RTL
 function:
-	signoff run signoff/joaquinite.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
+	$(SIGNOFF) run signoff/joaquinite.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
 # Continuous integration: the README's test command
-ci: model_tests function place_report check early eqcheck four_state gated_flops vt_mix scan_chains bump_sources
+ci: model_tests function place_report check early equivalence four_state gated_flops vt_mix scan_chains bump_sources
