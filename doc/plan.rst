@@ -33,6 +33,294 @@ Sizes and names
    * - SRAMs
      - 6 x fakeram7_256x256 (windows), 7 x fakeram_256x64 (six hash banks,
        one context store)
+   * - Cells
+     - 78,168 after synthesis, 13 of them macros (first estimate about
+       50,000, see below)
+
+Planned size
+~~~~~~~~~~~~
+
+The first estimate put the block at about 50,000 cells (about 14,000 for each
+of three lanes and 8,000 shared) and 13 SRAMs. The complete RTL synthesises to
+78,168 cells with 27,785 registers, and that is the planned size. The tables
+below break it down by unit. They come from a synthesis that keeps the
+hierarchy and otherwise uses the cells and settings of the flow's synthesis.
+You rebuild them with ``make size_report``, which writes
+``runs/size_by_unit.txt``. That run gives 78,033 cells, 0.17% fewer than the
+flat netlist, with the same registers. Logic is still optimised across unit
+borders, so some glue is counted in the top level and in each lane's top
+module.
+
+Cells include the macros. Clock gates are counted apart from the flops and
+from the other logic. The area is the outline of the standard cells, with
+every flop at the size of its scan flop, as the floorplan counts it. The last
+column gives the cells of the same unit with ``NUM_LANES`` = 2.
+
+.. list-table:: Units shared by the lanes, three lanes
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Clock gates
+     - Logic
+     - Area (um2)
+     - Cells, two lanes
+   * - Ingress
+     - 640
+     - 291
+     - 42
+     - 307
+     - 142.0
+     - 640
+   * - Dispatcher
+     - 3,444
+     - 1,436
+     - 203
+     - 1,805
+     - 755.4
+     - 2,514
+   * - Context store
+     - 265
+     - 125
+     - 18
+     - 122
+     - 65.6
+     - 259
+   * - Context store SRAM wrapper, with its macro
+     - 255
+     - 3
+     - 0
+     - 251
+     - 23.3
+     - 254
+   * - Merge
+     - 3,942
+     - 443
+     - 42
+     - 3,457
+     - 668.3
+     - 3,208
+   * - MBIST
+     - 119
+     - 23
+     - 4
+     - 92
+     - 17.8
+     - 111
+   * - TAP
+     - 255
+     - 67
+     - 0
+     - 188
+     - 41.2
+     - 245
+   * - Reset and BIST request synchronisers
+     - 8
+     - 5
+     - 0
+     - 3
+     - 2.0
+     - 8
+   * - Top level
+     - 946
+     - 15
+     - 0
+     - 931
+     - 99.7
+     - 827
+   * - Shared total
+     - 9,874
+     - 2,408
+     - 309
+     - 7,156
+     - 1,815.2
+     - 8,066
+
+.. list-table:: Units of lane 0, three lanes
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Clock gates
+     - Logic
+     - Area (um2)
+     - Cells, two lanes
+   * - Input queues (four)
+     - 4,216
+     - 1,668
+     - 244
+     - 2,304
+     - 863.5
+     - 4,261
+   * - Issue
+     - 2,280
+     - 306
+     - 34
+     - 1,940
+     - 336.4
+     - 2,241
+   * - Hash
+     - 2,097
+     - 809
+     - 119
+     - 1,169
+     - 405.5
+     - 2,097
+   * - Window
+     - 3,685
+     - 1,628
+     - 344
+     - 1,713
+     - 873.1
+     - 3,694
+   * - Align
+     - 1,182
+     - 306
+     - 45
+     - 831
+     - 206.1
+     - 1,193
+   * - Compare
+     - 612
+     - 183
+     - 27
+     - 402
+     - 110.4
+     - 609
+   * - Match
+     - 893
+     - 381
+     - 57
+     - 455
+     - 192.0
+     - 901
+   * - Huffman coder
+     - 629
+     - 175
+     - 26
+     - 428
+     - 105.2
+     - 628
+   * - Packer
+     - 2,353
+     - 777
+     - 118
+     - 1,458
+     - 455.8
+     - 2,365
+   * - Lane queue
+     - 3,362
+     - 2,214
+     - 320
+     - 828
+     - 978.5
+     - 3,300
+   * - SRAM wrappers (four), with their macros
+     - 1,138
+     - 12
+     - 0
+     - 1,122
+     - 120.6
+     - 1,104
+   * - Lane top module
+     - 302
+     - 0
+     - 0
+     - 302
+     - 18.1
+     - 262
+   * - Lane clock gate
+     - 3
+     - 0
+     - 1
+     - 2
+     - 0.4
+     - 3
+   * - Lane total
+     - 22,752
+     - 8,459
+     - 1,335
+     - 12,954
+     - 4,665.5
+     - 22,658
+
+Every lane has the same 8,459 flops. Lanes 1 and 2 come to 22,694 and
+22,713 cells with three lanes, and lane 1 to 22,698 with two, because each
+lane's logic is optimised in its own place.
+
+The table below compares the first estimate with two and three lanes. The
+macro area is the outline that the kit's LEF gives, 33.25 x 84.0 um
+(2,793.0 um2) for a fakeram7_256x256 and 16.72 x 42.0 um (702.24 um2) for a
+fakeram_256x64. The core holds the cells and macros at 53% utilisation with a
+height of 1.3 times the width. For the estimate, the standard-cell area takes
+the mean cell of the three-lane netlist (0.2022 um2).
+
+.. list-table:: Size against the first estimate
+   :header-rows: 1
+
+   * - Figure
+     - First estimate
+     - Two lanes
+     - Three lanes
+   * - Contexts
+     - 12
+     - 8
+     - 12
+   * - Cells of each lane, macros included
+     - about 14,000
+     - 22,658 and 22,698
+     - 22,694 to 22,752
+   * - Shared cells, macro included
+     - about 8,000
+     - 8,066
+     - 9,874
+   * - Standard cells
+     - about 50,000
+     - 53,413
+     - 78,020
+   * - SRAM macros
+     - 13
+     - 9
+     - 13
+   * - Cells in the flat synthesis, macros included
+     - none
+     - 53,207
+     - 78,168
+   * - Standard-cell area (um2)
+     - 10,112
+     - 10,700.8
+     - 15,778.0
+   * - Macro area (um2)
+     - 21,673.7
+     - 14,683.2
+     - 21,673.7
+   * - Core at 53% (um2)
+     - 59,956
+     - 47,879
+     - 70,621
+   * - Core width x height (um)
+     - 214.8 x 279.2
+     - 191.9 x 249.5
+     - 233.1 x 302.9
+   * - Throughput with every context busy (bytes/cycle)
+     - at least 2.85 (required)
+     - about 1.93
+     - 2.886 (full-load bench)
+
+Three lanes need 56% more standard cells than the estimate, but the macros
+take 21,674 um2 of the 37,452 um2 that is placed, so the core is only 18%
+larger than the estimate's. The flat netlist gives the flow's core of
+233.0 x 302.9 um. A lane exceeds its estimate mainly by the storage that this
+specification fixes. Of its 8,459 flops, the four three-beat input queues
+hold 1,668, the window stage with its four 32-byte word accumulators 1,628
+and the 16-beat lane queue 2,214. Two lanes would need a core 20% smaller
+than the estimate's, but they hold eight contexts, not twelve, and at about
+0.964 bytes per cycle a lane they carry about 1.93 bytes per cycle. Three
+lanes carry 2.886 bytes per cycle in the full-load bench against the required
+2.85, so ``NUM_LANES`` stays 3. No logic is added or left out to approach the
+estimate.
 
 Units
 -----
