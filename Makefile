@@ -143,8 +143,8 @@ clean:
 # Checks of the targets that the sign-off command does not measure
 include scripts/checks.mk
 include tools/equivalence.mk
--include tools/hierarchy.mk
--include scripts/abstract.mk
+include tools/hierarchy.mk
+include scripts/abstract.mk
 
 # Reference model tests
 .PHONY: model_tests function ci
