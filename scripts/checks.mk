@@ -9,12 +9,8 @@ VT_DESIGN ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
 POWER_REPORT_DIR ?= $(BUILD_DIR)/signoff/power
 POWER_FULL_LOAD ?= $(POWER_REPORT_DIR)/full_load/report.json
 
-# Simulator commands, with the file list, top module and seed filled in by the scripts
-FOUR_STATE_SIMULATOR ?= poppy sim -f {files} --top {top} --seed {seed}
-NETLIST_SIMULATOR ?= poppy sim -nospecify -f {files} --top {top} --seed {seed}
-
 .PHONY: checks scan_chains four_state gated_flops vt_mix idle_srams power_ratios bump_sources
-checks: scan_chains four_state gated_flops vt_mix idle_srams power_ratios bump_sources
+checks: scan_chains four_state gated_flops vt_mix idle_srams idle_srams_netlist power_ratios bump_sources
 
 # Write the netlist of the checked stage
 $(CHECK_NETLIST): $(CHECK_DATABASE) scripts/write_netlist.tcl
@@ -39,7 +35,13 @@ vt_mix: $(VT_DESIGN)
 
 # SRAM enables of idle lanes
 idle_srams:
-	python3 scripts/idle_srams.py --out $(CHECK_DIR)/idle_srams
+	python3 scripts/idle_srams.py --bench-builder "$(BENCH_BUILDER)" --out $(CHECK_DIR)/idle_srams
+
+# SRAM enables of idle lanes in the netlist of the checked stage, scan held off
+IDLE_NETLIST ?= $(CHECK_NETLIST)
+.PHONY: idle_srams_netlist
+idle_srams_netlist: $(IDLE_NETLIST)
+	python3 scripts/idle_srams.py --netlist $(IDLE_NETLIST) --simulator "$(NETLIST_SIMULATOR)" --out $(CHECK_DIR)/idle_srams_netlist
 
 # Standard-cell power of the idle and one-lane workloads
 # Each report comes from a power run of the sign-off command with its own
@@ -57,5 +59,5 @@ PICTURE_OUT ?= runs/layout_placed.png
 .PHONY: picture
 picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).def scripts/layout_picture.tcl scripts/shrink_picture.py
 	mkdir -p $(CHECK_DIR)
-	PICTURE_DEF=$< PICTURE_PNG=$(CHECK_DIR)/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(CHECK_DIR)/picture.log 2>&1 || { tail -20 $(CHECK_DIR)/picture.log; exit 1; }
+	PICTURE_DEF=$< PICTURE_PNG=$(CHECK_DIR)/$(PICTURE_STAGE).png $(PICTURE) scripts/layout_picture.tcl > $(CHECK_DIR)/picture.log 2>&1 || { tail -20 $(CHECK_DIR)/picture.log; exit 1; }
 	python3 scripts/shrink_picture.py $(CHECK_DIR)/$(PICTURE_STAGE).png $(PICTURE_OUT)

@@ -13,7 +13,10 @@ STREAM_GDS = klayout -zz -r tools/stream_gds.py
 # Simulation of netlists and of the four-state reset check, with the file list,
 # top module and seed filled in by the scripts
 FOUR_STATE_SIMULATOR = poppy sim -f {files} --top {top} --seed {seed}
-NETLIST_SIMULATOR = poppy sim -nospecify -f {files} --top {top} --seed {seed}
+NETLIST_SIMULATOR = poppy sim -nospecify --threads 4 -f {files} --top {top} --seed {seed}
+
+# Build of the RTL bench with a monitor on top, for the idle-SRAM check
+BENCH_BUILDER = verilator
 
 # Layout pictures, drawn offscreen
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
