@@ -50,7 +50,7 @@
       "+test=reset_core",
       "+test=reset_tap",
       "+test=mbist",
-      "+test=tap"
+      "+test=tap +stuck_cell=u_ctx_store.u_ram.u_macro"
     ]
   },
   "spec": "doc/plan.rst",

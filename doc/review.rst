@@ -81,3 +81,201 @@ model's vectors.
      - ``mbist`` (core reset while busy; aborted reads 1 and done 0 through
        the TAP, and clears when the request is written 0).
      - Passes
+
+Surviving mutants
+-----------------
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic, and you get another draw with ``--seed N``. The table below
+lists every mutant that survived the default draw and the draws of seeds 1
+and 2 before the bench had the checks of this section, with the check that
+now catches it or the reason why no check at the ports can. A mutant's number
+is its row in its draw's ``mutants/mutants.csv``, and
+``mutants/runs/NUMBER.log.cmd`` repeats its last run.
+
+Two runs carry the new checks:
+
+- ``tap`` runs with ``+stuck_cell=u_ctx_store.u_ram.u_macro``, which makes
+  the macro model (``tb/models/fakeram_256x64.sv``) hold bit 0 of row 0 of
+  the context store at one. After the TAP checks the run sends traffic that
+  the bench builds itself (described above ``offer_made_traffic`` in the
+  bench), leaves a message open on every context and runs a whole BIST. The
+  BIST must evict every open message and report exactly the context store's
+  fail bit. The expected bytes follow from the compression rule and match the
+  reference model's output for the same beats byte for byte.
+- ``short_message`` ends with a core reset in test mode, where ``rst_n``
+  drives the reset directly. ``in_ready`` and ``out_valid`` must be low from
+  the edge after the first edge with ``rst_n`` low until initialisation ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 40 44
+
+   * - Draw
+     - Mutant
+     - Change
+     - Answer
+   * - Default
+     - 7
+     - ``jq_dispatch.sv:471``: bit 22 of a context's byte count held at 0
+       on every update.
+     - Only a long run reaches it. A STATUS shows the bit once one stream
+       has counted 2^22 (4,194,304) bytes. A flow is served by one context at
+       most every other cycle, so this needs 262,144 beats of one flow and at
+       least 8,388,608 cycles (7.6 ms). That is about two minutes on the RTL
+       and about three and a half hours for each start of a netlist run,
+       against 40 seconds for all runs together.
+   * - Default
+     - 11
+     - ``jq_ctx_store.sv:47``: bit 3 of the row address inverted during
+       initialisation.
+     - Equivalent. Initialisation always writes zero to all 256 rows, and the
+       mutant only swaps the order of the rows within each group of 16. A core
+       reset restarts it at row 0, ingress opens only after the last row, and
+       the BIST bus is released before the first write of initialisation
+       reaches the macro, so no access can see the order.
+   * - Default
+     - 20
+     - ``joaquinite.sv:352``: ``bist_invert`` held at 1.
+     - Caught by ``tap``: every element then writes the same value into each
+       cell, so the BIST misses the stuck cell and reports no fail bit.
+   * - Default
+     - 22
+     - ``jq_icg.sv:10``: test enable of lane 1's clock gate held at 1.
+     - Not visible in the output. The lane clock runs while the lane is idle,
+       which changes no state but the slot parity in ``jq_issue``, so lane
+       1's beats can leave one cycle earlier or later. In the twelve runs
+       3,742 of 8,313 egress beats leave in another cycle, and none changes
+       in content or in order within its flow. The interface leaves the
+       timing between flows free, so only a probe on the gated clock can see
+       the mutant, which costs power alone.
+   * - Seed 1
+     - 4
+     - ``jq_tap.sv:130``: the Test-Logic-Reset condition of the held fail
+       bits taken as always true.
+     - Caught by ``tap``: the fail bits always read 0.
+   * - Seed 1
+     - 5
+     - ``jq_dispatch.sv:245``: context 4 selected for eviction at step 5.
+     - Caught by ``tap``: context 4 keeps its open message and the BIST never
+       finishes.
+   * - Seed 1
+     - 6
+     - ``jq_lane.sv:79``: lane 1 reports no room at two beats.
+     - Not visible in the output. Each context of lane 1 then buffers two
+       beats, not three, which only slows the lane: ``full_load`` gives 2.876
+       bytes per cycle (lane 1 0.961), still above 2.85 and 0.95. No flow's
+       output changes, except where a core reset cuts it at another byte.
+   * - Seed 1
+     - 10
+     - ``jq_huff.sv:86``: lengths 99 to 130 coded with the wrong width in
+       lane 0.
+     - Caught by ``tap``: the match of length 100 in slot 0.
+   * - Seed 1
+     - 17
+     - ``jq_sram_256x64.sv:42``: lane 1 bank A written on every BIST access.
+     - Equivalent for a good macro and for a stuck cell. Each BIST read then
+       also writes the background that the read expects, which the row
+       already holds, and a write cycle returns the old row, as the kit's
+       model does.
+   * - Seed 1
+     - 19
+     - ``jq_reset_sync.sv:32``: no early reset in test mode.
+     - Caught by ``short_message``: ``in_ready`` stays high on the edge after
+       the first edge with ``rst_n`` low.
+   * - Seed 1
+     - 22
+     - ``joaquinite.sv:230``: reset term of the lane enables inverted, so the
+       lane clocks run whenever the core is out of reset.
+     - Not visible in the output, like mutant 22 of the default draw: 3,534
+       of 8,313 egress beats leave in another cycle, and none changes in
+       content.
+   * - Seed 1
+     - 98
+     - ``jq_issue.sv:104``: lane 2 may choose a slot during initialisation.
+     - Equivalent. No context can be ready then. Initialisation clears the
+       bound and write flags, and the input queues are empty: a core reset
+       clears them, a BIST starts only after the drain, and the dispatcher
+       sends no command during initialisation.
+   * - Seed 1
+     - 100
+     - ``jq_issue.sv:337``: no hold within four bytes of a segment end in
+       lane 2.
+     - Caught by ``tap``: the match of 3 at distance 47 in slot 0 needs the
+       insertions of the four zeros at the end of the message before.
+   * - Seed 1
+     - 104
+     - ``jq_sram_256x64.sv:42``: lane 1 bank B written on every access.
+     - Equivalent. A bucket read then also writes a stale row, but the read
+       returns the old row, the position's own write replaces the row three
+       cycles later, and the bank schedule allows no read of that row in
+       between (the bank wrapper asserts it in every run). A core reset that
+       drops the write is followed by initialisation.
+   * - Seed 1
+     - 106
+     - ``jq_merge.sv:108``: a reply entry's type written in every cycle but
+       the one of its push.
+     - Caught by ``tap``: two STATUS replies held back by credits leave with
+       the type of the data beat held behind them.
+   * - Seed 2
+     - 0
+     - ``jq_hash.sv:121``: every context of lane 2 taken as saturated.
+     - Caught by ``tap``: after 15 CLOSEs the run of slot 1 takes a stale way
+       of the first run.
+   * - Seed 2
+     - 18
+     - ``joaquinite.sv:338``: ``bist_check`` held at 0.
+     - Caught by ``tap``: no fail bit is set.
+   * - Seed 2
+     - 21
+     - ``jq_ctx_store.sv:36``: the context store enabled in reset.
+     - Equivalent. The macro reads one row during reset, and the word that
+       reaches the dispatcher after reset is replaced by the read that every
+       use of the store word starts with.
+   * - Seed 2
+     - 28
+     - ``jq_hash.sv:206``: way 3 in range at any distance after the position
+       counter's wrap in lane 1.
+     - Caught by ``tap``: slot 2's bytes, which repeat every 4, take way 3 at
+       distance 16 just after the wrap.
+   * - Seed 2
+     - 29
+     - ``jq_pack.sv:244``: the final block's byte 03 changed at byte 13 in
+       lane 2.
+     - Caught by ``tap``: the CLOSE of slot 3.
+   * - Seed 2
+     - 111
+     - ``jq_match.sv:235``: lane 0 makes a coder item for every command.
+     - Equivalent at the ports. The extra items (MODE) carry no code, flush or
+       payload, and only hold one queue entry for a cycle. No egress line of
+       any run changes.
+
+The three draws, run with ``signoff run signoff/joaquinite.toml --only
+mutants [--seed N]``, gave the counts below of mutants caught, out of 30 over
+all modules and 20 in control logic. The bars are 26 and 14. With the new
+checks the twelve runs take 2.8 s of RTL simulation together, and every run
+passes on the synthesised and the final netlist from all four starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All, before
+     - All, now
+     - Control, before
+     - Control, now
+   * - Default
+     - 26
+     - 27
+     - 20
+     - 20
+   * - Seed 1
+     - 23
+     - 27
+     - 16
+     - 18
+   * - Seed 2
+     - 25
+     - 29
+     - 19
+     - 19
