@@ -77,9 +77,13 @@ proc subtract_boxes {rect boxes} {
 # Signal pins keep their shapes. VDD and VSS are pins on their M8 and M9
 # straps, where the chip's bump connection lands; nothing else is on those
 # layers. M1 to M7 are obstructed over the whole outline, except for a window
-# of one track pitch around each pin, so that a router can reach the pin.
+# of two track pitches around each pin, so that a router can land a via on
+# the pin with its enclosure. One pitch was too little for that in a trial
+# route. The windows hold no other net's metal: the pins are 0.384 um apart,
+# and no cell lies within 2 um of the edge.
 proc write_block_lef {file} {
   global design
+  set window_pitches 2
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set scale [expr {double([$tech getDbUnitsPerMicron])}]
@@ -106,12 +110,12 @@ proc write_block_lef {file} {
       puts $out "    PORT"
       foreach box [$bpin getBoxes] {
         set layer [$box getTechLayer]
-        set pitch [$layer getPitch]
+        set clearance [expr {$window_pitches * [$layer getPitch]}]
         puts $out "      LAYER [$layer getName] ;"
         puts $out [format "        RECT %.3f %.3f %.3f %.3f ;" [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}] [expr {[$box xMax] / $scale}] [expr {[$box yMax] / $scale}]]
         dict lappend windows [$layer getName] [list \
-          [expr {max([$die xMin], [$box xMin] - $pitch)}] [expr {max([$die yMin], [$box yMin] - $pitch)}] \
-          [expr {min([$die xMax], [$box xMax] + $pitch)}] [expr {min([$die yMax], [$box yMax] + $pitch)}]]
+          [expr {max([$die xMin], [$box xMin] - $clearance)}] [expr {max([$die yMin], [$box yMin] - $clearance)}] \
+          [expr {min([$die xMax], [$box xMax] + $clearance)}] [expr {min([$die yMax], [$box yMax] + $clearance)}]]
       }
       puts $out "    END"
     }

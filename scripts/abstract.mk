@@ -28,3 +28,12 @@ abstract_timing:
 	$(ABSTRACT_SETTINGS) ABSTRACT_PART=model $(LAYOUT) scripts/abstract_timing.tcl > $(ABSTRACT_DIR)/model.log 2>&1 || { tail -20 $(ABSTRACT_DIR)/model.log; echo "FAIL: abstract timing"; exit 1; }
 	tail -2 $(ABSTRACT_DIR)/model.log
 	python3 scripts/abstract_timing.py $(ABSTRACT_DIR)/flat.txt $(ABSTRACT_DIR)/model.txt $(ABSTRACT_LIBERTY)
+
+# Trial route from a larger die to every signal pin of the LEF
+ROUTE_DIR ?= $(BUILD_DIR)/abstract_route
+ROUTE_LEF ?= $(ABSTRACT_LEF)
+.PHONY: abstract_route
+abstract_route: $(ROUTE_LEF)
+	mkdir -p $(ROUTE_DIR)
+	ROUTE_LEF=$(ROUTE_LEF) ROUTE_DIR=$(ROUTE_DIR) $(LAYOUT) scripts/abstract_route.tcl > $(ROUTE_DIR)/route.log 2>&1; status=$$?; \
+	  tail -1 $(ROUTE_DIR)/route.log; exit $$status
