@@ -255,11 +255,25 @@ Idle draws 5.0% and one lane 36.3% of the full-load standard-cell power
 Scan and TAP
 ------------
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 3,464 or 3,465 flops
-each, with every core flop on a chain. The chains invert an odd number of
-times or an even one depending on the chain, because the kit's scan flop has
-only an inverted output; ``scripts/scan_chains.py`` shifts a pattern through
-each and reports the inversion. In shift, set ``scan_en`` and ``test_mode``
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, with every core
+flop on a chain. The kit's scan flop has only an inverted output, so a chain
+passes the pattern inverted or not by the parity of its inversions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Pattern at ``scan_out``
+   * - 0 and 4
+     - 3,464
+     - as shifted in
+   * - 1, 2, 3, 5, 6 and 7
+     - 3,465
+     - inverted
+
+``make scan_chains CHECK_STAGE=6_final`` traces every chain in the final
+netlist and shifts a pattern through it. In shift, set ``scan_en`` and ``test_mode``
 high and clock ``clk`` at up to 100 MHz. TAP flops are not on the chains.
 The TAP has a 4-bit instruction register that captures ``0001``, and the
 instructions EXTEST and SAMPLE/PRELOAD (both act as BYPASS), IDCODE

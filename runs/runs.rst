@@ -81,3 +81,13 @@ violations, and cells leave out taps and fill.
      - 0
      - 88,803
      - grid.rst
+   * - Clean checkout, make signoff
+     - 2916a14 (flow bd7c8e8)
+     - 6_final, views, sign-off
+     - +80.5
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 88,803
+     - closure.rst
