@@ -198,7 +198,7 @@ def check():
                         help="four-state simulator command for a netlist, with {files}, {top} and {seed} in it")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default="build/checks/idle_srams")
-    parser.add_argument("--bench-builder", required=True, help="command that builds the RTL bench into a binary")
+    parser.add_argument("--bench-builder", help="command that builds the RTL bench into a binary; needed without --netlist")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for the build and for each run")
     arguments = parser.parse_args()
@@ -214,8 +214,10 @@ def check():
     # Build or prepare the simulation
     if arguments.netlist:
         command = prepare_netlist(arguments, design_json)
-    else:
+    elif arguments.bench_builder:
         command = build_rtl(arguments, design_json)
+    else:
+        raise netlist.ReadError("the RTL check needs --bench-builder")
 
     # Run and judge each workload
     passed = True
