@@ -1,0 +1,112 @@
+Joaquinite-CMP 1.0
+==================
+
+Release 1.0 of ``joaquinite`` is the hard block that the chip places between
+the flow classifier (west) and the crypto pipeline (east). It is 237.33 x
+307.26 um on ASAP7, runs at 909 ps (1.1 GHz) and compresses at least 2.85
+input bytes per cycle with twelve contexts active. The release commit is
+4c33108, tagged ``v1.0``.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release
+commit built the block from its sources and ran the whole sign-off with the
+release bars. It ended in SIGNOFF PASS: 30 checks pass, among them the
+comparison with the locked limits, the record of the main figures and the
+fault entries, and nothing is pending. The run record is
+``runs/release.rst``.
+
+The same command stopped one of the project's own checks, the idle-SRAM
+check of the final netlist, on its arguments, so it ended with exit 1. Commit
+6cfe5d2 fixes the script, and the check passed on the release build. Take
+the script from that commit or later when you repeat the run.
+
+Views
+-----
+
+``make signoff`` writes the views into ``build/views/`` of the checkout. The
+integration notes list each file and how to use it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - GDS
+     - ``joaquinite.gds``
+   * - LEF
+     - ``joaquinite.lef``
+   * - Liberty
+     - ``joaquinite_slow.lib``, ``joaquinite_typical.lib``,
+       ``joaquinite_fast.lib``
+   * - Netlist
+     - ``joaquinite.v``
+   * - SPEF
+     - ``joaquinite_slow.spef``, ``joaquinite_typical.spef``,
+       ``joaquinite_fast.spef``
+   * - SDC
+     - ``joaquinite_func.sdc``, ``joaquinite_shift.sdc``,
+       ``joaquinite_mbist.sdc``
+
+The slow Liberty and the LEF, timed between registers at the ports, give each
+port group's slack within 2.8 ps of the flat block. A trial route reaches all
+318 signal pins of the LEF without a violation.
+
+What you must arrange
+---------------------
+
+- Balance the clock against the block's mean latency: 308.5 ps at SS,
+  238.0 ps at TT and 199.1 ps at FF, with at most 50.3 ps of spread.
+- Land the bumps as the drop analysis assumed: 5 x 6 at 50 um pitch from
+  (18.665, 28.63) um, 16 um pads over the M8 and M9 strap pairs. The block
+  uses 1.24% of the 3% static drop at 1.25 times full load.
+- Apply the 5% cell-delay derates to the block's Liberty instance, and give
+  the outputs their outside load only.
+- Reset the egress receiver's credit count with the same ``rst_n``.
+- Keep your routing off M1 to M7 over the outline.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Throughput, full load
+     - 2.886 bytes per cycle
+   * - Setup at SS, hold at FF
+     - +91.5 ps, +2.1 ps
+   * - Clock insertion, skew (SS, TT, FF)
+     - 323.3, 252.4, 214.5 ps; 50.3, 40.7, 38.0 ps
+   * - Power, full load, one lane, idle
+     - 117.06, 51.31, 18.75 mW (standard cells 65.25, 23.71, 3.26 mW)
+   * - Static drop at full load, VDD and VSS
+     - 0.99% and 0.92%
+   * - Cells, synthesis and routed
+     - 78,168 and 88,803
+
+Known weaknesses
+----------------
+
+- The SRAM macros have a typical-only timing view, no layout and no power
+  model beyond their Liberty. Every SRAM path at SS and FF, the thinnest hold
+  check (+1.8 ps at a window macro's write data at FF), the power and the
+  drop are estimates. The 256x64 macro's Liberty gives 3.1 mW, twice the
+  specification's 1.5 mW.
+- Hold at FF is +2.1 ps, with the 10 ps hold uncertainty inside.
+- The drop analysis assumes a 16 um bump pad. With one feed point per bump
+  the estimate is 1.46%.
+- The power analysis counts no glitches, and the drop analysis is static.
+  Current density is not judged.
+- The timing abstract was compared with the flat block at SS in the
+  functional mode only.
+- DRC runs on 149 of the die's 744 windows a draw. Three draws passed.
+  Sixteen rules that stock blocks break are not judged. ASAP7 has no LVS
+  deck, so LVS traces metal to the cells' pins and extracts no device.
+- Mutants that no check at the ports can reach stay as survivors, listed in
+  the review record.
+- The memory BIST's fault entries fail the RTL bench. On the final netlist
+  a stuck cell in the context store or in a hash bank sets exactly that
+  macro's fail bit; the window macros' model has no such switch.

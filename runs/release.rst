@@ -1,0 +1,245 @@
+Release 1.0 run
+===============
+
+Commit 4c33108 was cloned beside the folder of locked limits, with
+``build/`` pointing at an empty folder, and
+``make signoff SIGNOFF_FLAGS=--release`` ran there from 22:34 to 00:23: the
+flow to GDS and views by 22:45, the whole sign-off run with ``--release``
+(``-j 8``) with the ``one_lane`` and ``idle`` power runs beside it, then the
+project's own checks. Every layout stage wrote the same DEF as the closure
+run (``6_final`` 6b013e284793).
+
+Verdict
+-------
+
+signoff run signoff/joaquinite.toml --release -j 8, signoff 1.6d, blank lines and the
+figures line removed::
+
+   signoff 1.6d: joaquinite (block, asap7); logs in build/signoff/joaquinite
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 74 s
+   PASS  design       14 of 14 items passed, 76 s
+   PASS  bench        16 of 16 items passed, 100 s
+   PASS  structure    6 of 6 items passed, 101 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     5 of 5 items passed, 213 s
+           note: 4 points in constant functions, or in code that constants switch off, are not counted
+           note: 2 of 897 points left out, in jq_sram_256x256: Only a macro that returns a wrong bit sets the fail bit. The fault entries with a stuck bit in a window macro show it set.
+           note: 2 of 897 points left out, in jq_sram_256x64: Only a macro that returns a wrong bit sets the fail bit. The fault entries with a stuck bit in a hash bank and in the context store show it set.
+   PASS  crossings    10 of 10 items passed, 363 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: other/rst_n, other/trst_n
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  equiv        6 of 6 items passed, 534 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  rtl          6 of 6 items passed, 578 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  grid         7 of 7 items passed, 662 s
+   PASS  lvs          7 of 7 items passed, 1196 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram_256x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  placement    4 of 4 items passed, 1807 s
+   PASS  macros       11 of 11 items passed, 1848 s
+   PASS  gatesim      24 of 24 items passed, 2427 s
+   PASS  parasitics   3 of 3 items passed, 2532 s
+   PASS  electrical   19 of 19 items passed, 2532 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  corners      14 of 14 items passed, 2538 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  slack        63 of 63 items passed, 2542 s
+           note: paths that touch fakeram7_256x256, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  power        4 of 4 items passed, 2575 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: activity is counted from 242.476 to 14606.3 ns of the run's 14788.3
+           note: the power of fakeram_256x64, fakeram7_256x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  drc          3 of 3 items passed, 3588 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram_256x64
+           note: the deck ran on 149 of the die's 744 windows; --seed draws others
+           note: 169426 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 3626 s
+           note: survivor 7 (all): rtl/jq_dispatch.sv:471: bit 22 of the value after 'end else if (close_issue & held_target[i]) begin' stuck at 0 in 'if (bind_issue & held_target[i]) begin', in the logic of u_dispatch.ctx_bytes (Yosys's $mux, pin A, bit 22 of 32)
+           note: survivor 11 (all): rtl/jq_ctx_store.sv:47: bit 3 of the value after 'if (init_active) begin' inverted, in the logic of u_ctx_store.ram_addr (Yosys's $mux, pin Y, bit 3 of 8)
+           note: survivor 22 (all): rtl/jq_icg.sv:10: g_lane[0].u_icg.test_enable stuck at 1 at pin SE of g_lane[1].u_icg.u_cell
+   PASS  exceptions   3 of 3 items passed, 3930 s
+   PASS  constrained  26 of 26 items passed, 3931 s
+           note: timed by set_max_delay alone, with no port budget: rst_n, trst_n
+   PASS  clocks       24 of 24 items passed, 3931 s
+   PASS  sdc          30 of 30 items passed, 3932 s
+   PASS  ir           2 of 2 items passed, 4360 s
+           note: static, with ideal supplies: VDD at the 135 points of power.sources; VSS at the 135 points of power.sources
+   PASS  routing      6 of 6 items passed, 5496 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+           note: the design's goal.claimed (2.85) is not judged; this run gives 2.886
+   PASS  faults       3 of 3 items passed, 98 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS joaquinite: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release bars passed with nothing open: ``signoff/pending`` is empty,
+``lock`` compared the locked limits, and ``record`` found all 30 figures
+within 2% of ``runs/signoff.csv``.
+
+Own checks
+----------
+
+From the same ``make signoff``::
+
+   PASS clock tree at slow: max insertion delay 323.3 ps (limit 350), skew 50.3 ps (limit 80)
+   PASS clock tree at typical: max insertion delay 252.4 ps (limit 350), skew 40.7 ps (limit 80)
+   PASS clock tree at fast: max insertion delay 214.5 ps (limit 350), skew 38.0 ps (limit 80)
+   equivalence PASS: 6_final equals the RTL (47 s)
+   scan_chains PASS: 8 chains of 3464 to 3465 flops shift the pattern through, 27718 scan flops in all
+   four_state PASS: all 8 control outputs known at every edge after reset, through traffic and a TAP walk
+   gated_flops PASS: 98.6% of 27785 flops are behind clock gates (target at least 90%)
+   vt_mix PASS: SLVT on 0.0% of 88803 standard cells (target at most 35%)
+   idle_srams PASS: no macro of an idle lane was enabled after initialisation in the RTL (lanes 1 and 2 in one_lane, all in idle)
+   idle_srams.py: error: the following arguments are required: --bench-builder
+   idle_srams FAIL: cannot run: wrong arguments
+   power_ratios PASS: standard-cell power idle 5.0% (at most 15%), one lane 36.3% (at most 45%) of full load
+   bump_sources PASS: VDD 135 points agree; VSS 135 points agree
+   PASS: every group's abstract slack is within its margin of the flat slack
+   PASS: all 318 signal pins of build/views/joaquinite.lef reached, no violation
+
+``make signoff`` therefore ended with exit 1. The netlist check of the idle
+SRAMs did not run: at 4c33108 ``scripts/idle_srams.py`` required the RTL
+bench's build command even when it checks a netlist, which does not use it.
+Commit 6cfe5d2 asks for it only for the RTL, and
+``make idle_srams_netlist CHECK_STAGE=6_final`` at 6cfe5d2 on the same build
+then passed::
+
+   one_lane: BENCH PASS in 4.5 s
+     scan_en and scan_in held at 0 in all 8765 cycles
+     lane 0 hash bank A     enabled in   8000 cycles after and  256 during initialisation, unknown in     0  busy lane
+     lane 0 even window     enabled in   6764 cycles after and    0 during initialisation, unknown in     0  busy lane
+   idle: BENCH PASS in 2.5 s
+   idle_srams PASS: no macro of an idle lane was enabled after initialisation in build/checks/6_final.v (lanes 1 and 2 in one_lane, all in idle)
+
+Slack by endpoint class (``make timing_classes``) equals the closure run's
+table in ``runs/closure.rst``.
+
+Timing abstract against the flat block
+--------------------------------------
+
+``make abstract_timing`` times the final layout flat at SS with the slow SPEF
+and ``constraints/func.sdc``, then instances the slow Liberty and the LEF in
+a generated top with a register at each functional port. Each launch
+register's clock-to-output delay and each capture register's setup and hold
+are set so that the outside of every path ends exactly where the port budget
+puts it, and a BUFx4 drives every input and 10 fF loads every output, as the
+budgets state. The margin of each group is the Liberty tables' interpolation
+error plus 5 ps for what one cell cannot hold (one arc per pin, one lumped
+pin capacitance, pins that switch together).
+
+::
+
+   group           check  ports    flat ps  abstract ps  difference ps  margin ps
+   ingress inputs  setup    145     104.79       105.04           0.26       6.27 ok
+   ingress inputs  hold     145      39.56        39.58           0.02       6.27 ok
+   in_ready        setup      1     357.20       357.12          -0.08       6.23 ok
+   in_ready        hold       1      67.83        68.07           0.25       6.23 ok
+   egress outputs  setup    145     123.35       123.20          -0.15       7.15 ok
+   egress outputs  hold     145      58.63        58.92           0.29       7.15 ok
+   out_credit      setup      1     103.79       103.03          -0.75       6.17 ok
+   out_credit      hold       1      46.33        47.54           1.20       6.17 ok
+   TAP inputs      setup      2   11598.71     11601.35           2.63       6.29 ok
+   TAP inputs      hold       2     127.27       125.93          -1.34       6.29 ok
+   TAP outputs     setup      2    1662.47      1660.74          -1.74       5.72 ok
+   TAP outputs     hold       2   10230.42     10233.15           2.73       5.72 ok
+   PASS: every group's abstract slack is within its margin of the flat slack
+
+Only the slow corner in the functional mode was compared.
+
+With the fast Liberty given as the slow one, all 12 rows fail (for example
+egress outputs, setup, 244.20 ps against a margin of 6.69 ps).
+
+``make abstract_route`` places the block from its LEF in a die 25 um larger
+on every side and routes a join to each signal pin. All 318 signal pins were reached with no violation. With windows
+of one track pitch around the pins the router left 636 metal spacing
+violations, and with the layout tool's default abstract 2, so the windows are
+two pitches wide.
+
+Memory BIST on the final netlist
+--------------------------------
+
+The ``mbist`` run passes on the final netlist from three random starts and
+from all ones (sign-off ``gatesim``). From the first random start::
+
+   BIST 0 at cycle 2230: request written
+   BIST 0 passed at cycle 9102 after 6872 cycles, 9 reads saw it busy
+   phase 0 complete at cycle 9102: 178 beats and 2749 bytes checked
+   BIST 1 at cycle 11089: request written, a core reset will follow
+   core reset 0 at cycle 12028, 0.1 period after the edge: 191 beats taken, receiver holds 4
+   BIST abort read and cleared at cycle 13788
+   phase 2 complete at cycle 14630: 170 beats and 2645 bytes checked
+   BENCH PASS
+
+The sign-off's ``faults`` check plants the three fault entries in the RTL
+bench's macro models, and each fails the ``mbist`` run with the fail bit of
+its macro::
+
+   mbist_window_odd_lane2: BENCH FAIL MBIST_STATUS 0x8002: fail bits 1000000000000
+   mbist_context_store: BENCH FAIL MBIST_STATUS 0x000a: fail bits 0000000000001
+   mbist_hash_bank_b_lane2: BENCH FAIL MBIST_STATUS 0x0202: fail bits 0000001000000
+
+On the final netlist, the sign-off's bench binary of the ``tap`` run was run
+again with the stuck cell in three macros in turn. The BIST named exactly the
+faulty macro each time (bit 1 is done, bits 15:3 the fail bits)::
+
+   +stuck_cell=u_ctx_store.u_ram.u_macro                  MBIST_STATUS 0x000a
+   +stuck_cell=g_lane[0].u_lane.u_hash.u_bank_a.u_macro   MBIST_STATUS 0x0012
+   +stuck_cell=g_lane[2].u_lane.u_hash.u_bank_b.u_macro   MBIST_STATUS 0x0202
+
+The window macros' model has no stuck-cell switch, so their fault entry was
+run on the RTL only.
+
+Delivered figures
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Power, full load
+     - 117.06 mW: 65.25 mW standard cells (56%), 51.82 mW SRAMs
+     - whole run, ``power``
+   * - Power, one lane
+     - 51.31 mW: 23.71 mW standard cells, 27.60 mW SRAMs
+     - ``--only power -D workload=one_lane``
+   * - Power, idle
+     - 18.75 mW: 3.26 mW standard cells, 15.49 mW SRAMs
+     - ``--only power -D workload=idle``
+   * - Standard-cell ratios
+     - idle 5.0%, one lane 36.3% of full load
+     - ``make power_ratios``
+   * - Static drop at full load
+     - VDD 0.99% (6.9 mV), VSS 0.92%
+     - whole run, ``ir``
+   * - Static drop at 1.25 times full load
+     - VDD 1.24%, VSS 1.15% (limit 3%)
+     - the full-load drop times 1.25, since a static drop with ideal
+       supplies is linear in the current
+   * - Clock insertion delay, max (SS, TT, FF)
+     - 323.3, 252.4, 214.5 ps
+     - ``make clock_report``
+   * - Clock skew, SRAM pins included (SS, TT, FF)
+     - 50.3, 40.7, 38.0 ps
+     - ``make clock_report``
+   * - SRAM clock pins (SS, TT, FF)
+     - 273.0 to 289.3, 211.7 to 224.5, 176.5 to 189.2 ps
+     - ``make clock_report``
+   * - Setup at SS, hold at FF
+     - +91.5 ps, +2.1 ps
+     - whole run, ``slack``
+
+Every power figure comes from the bench's activity on the final netlist at
+the typical corner. The SRAMs' part is what their Liberty gives, plus
+1.81 mW for each 256x256 macro to reach the specification's 5 mW, so power
+and drop are estimates.
