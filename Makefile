@@ -88,6 +88,15 @@ $(LAYOUT_DIR)/reports/classes_%.txt: $(LAYOUT_DIR)/6_final.odb scripts/timing_cl
 	BUILD_DIR=$(BUILD_DIR) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_REPORT=$@.new $(LAYOUT) scripts/timing_classes.tcl > $(LOG_DIR)/classes_$*.log 2>&1; status=$$?; \
 	tail -1 $(LOG_DIR)/classes_$*.log; if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
 
+# Hold buffers by the class of the pins they serve, on the final layout
+HOLD_REPORT := $(LAYOUT_DIR)/reports/hold_buffers.txt
+.PHONY: hold_buffers
+hold_buffers: $(HOLD_REPORT)
+	cat $(HOLD_REPORT)
+$(HOLD_REPORT): $(LAYOUT_DIR)/6_final.odb scripts/hold_buffers.tcl
+	BUILD_DIR=$(BUILD_DIR) HOLD_REPORT=$@.new $(LAYOUT) scripts/hold_buffers.tcl > $(LOG_DIR)/hold_buffers.log 2>&1; status=$$?; \
+	tail -1 $(LOG_DIR)/hold_buffers.log; if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
+
 # Hand-off views: LEF, netlist and SDC per mode, then SPEF and Liberty per corner, and the GDS
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_FILES := $(VIEW_DIR)/joaquinite.lef $(foreach corner,$(CORNERS),$(VIEW_DIR)/joaquinite_$(corner).lib) $(VIEW_DIR)/joaquinite.gds
@@ -124,7 +133,7 @@ signoff_whole:
 signoff_power_%:
 	$(SIGNOFF) run signoff/joaquinite.toml --only power -D workload=$* -j 2 --out $(POWER_REPORT_DIR)/$* > $(BUILD_DIR)/signoff_power_$*.log 2>&1; \
 	  status=$$?; grep -v '^ *$$' $(BUILD_DIR)/signoff_power_$*.log | tail -2; exit $$status
-signoff_scripts: clock_report timing_classes equivalence scan_chains four_state gated_flops vt_mix idle_srams idle_srams_netlist power_ratios bump_sources abstract_timing abstract_route
+signoff_scripts: clock_report timing_classes hold_buffers equivalence scan_chains four_state gated_flops vt_mix idle_srams idle_srams_netlist power_ratios bump_sources abstract_timing abstract_route
 
 # Constraints and taps on the placed design
 early: $(LAYOUT_DIR)/3_3_place.odb
