@@ -145,6 +145,7 @@ include scripts/checks.mk
 include tools/equivalence.mk
 include tools/hierarchy.mk
 include scripts/abstract.mk
+include scripts/sram_budget.mk
 
 # Reference model tests
 .PHONY: model_tests function ci
