@@ -293,3 +293,89 @@ following are estimates rather than sign-off figures:
   for the 256x256 macros, and with it the drop analysis;
 - DRC and LVS inside the macros, which are black boxes taken as their LEF
   pins.
+
+SRAM timing budget
+------------------
+
+The block closes with the kit's typical-only SRAM views under a 10% cell
+derate (0.90 early, 1.10 late), while the kit's cells are about 1.45 times
+slower at SS than at TT. When you replace the two macro types with compiled
+views, each view must meet the figures below at its corner for the block to
+close as laid out. They are estimates from the typical-only views, not
+sign-off figures.
+
+``make sram_budget`` made them (commit 88f5f72) from the release 1.0 layout
+(``6_final.def``, sha256 prefix ``6b013e284793``) with the slow and fast SPEF
+files of ``build/views/``, in the functional and memory BIST modes, which give
+the same figures. It writes ``build/sram_budget/budget.txt``, with each
+instance's slack and the worst pin of each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro type
+     - Corner
+     - Clock to output, most (ps)
+     - Clock to output, least (ps)
+     - Setup at the inputs, most (ps)
+     - Hold at the inputs, most (ps)
+     - Clock pin arrival (ps)
+   * - ``fakeram7_256x256`` (6 window macros)
+     - SS
+     - 421.7 (383.4)
+     - 52.9 (58.8)
+     - 160.2
+     - 107.4
+     - 251.6 to 304.7
+   * - ``fakeram7_256x256``
+     - FF
+     - 640.8 (582.5)
+     - 37.5 (41.6)
+     - 498.7
+     - 51.8
+     - 162.5 to 196.1
+   * - ``fakeram_256x64`` (6 hash banks, context store)
+     - SS
+     - 494.6 (449.6)
+     - 56.7 (63.0)
+     - 260.7
+     - 123.0
+     - 253.2 to 312.2
+   * - ``fakeram_256x64``
+     - FF
+     - 673.4 (612.2)
+     - 37.8 (42.0)
+     - 530.0
+     - 56.9
+     - 164.0 to 203.7
+
+How to read the table:
+
+- The timer now uses a clock to output of 239.8 ps on read setup paths (the
+  view's 218 ps times 1.10) and 196.2 ps on read hold paths (218 ps times
+  0.90), and 50 ps setup and hold checks at every input, which the derate
+  does not touch.
+- The most clock to output is the value used now plus the worst read-path
+  setup slack; the least is the value used now less the worst read-path hold
+  slack. The first figure is what the timer may use, that is, the view's own
+  value if you drop the macro derate for a real corner view. The figure in
+  brackets is the view's own value if the sign-off keeps the derate on it.
+- The most setup and hold are the 50 ps used now plus the worst setup slack
+  and hold slack at the inputs (address, chip enable, write enable and write
+  data; the macros have no mask pins).
+- The clock pin arrival is the early to late arrival at the SRAM clock pins,
+  with the block's 5% derates on the clock cells. The budget assumes it.
+
+The binding figures are the SS clock to output and setup, and the FF hold.
+Hold at the inputs of the window macros has 1.8 ps to spare at FF (write data
+of lane 2's odd macro), so a compiled FF view whose hold check is above
+51.8 ps there needs hold repair. The worst read paths at SS end at the memory
+BIST compare registers (``fail``), so BIST at speed sets the access time
+budget.
+
+The figures hold only for the same macro outlines and pin positions, the same
+input pin capacitance (5 fF) and clock pin capacitance (25 fF), and the same
+output slew and load behaviour as the kit's views. A view with other pin
+loads changes the slews and delays of the cells around it, and a view whose
+arcs depend on slew changes the figures too: rerun ``make sram_budget`` with
+the new views.
