@@ -1,10 +1,10 @@
 """Timing abstract against the flat block
 
-scripts/abstract_timing.tcl writes the slacks of each functional port in the
-flat timing (flat.txt) and at the block's pins in a top that instances its
-Liberty view (model.txt). This script takes the worst setup and hold slack of
-each port group on both sides and fails when they differ by more than the
-group's margin.
+For each corner and mode, scripts/abstract_timing.tcl writes the slacks of
+each functional port in the flat timing (flat.txt) and at the block's pins in
+a top that instances its Liberty view (model.txt). This script takes the worst
+setup and hold slack of each port group on both sides and fails when they
+differ by more than the group's margin in any corner or mode.
 
 The margin of a group is the Liberty interpolation error of its pins plus
 5 ps. The interpolation error is estimated from the model's own tables: the
@@ -18,9 +18,19 @@ capacitance where the flat timing sees the resistance of the wire behind the
 pin (the tck driver's delay grows by 4 ps), and it cannot know which inputs
 switch together, which the timer warns of as STA-3792.
 
+The same estimate holds at TT and FF. There the interpolation error of the
+port groups is 0.69 to 1.82 ps (TT) and 0.37 to 1.69 ps (FF), against 0.72 to
+2.15 ps at SS, and the largest difference of any row is 2.88 ps (TAP outputs
+hold at TT), within the 5 ps alone. The input slews at the ports reach 45 ps
+at SS, 31 ps at TT and 23 ps at FF in the flat timing, and the loads are the
+same at every corner, so the reach of the tables above covers all three.
+
 Seen to fail: with build/views/joaquinite_fast.lib given as the slow Liberty,
 every row failed, with differences of 12.3 to 244.2 ps against margins of 5.4
 to 6.7 ps.
+Seen to fail at FF: with build/views/joaquinite_slow.lib given as the fast
+Liberty, all 24 rows of the fast corner failed, with differences of 12.20 to
+244.52 ps against margins of 5.72 to 7.15 ps.
 """
 
 import argparse
@@ -115,19 +125,14 @@ def interpolation_errors(path, cell):
     return errors
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("flat", help="slacks and outside times of the flat timing")
-    parser.add_argument("model", help="slacks at the block's pins in the top")
-    parser.add_argument("liberty", help="the block's Liberty view that the top used")
-    parser.add_argument("--cell", default="joaquinite")
-    args = parser.parse_args()
-
-    # Read both sides and the model's tables
-    flat = read_fields(args.flat)
-    model = read_fields(args.model)
-    errors = interpolation_errors(args.liberty, args.cell)
-    print(f"Comparing {len(flat)} ports of {args.flat} with {args.model}")
+def compare(corner, mode, folder, liberty, cell):
+    """Compare one corner and mode, returning its rows and failures."""
+    flat_path = f"{folder}/flat.txt"
+    model_path = f"{folder}/model.txt"
+    flat = read_fields(flat_path)
+    model = read_fields(model_path)
+    errors = interpolation_errors(liberty, cell)
+    print(f"{corner} {mode}: comparing {len(flat)} ports of {flat_path} with {model_path} ({liberty})")
 
     # Take the worst slack of each group on each side
     rows = []
@@ -135,11 +140,11 @@ def main():
     for group, label in GROUPS:
         ports = [name for name, fields in flat.items() if fields.get("group") == group]
         if not ports:
-            failed.append(f"{label}: no ports in {args.flat}")
+            failed.append(f"{corner} {mode} {label}: no ports in {flat_path}")
             continue
         missing = [name for name in ports if name not in errors]
         if missing:
-            failed.append(f"{label}: {missing[0]} is not a pin of {args.cell} in {args.liberty}")
+            failed.append(f"{corner} {mode} {label}: {missing[0]} is not a pin of {cell} in {liberty}")
             continue
         margin = max(errors[name] for name in ports) + EXTRA_PS
         for key, check in CHECKS:
@@ -147,24 +152,44 @@ def main():
                 flat_slack = min(float(flat[name][key]) for name in ports)
                 model_slack = min(float(model[name][key]) for name in ports)
             except (KeyError, ValueError) as error:
-                failed.append(f"{label} {check}: no slack ({error})")
+                failed.append(f"{corner} {mode} {label} {check}: no slack ({error})")
                 continue
             difference = model_slack - flat_slack
-            verdict = "ok" if abs(difference) <= margin else "FAIL"
-            rows.append((label, check, len(ports), flat_slack, model_slack, difference, margin, verdict))
-            if verdict != "ok":
-                failed.append(f"{label} {check}: difference {difference:.2f} ps beyond {margin:.2f} ps")
+            verdict = "PASS" if abs(difference) <= margin else "FAIL"
+            rows.append((corner, mode, label, check, len(ports), flat_slack, model_slack, difference, margin, verdict))
+            if verdict != "PASS":
+                failed.append(f"{corner} {mode} {label} {check}: difference {difference:.2f} ps beyond {margin:.2f} ps")
+    return rows, failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument(
+        "--run", nargs=4, action="append", required=True, metavar=("CORNER", "MODE", "FOLDER", "LIBERTY"),
+        help="a corner and mode, the folder of its flat.txt and model.txt, and the Liberty view that the top used",
+    )
+    parser.add_argument("--cell", default="joaquinite")
+    args = parser.parse_args()
+
+    # Compare each corner and mode
+    rows = []
+    failed = []
+    for corner, mode, folder, liberty in args.run:
+        run_rows, run_failed = compare(corner, mode, folder, liberty, args.cell)
+        rows += run_rows
+        failed += run_failed
 
     # Print the table
-    header = ("group", "check", "ports", "flat ps", "abstract ps", "difference ps", "margin ps", "")
-    print(f"{header[0]:<15} {header[1]:<6} {header[2]:>5} {header[3]:>10} {header[4]:>12} {header[5]:>14} {header[6]:>10}")
-    for label, check, count, flat_slack, model_slack, difference, margin, verdict in rows:
-        print(f"{label:<15} {check:<6} {count:>5} {flat_slack:>10.2f} {model_slack:>12.2f} {difference:>14.2f} {margin:>10.2f} {verdict}")
+    print(f"{'corner':<8} {'mode':<6} {'group':<15} {'check':<6} {'ports':>5} {'flat ps':>10} {'abstract ps':>12} "
+          f"{'difference ps':>14} {'margin ps':>10}")
+    for corner, mode, label, check, count, flat_slack, model_slack, difference, margin, verdict in rows:
+        print(f"{corner:<8} {mode:<6} {label:<15} {check:<6} {count:>5} {flat_slack:>10.2f} {model_slack:>12.2f} "
+              f"{difference:>14.2f} {margin:>10.2f} {verdict}")
     if failed:
         for reason in failed:
             print(f"FAIL: {reason}")
         return 1
-    print("PASS: every group's abstract slack is within its margin of the flat slack")
+    print(f"PASS: all {len(rows)} rows have the abstract slack within the margin of the flat slack")
     return 0
 
 

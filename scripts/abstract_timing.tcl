@@ -1,21 +1,33 @@
 # Timing abstract against the flat block
 
-# make abstract_timing runs this script twice from the repository root, each
-# time in a layout session of its own. ABSTRACT_PART=flat times the final
-# layout with the slow parasitics and the functional constraints, and writes
-# each functional port's slacks and the times that its budget puts outside the
-# block. ABSTRACT_PART=model instances the block's slow Liberty and LEF in a
-# top netlist with a register at each functional port, times it, and writes
-# the slacks at the block's pins. scripts/abstract_timing.py compares them.
+# make abstract_timing runs this script twice for each corner and mode, from
+# the repository root, each time in a layout session of its own.
+# ABSTRACT_CORNER names the corner (slow, typical, fast) and ABSTRACT_MODE the
+# mode (func, mbist). ABSTRACT_PART=flat times the final layout with that
+# corner's cells and parasitics and that mode's constraints, and writes each
+# functional port's slacks and the times that its budget puts outside the
+# block. ABSTRACT_PART=model instances the block's Liberty of that corner and
+# its LEF in a top netlist with a register at each functional port, built from
+# the kit's LVT cells of the corner, times it with the mode's clocks, and
+# writes the slacks at the block's pins. scripts/abstract_timing.py compares
+# them.
+#
+# The Liberty views are written from the functional constraints only. The
+# memory BIST constraints give the functional ports the same clocks, budgets,
+# case values and derates, so the same view is compared with the flat block in
+# that mode too. Scan shift is not compared. Its constraints time scan_in and
+# scan_out at a 4 ns budget against a 10 ns clock and hold scan_en at 1, while
+# the views have no check at scan_in, so shift is timed from the netlist, the
+# SPEF and the shift SDC.
 #
 # The outside registers take their clock straight from the clock ports, and
 # the script sets each launch register's clock-to-output delay and each
 # capture register's setup and hold values so that the outside of every path
-# ends exactly where the flat timing puts it: the port's budget in
-# constraints/func.sdc, counted from the clock arrival at the same reference
-# register. The BUFx4 before each block input, like the driving cell of the
-# flat constraints, adds only the delay that its load causes, because an
-# unloaded copy of it, driven from the same pin, takes the rest off the launch
+# ends exactly where the flat timing puts it: the port's budget in the mode's
+# constraints, counted from the clock arrival at the same reference register.
+# The BUFx4 before each block input, like the driving cell of the flat
+# constraints, adds only the delay that its load causes, because an unloaded
+# copy of it, driven from the same pin, takes the rest off the launch
 # register's delay.
 #
 # Seen to fail: make abstract_timing with the fast Liberty given as the slow
@@ -23,14 +35,34 @@
 # twelve rows, with differences from 12.3 ps (out_credit setup) to 244.2 ps
 # (egress setup) against margins of 5.4 to 6.7 ps, and exited 2. The check of
 # the outside times below failed, by 398.9 ps, while the cell derates still
-# applied to the launch registers' set delays.
+# applied to the launch registers' set delays. With the corners and modes of
+# this script, make abstract_timing ABSTRACT_CORNERS=slow
+# ABSTRACT_LIBERTY_slow=build/views/joaquinite_fast.lib printed FAIL for all
+# 24 rows (func and mbist), with differences of 12.25 to 244.20 ps against
+# margins of 5.37 to 6.69 ps, and exited 2.
+#
+# Seen to fail at FF: make abstract_timing ABSTRACT_CORNERS=fast
+# ABSTRACT_LIBERTY_fast=build/views/joaquinite_slow.lib printed FAIL for all
+# 24 rows, with differences from -12.20 ps (out_credit setup) to -244.52 ps
+# (egress setup) against margins of 5.72 to 7.15 ps, and exited 2. With the
+# typical Liberty given as the fast one, 11 of the 12 func rows failed, by
+# 20.60 to 88.84 ps; out_credit setup differed by only -2.70 ps and passed.
 source flow/common.tcl
 set part $::env(ABSTRACT_PART)
+set corner [expr {[info exists ::env(ABSTRACT_CORNER)] ? $::env(ABSTRACT_CORNER) : "slow"}]
+set mode [expr {[info exists ::env(ABSTRACT_MODE)] ? $::env(ABSTRACT_MODE) : "func"}]
+if {$corner ni {slow typical fast}} {
+  error "ABSTRACT_CORNER must be slow, typical or fast, not $corner"
+}
+if {$mode ni {func mbist}} {
+  error "ABSTRACT_MODE must be func or mbist, not $mode: the Liberty views hold no other mode"
+}
+set mode_sdc constraints/$mode.sdc
 set out_dir [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "$build_dir/abstract_timing"}]
 set view_dir $build_dir/views
 set database [expr {[info exists ::env(ABSTRACT_DATABASE)] ? $::env(ABSTRACT_DATABASE) : "$layout_dir/6_final.odb"}]
-set spef [expr {[info exists ::env(ABSTRACT_SPEF)] ? $::env(ABSTRACT_SPEF) : "$view_dir/${design}_slow.spef"}]
-set liberty [expr {[info exists ::env(ABSTRACT_LIBERTY)] ? $::env(ABSTRACT_LIBERTY) : "$view_dir/${design}_slow.lib"}]
+set spef [expr {[info exists ::env(ABSTRACT_SPEF)] ? $::env(ABSTRACT_SPEF) : "$view_dir/${design}_$corner.spef"}]
+set liberty [expr {[info exists ::env(ABSTRACT_LIBERTY)] ? $::env(ABSTRACT_LIBERTY) : "$view_dir/${design}_$corner.lib"}]
 set lef [expr {[info exists ::env(ABSTRACT_LEF)] ? $::env(ABSTRACT_LEF) : "$view_dir/$design.lef"}]
 set flat_file $out_dir/flat.txt
 set model_file $out_dir/model.txt
@@ -57,36 +89,37 @@ proc timing_value {object property} {
   return $value
 }
 
-# Read the driving cell and the load of the functional constraints
-proc port_conditions {} {
-  set text [read [set in [open constraints/func.sdc]]]
+# Read the driving cell and the load of a mode's constraints
+proc port_conditions {sdc} {
+  set text [read [set in [open $sdc]]]
   close $in
   if {![regexp {set_driving_cell -lib_cell (\S+) -pin (\S+)} $text -> cell pin]} {
-    error "constraints/func.sdc names no driving cell"
+    error "$sdc names no driving cell"
   }
   if {![regexp {set_load (\S+) \[all_outputs\]} $text -> load]} {
-    error "constraints/func.sdc sets no output load"
+    error "$sdc sets no output load"
   }
   return [list $cell $pin $load]
 }
 
 # Time the flat block
-# The cells, the layout, the constraints and the parasitics are read as
-# flow/views.tcl reads them, with the driving cells of the constraints kept.
+# The cells, the layout and the parasitics of the corner are read as
+# flow/views.tcl reads them, with the mode's constraints and their driving
+# cells kept.
 if {$part eq "flat"} {
   foreach file [list $database $spef] {
     if {![file exists $file]} {
       error "Missing $file"
     }
   }
-  puts "Flat: reading $database"
-  foreach lib [corner_views slow] {
+  puts "Flat: reading $database at the $corner corner in $mode mode"
+  foreach lib [corner_views $corner] {
     read_liberty $lib
   }
   read_db $database
   source $platform/setRC.tcl
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_sdc $mode_sdc
   puts "Flat: reading $spef"
   read_spef $spef
 
@@ -137,15 +170,15 @@ foreach line [split [read $in] \n] {
   }
 }
 close $in
-lassign [port_conditions] driver_cell driver_pin output_load
+lassign [port_conditions $mode_sdc] driver_cell driver_pin output_load
 set flop_cell DFFHQNx1_ASAP7_75t_L
 
-# Read the kit's LVT cells and the block's views
-puts "Model: reading $liberty and $lef"
+# Read the kit's LVT cells of the corner and the block's views
+puts "Model: reading $liberty and $lef at the $corner corner in $mode mode"
 read_lef $tech_lef
 read_lef [lindex $cell_lefs 0]
 read_lef $lef
-foreach lib $lvt_slow_libs {
+foreach lib [set lvt_${corner}_libs] {
   read_liberty $lib
 }
 read_liberty $liberty
@@ -268,10 +301,10 @@ link_design $top
 # and take those of the top. The cell derates apply to the block and the input
 # drivers. The launch registers and clock drivers take none, because their
 # delays are set below, and neither do the clock drivers' unloaded copies,
-# which measure the share to take off. The other lines of the functional
+# which measure the share to take off. The other lines of the mode's
 # constraints name ports and cells that the top lacks.
 set clock_sdc $out_dir/clocks.sdc
-set in [open constraints/func.sdc]
+set in [open $mode_sdc]
 set out [open $clock_sdc w]
 foreach line [split [read $in] \n] {
   if {[regexp {^(create_clock|set_clock_uncertainty|set_case_analysis) } $line]
