@@ -120,14 +120,146 @@ with the sign-off run.
        ``joaquinite_mbist.sdc``
      - The constraints of each mode as the final database reads them.
 
-``make abstract_timing`` instances the slow Liberty and the LEF between
-registers whose outside delays use up the port budgets exactly, and compares
-each port group's slack with the flat block's. The differences are listed in
-the run record of the release. When you time the block from its Liberty,
-apply the same 5% cell-delay derates to the instance as to your own cells.
-The model's checks already hold the block's own derates, but its delays are
-nominal. The output tables count each port's own capacitance, so give the
-outside load only.
+When you time the block from its Liberty, apply the same 5% cell-delay
+derates to the instance as to your own cells. The model's checks already hold
+the block's own derates, but its delays are nominal. The output tables count
+each port's own capacitance, so give the outside load only.
+
+Timing abstract
+---------------
+
+The Liberty views are written from the functional constraints only. The
+table below gives the mode that each view holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Modes
+     - Reason
+   * - ``joaquinite_slow.lib``, ``joaquinite_typical.lib``,
+       ``joaquinite_fast.lib``
+     - func and mbist
+     - ``constraints/mbist.sdc`` gives every port the same clocks (909 ps
+       and 20 ns), budgets, case values and derates as
+       ``constraints/func.sdc``. The two files differ only in their title
+       line, and the mbist rows below compare the flat block in mbist mode
+       with the same view.
+   * - ``joaquinite.v`` with the SPEF of the corner and
+       ``joaquinite_shift.sdc``
+     - shift, and every other mode
+     - In shift, ``clk`` runs at 10 ns, ``scan_en`` and ``test_mode`` are
+       held at 1, and ``scan_in`` and ``scan_out`` are timed at 4 ns from the
+       mean clock arrival. The Liberty views have no check at ``scan_in`` and
+       hold ``scan_en`` and ``test_mode`` at 0, so you must time shift from
+       the netlist. The functional and TAP ports keep their budgets in
+       shift, against the longer clock.
+
+``make abstract_timing`` compares each Liberty view with the flat block at
+its own corner, in the func and mbist modes. The flat timing reads that
+corner's cells and SPEF and the mode's constraints. The model instances the
+corner's Liberty and the LEF in a generated top, built from the kit's LVT
+cells of the same corner, with a register at each functional port whose
+outside delay uses up the port budget exactly. A BUFx4 drives every input
+and 10 fF loads every output, as the budgets state, and the uncertainty and
+derates are those of the constraints. The check compares the worst setup
+and hold slack of each port group and fails when any row differs by more
+than its margin.
+
+The margin is the interpolation error of the group's tables, estimated from
+the view itself, plus 5 ps for what one cell cannot hold (one arc per pin,
+one lumped pin capacitance, pins that switch together). The interpolation
+error is 0.72 to 2.15 ps at SS, 0.69 to 1.82 ps at TT and 0.37 to 1.69 ps at
+FF. No row differs by more than 2.88 ps, so the same 5 ps serve at every
+corner.
+
+The table was made by ``make abstract_timing`` at commit f6c4aac on the
+release 1.0 layout (``6_final.def`` with sha256 beginning 6b013e284793). The
+mbist rows equal the func rows, since the constraints at these ports are the
+same.
+
+======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
+Corner   Mode    Port group       Check   Flat (ps)   Model (ps)   Difference (ps)   Margin (ps)   Result
+======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
+SS       func    ingress inputs   setup      104.79       105.04              0.26          6.27   PASS
+SS       func    ingress inputs   hold        39.56        39.58              0.02          6.27   PASS
+SS       func    in_ready         setup      357.20       357.12             -0.08          6.23   PASS
+SS       func    in_ready         hold        67.83        68.07              0.25          6.23   PASS
+SS       func    egress outputs   setup      123.35       123.20             -0.15          7.15   PASS
+SS       func    egress outputs   hold        58.63        58.92              0.29          7.15   PASS
+SS       func    out_credit       setup      103.79       103.03             -0.75          6.17   PASS
+SS       func    out_credit       hold        46.33        47.54              1.20          6.17   PASS
+SS       func    TAP inputs       setup    11598.71     11601.35              2.63          6.29   PASS
+SS       func    TAP inputs       hold       127.27       125.93             -1.34          6.29   PASS
+SS       func    TAP outputs      setup     1662.47      1660.74             -1.74          5.72   PASS
+SS       func    TAP outputs      hold     10230.42     10233.15              2.73          5.72   PASS
+SS       mbist   ingress inputs   setup      104.79       105.04              0.26          6.27   PASS
+SS       mbist   ingress inputs   hold        39.56        39.58              0.02          6.27   PASS
+SS       mbist   in_ready         setup      357.20       357.12             -0.08          6.23   PASS
+SS       mbist   in_ready         hold        67.83        68.07              0.25          6.23   PASS
+SS       mbist   egress outputs   setup      123.35       123.20             -0.15          7.15   PASS
+SS       mbist   egress outputs   hold        58.63        58.92              0.29          7.15   PASS
+SS       mbist   out_credit       setup      103.79       103.03             -0.75          6.17   PASS
+SS       mbist   out_credit       hold        46.33        47.54              1.20          6.17   PASS
+SS       mbist   TAP inputs       setup    11598.71     11601.35              2.63          6.29   PASS
+SS       mbist   TAP inputs       hold       127.27       125.93             -1.34          6.29   PASS
+SS       mbist   TAP outputs      setup     1662.47      1660.74             -1.74          5.72   PASS
+SS       mbist   TAP outputs      hold     10230.42     10233.15              2.73          5.72   PASS
+TT       func    ingress inputs   setup      245.14       245.30              0.16          6.26   PASS
+TT       func    ingress inputs   hold        15.97        16.55              0.58          6.26   PASS
+TT       func    in_ready         setup      416.89       416.63             -0.26          6.03   PASS
+TT       func    in_ready         hold        43.64        43.85              0.21          6.03   PASS
+TT       func    egress outputs   setup      213.14       213.08             -0.06          6.82   PASS
+TT       func    egress outputs   hold        39.20        39.26              0.06          6.82   PASS
+TT       func    out_credit       setup      200.27       199.33             -0.94          5.88   PASS
+TT       func    out_credit       hold        25.66        26.75              1.09          5.88   PASS
+TT       func    TAP inputs       setup    11717.28     11719.57              2.29          6.30   PASS
+TT       func    TAP inputs       hold        77.77        76.27             -1.50          6.30   PASS
+TT       func    TAP outputs      setup     1755.23      1752.93             -2.29          5.69   PASS
+TT       func    TAP outputs      hold     10161.95     10164.83              2.88          5.69   PASS
+TT       mbist   ingress inputs   setup      245.14       245.30              0.16          6.26   PASS
+TT       mbist   ingress inputs   hold        15.97        16.55              0.58          6.26   PASS
+TT       mbist   in_ready         setup      416.89       416.63             -0.26          6.03   PASS
+TT       mbist   in_ready         hold        43.64        43.85              0.21          6.03   PASS
+TT       mbist   egress outputs   setup      213.14       213.08             -0.06          6.82   PASS
+TT       mbist   egress outputs   hold        39.20        39.26              0.06          6.82   PASS
+TT       mbist   out_credit       setup      200.27       199.33             -0.94          5.88   PASS
+TT       mbist   out_credit       hold        25.66        26.75              1.09          5.88   PASS
+TT       mbist   TAP inputs       setup    11717.28     11719.57              2.29          6.30   PASS
+TT       mbist   TAP inputs       hold        77.77        76.27             -1.50          6.30   PASS
+TT       mbist   TAP outputs      setup     1755.23      1752.93             -2.29          5.69   PASS
+TT       mbist   TAP outputs      hold     10161.95     10164.83              2.88          5.69   PASS
+FF       func    ingress inputs   setup      312.57       312.69              0.12          6.50   PASS
+FF       func    ingress inputs   hold        10.20        10.61              0.41          6.50   PASS
+FF       func    in_ready         setup      461.18       460.92             -0.25          5.92   PASS
+FF       func    in_ready         hold        17.61        17.62              0.01          5.92   PASS
+FF       func    egress outputs   setup      276.23       276.16             -0.08          6.69   PASS
+FF       func    egress outputs   hold        13.71        13.73              0.02          6.69   PASS
+FF       func    out_credit       setup      238.42       237.52             -0.90          5.62   PASS
+FF       func    out_credit       hold        23.32        24.27              0.94          5.62   PASS
+FF       func    TAP inputs       setup    11782.45     11784.72              2.27          5.99   PASS
+FF       func    TAP inputs       hold        50.06        48.25             -1.81          5.99   PASS
+FF       func    TAP outputs      setup     1806.44      1803.96             -2.48          5.37   PASS
+FF       func    TAP outputs      hold     10123.66     10126.49              2.83          5.37   PASS
+FF       mbist   ingress inputs   setup      312.57       312.69              0.12          6.50   PASS
+FF       mbist   ingress inputs   hold        10.20        10.61              0.41          6.50   PASS
+FF       mbist   in_ready         setup      461.18       460.92             -0.25          5.92   PASS
+FF       mbist   in_ready         hold        17.61        17.62              0.01          5.92   PASS
+FF       mbist   egress outputs   setup      276.23       276.16             -0.08          6.69   PASS
+FF       mbist   egress outputs   hold        13.71        13.73              0.02          6.69   PASS
+FF       mbist   out_credit       setup      238.42       237.52             -0.90          5.62   PASS
+FF       mbist   out_credit       hold        23.32        24.27              0.94          5.62   PASS
+FF       mbist   TAP inputs       setup    11782.45     11784.72              2.27          5.99   PASS
+FF       mbist   TAP inputs       hold        50.06        48.25             -1.81          5.99   PASS
+FF       mbist   TAP outputs      setup     1806.44      1803.96             -2.48          5.37   PASS
+FF       mbist   TAP outputs      hold     10123.66     10126.49              2.83          5.37   PASS
+======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
+
+``make abstract_timing ABSTRACT_CORNERS=fast`` runs one corner, and
+``ABSTRACT_LIBERTY_fast`` (or ``_slow``, ``_typical``) tries another view at
+that corner. With the slow Liberty given as the fast one, all 24 rows of the
+fast corner failed (egress outputs setup by -244.52 ps against a margin of
+7.15 ps), and make exited 2.
 
 Clock latency
 -------------

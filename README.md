@@ -45,7 +45,7 @@ at every stage). A row that names another run says so.
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (seeds 1 and 2: 27 and 18, 29 and 19) | whole sign-off, `mutants`; `--seed` draws (`closure.rst`) | met |
 | Bench on netlists, random and all-ones starts | every run | 24 of 24 (synthesised and routed netlists) | whole sign-off, `gatesim` | met |
 | Equivalence, final netlist to RTL | proved | `equiv` and `rtl` pass; `make equivalence EQ_STAGE=6_final` in 71 s | whole sign-off, `make signoff` | met |
-| Timing abstract against the flat block | within the stated margin | every port group within 2.8 ps (margin 5.7 to 7.2 ps) | `make abstract_timing` (`release.rst`) | met |
+| Timing abstract against the flat block | within the stated margin | every port group within 2.9 ps at SS, TT and FF in func and mbist (margin 5.4 to 7.2 ps) | `make abstract_timing` (`doc/integration.rst`) | met |
 | Early sign-off | clean | lock, placement, sdc, constrained, exceptions pass | `make early` (`early.txt`) | met |
 
 Cell count. The block synthesises to 78,168 cells against the first estimate
@@ -115,8 +115,8 @@ Known weaknesses and unchecked items:
   feed point per bump the estimate is 1.46% (`runs/grid.rst`). It is static:
   no dynamic drop, and current density is not judged. Glitch power is not
   counted.
-- The timing abstract was compared with the flat block at SS in the func
-  mode only.
+- The timing abstract is compared with the flat block in the func and mbist
+  modes. No Liberty view holds scan shift, which is timed from the netlist.
 - DRC judges 149 of the die's 744 windows a draw; the default draw and
   seeds 1 and 2 passed. Sixteen rules that stock blocks break are not
   judged, and the macros are black boxes. ASAP7 has no LVS deck, so LVS
