@@ -100,7 +100,7 @@ with the sign-off run.
      - ``joaquinite.lef``
      - Outline 237.33 x 307.26 um, the 318 signal pins with their shapes,
        VDD and VSS as pins on their M8 and M9 straps, and obstructions over
-       M1 to M7 with a window of one track pitch around each pin.
+       M1 to M7 with a window of two track pitches around each pin.
    * - Liberty
      - ``joaquinite_slow.lib``, ``joaquinite_typical.lib``,
        ``joaquinite_fast.lib``
