@@ -1,26 +1,60 @@
-Joaquinite-CMP 1.0
-==================
+Joaquinite-CMP releases
+=======================
 
-Release 1.0 of ``joaquinite`` is the hard block that the chip places between
-the flow classifier (west) and the crypto pipeline (east). It is 237.33 x
-307.26 um on ASAP7, runs at 909 ps (1.1 GHz) and compresses at least 2.85
-input bytes per cycle with twelve contexts active. The release commit is
-4c33108, tagged ``v1.0``.
+``joaquinite`` is the hard block that the chip places between the flow
+classifier (west) and the crypto pipeline (east). It is 237.33 x 307.26 um on
+ASAP7, runs at 909 ps (1.1 GHz) and compresses at least 2.85 input bytes per
+cycle with twelve contexts active. A checkout carries no tags, so each release
+is named by its commit as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Tag
+     - Commit
+     - Layout
+   * - 1.0.1 (current)
+     - ``v1.0.1``
+     - see ``runs/release.rst``
+     - the same as 1.0
+   * - 1.0
+     - ``v1.0``
+     - 4c33108
+     - ``6_final.def`` with sha256 beginning 6b013e284793
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0 built clean. The design, the constraints and the
+layout scripts are those of 1.0, and every stage writes the same DEF. It
+differs from 1.0 in the project's own checks and in the integration notes:
+
+- ``make signoff`` ends with exit 0. In 1.0 the idle-SRAM check of the final
+  netlist stopped on its arguments.
+- The timing abstract is compared with the flat block at SS, TT and FF, in the
+  func and mbist modes, and the notes state which mode each view holds.
+- ``make sram_budget`` gives the access time, setup and hold that compiled
+  SRAM views may have for the block to close as laid out, and the notes give
+  that budget.
+- ``make hold_buffers`` counts the hold buffers by the class of the pins they
+  serve.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 4c33108. ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of it ended in SIGNOFF PASS, but one of the project's own
+checks, the idle-SRAM check of the final netlist, stopped on its arguments,
+so the command ended with exit 1. Release 1.0.1 replaces it.
 
 Sign-off
 --------
 
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release
-commit built the block from its sources and ran the whole sign-off with the
-release bars. It ended in SIGNOFF PASS: 30 checks pass, among them the
-comparison with the locked limits, the record of the main figures and the
-fault entries, and nothing is pending. The run record is
-``runs/release.rst``.
-
-The same command stopped one of the project's own checks, the idle-SRAM
-check of the final netlist, on its arguments, so it ended with exit 1. Commit
-6cfe5d2 fixes the script, and the check passed on the release build. Take
-the script from that commit or later when you repeat the run.
+commit, beside the locked limits, builds the block from its sources, runs the
+whole sign-off with the release bars and then every own check of the final
+layout. The run record of each release is ``runs/release.rst``.
 
 Views
 -----
@@ -49,8 +83,8 @@ integration notes list each file and how to use it.
      - ``joaquinite_func.sdc``, ``joaquinite_shift.sdc``,
        ``joaquinite_mbist.sdc``
 
-The slow Liberty and the LEF, timed between registers at the ports, give each
-port group's slack within 2.8 ps of the flat block. A trial route reaches all
+The Liberty views and the LEF, timed between registers at the ports, give each
+port group's slack within 2.9 ps of the flat block at SS, TT and FF. A trial route reaches all
 318 signal pins of the LEF without a violation.
 
 What you must arrange
@@ -100,8 +134,11 @@ Known weaknesses
   the estimate is 1.46%.
 - The power analysis counts no glitches, and the drop analysis is static.
   Current density is not judged.
-- The timing abstract was compared with the flat block at SS in the
-  functional mode only.
+- The Liberty views hold the func mode, which equals mbist at the ports. No
+  view holds scan shift, which you time from the netlist, the SPEF and the
+  shift constraints.
+- The SRAM timing budget assumes the kit's pin positions, pin loads and flat
+  arcs.
 - DRC runs on 149 of the die's 744 windows a draw. Three draws passed.
   Sixteen rules that stock blocks break are not judged. ASAP7 has no LVS
   deck, so LVS traces metal to the cells' pins and extracts no device.

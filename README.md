@@ -67,31 +67,44 @@ setting can lower it, so the IR and power runs use the Liberty's larger
 figure for the hash banks and the context store. All power figures rest on
 the macros' typical-only abstract model and are estimates.
 
-## Release 1.0
+## Releases
 
-**Release 1.0 is commit 4c33108, tagged `v1.0`, and it is signed off.**
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit,
-beside the locked limits, built the block from its sources and ran
-`signoff run signoff/joaquinite.toml --release`: **SIGNOFF PASS**, 30 checks
-pass (lock, record and faults among them) and frozen, antenna, rebuilt and
-levels do not apply (`runs/release.rst`). `signoff/pending` is empty. The
-release note for integration is `doc/release.rst`.
+A checkout carries no tags, so each release is named by its commit too.
 
-One own check did not run in that `make signoff`: the idle-SRAM check of the
-final netlist stopped on its arguments (`scripts/idle_srams.py` asked for the
-RTL bench's build command, which a netlist check does not use), so the
-command ended with exit 1 although every other part passed. Commit 6cfe5d2
-fixes the script, and `make idle_srams_netlist CHECK_STAGE=6_final` then
-passed on the same release build. Every other own check passed there.
+| Release | Tag | Commit | Sign-off |
+|---|---|---|---|
+| 1.0.1, current | `v1.0.1` | recorded in `runs/release.rst` | `make signoff SIGNOFF_FLAGS=--release` from a clean checkout |
+| 1.0 | `v1.0` | 4c33108 | SIGNOFF PASS, but `make signoff` ended with exit 1 on an own check |
+
+**Release 1.0.1** is release 1.0 built clean: the same design, constraints
+and layout scripts, and the same DEF at every stage (`6_final.def` sha256
+6b013e284793). What changed from 1.0:
+
+- `make signoff` ends with exit 0. In 1.0 the idle-SRAM check of the final
+  netlist stopped on its arguments (`scripts/idle_srams.py` asked for the
+  RTL bench's build command), fixed in 6cfe5d2.
+- `make abstract_timing` compares the Liberty views and the LEF with the flat
+  block at SS, TT and FF, in the func and mbist modes (72 rows).
+- `make sram_budget` derives the access time, setup and hold that compiled
+  SRAM views may have for the block to close as laid out
+  (`doc/integration.rst`).
+- `make hold_buffers` counts the hold buffers by the class of the pins they
+  serve.
+
+**Release 1.0** is commit 4c33108. `make signoff SIGNOFF_FLAGS=--release` on
+a clean checkout of it, beside the locked limits, ended in **SIGNOFF PASS**
+with 30 checks (`runs/release.rst`), but the idle-SRAM check of the final
+netlist stopped on its arguments, so the command ended with exit 1.
 
 Delivered views, from the release build (`build/views/`, see
 `doc/integration.rst`): GDS with fill; LEF with the pins, VDD and VSS on the
 M8 and M9 straps and obstructions over M1 to M7; Liberty at SS, TT and FF;
 the final netlist with scan; SPEF per corner; SDC for func, shift and mbist.
-The slow Liberty and the LEF time every port group within 2.8 ps of the flat
-block, and a trial route reaches all 318 signal pins of the LEF.
+The Liberty views and the LEF time every port group within 2.9 ps of the flat
+block at SS, TT and FF, and a trial route reaches all 318 signal pins of the
+LEF.
 
-Delivered figures, from the release run:
+Delivered figures, from the release 1.0 run (the layout of 1.0.1 is the same):
 
 | Figure | Value |
 |---|---|
@@ -105,7 +118,7 @@ Known weaknesses and unchecked items:
 - The SRAMs have a typical-only timing view, no layout, and power only from
   their Liberty. Every SRAM path at SS and FF is an estimate, among them the
   thinnest hold check, +1.8 ps at a window macro's write data at FF on the
-  flow's extraction. Power and drop are estimates; the 256x64 macro's
+  flow's extraction; `make sram_budget` gives what real views must meet. Power and drop are estimates; the 256x64 macro's
   Liberty gives 3.1 mW against the specification's 1.5 mW, and
   `power.macro_mw` cannot lower it.
 - Hold at FF is +2.1 ps at sign-off, with the 10 ps hold uncertainty inside.
