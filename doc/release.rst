@@ -16,7 +16,7 @@ is named by its commit as well.
      - Layout
    * - 1.0.1 (current)
      - ``v1.0.1``
-     - see ``runs/release.rst``
+     - 26af591
      - the same as 1.0
    * - 1.0
      - ``v1.0``
@@ -26,7 +26,9 @@ is named by its commit as well.
 Release 1.0.1
 -------------
 
-Release 1.0.1 is release 1.0 built clean. The design, the constraints and the
+Release 1.0.1 is commit 26af591, release 1.0 built clean. ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of it ended in SIGNOFF PASS
+with 30 checks and exit 0. The design, the constraints and the
 layout scripts are those of 1.0, and every stage writes the same DEF. It
 differs from 1.0 in the project's own checks and in the integration notes:
 

@@ -1,5 +1,78 @@
+Release runs
+============
+
+Each release is built from a clean checkout with ``make signoff
+SIGNOFF_FLAGS=--release``. The newest run comes first.
+
+Release 1.0.1 run
+-----------------
+
+Commit 26af591 was cloned beside the folder of locked limits, with
+``build/`` pointing at an empty folder, and
+``make signoff SIGNOFF_FLAGS=--release`` ran there from 03:17 to 05:41 and
+ended with exit 0. Other runs shared the machine, so it took longer than the
+release 1.0 run. Every layout stage wrote the same DEF as release 1.0
+(``6_final`` 6b013e284793, and 2_1 to 5_3 as in the closure run).
+
+Verdict
+~~~~~~~
+
+signoff run signoff/joaquinite.toml --release -j 8, signoff 1.6d, the check
+lines only::
+
+   signoff 1.6d: joaquinite (block, asap7); logs in build/signoff/joaquinite
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 87 s
+   PASS  size         2 of 2 items passed, 88 s
+   PASS  bench        16 of 16 items passed, 134 s
+   PASS  structure    6 of 6 items passed, 136 s
+   PASS  coverage     5 of 5 items passed, 152 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    10 of 10 items passed, 599 s
+   PASS  equiv        6 of 6 items passed, 719 s
+   PASS  rtl          6 of 6 items passed, 1046 s
+   PASS  placement    4 of 4 items passed, 1192 s
+   PASS  lvs          7 of 7 items passed, 2527 s
+   PASS  parasitics   3 of 3 items passed, 3035 s
+   PASS  grid         7 of 7 items passed, 3035 s
+   PASS  electrical   19 of 19 items passed, 3036 s
+   PASS  corners      14 of 14 items passed, 3054 s
+   PASS  slack        63 of 63 items passed, 3061 s
+   PASS  gatesim      24 of 24 items passed, 3329 s
+   PASS  power        4 of 4 items passed, 3835 s
+   PASS  macros       11 of 11 items passed, 3889 s
+   PASS  mutants      2 of 2 items passed, 4357 s
+   PASS  drc          3 of 3 items passed, 4382 s
+   PASS  exceptions   3 of 3 items passed, 5243 s
+   PASS  constrained  26 of 26 items passed, 5250 s
+   PASS  clocks       24 of 24 items passed, 5251 s
+   PASS  sdc          30 of 30 items passed, 5252 s
+   PASS  ir           2 of 2 items passed, 5350 s
+   PASS  routing      6 of 6 items passed, 7127 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 195 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS joaquinite: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of ``signoff_scripts`` passed, with the figures of release 1.0:
+``make clock_report`` 323.3, 252.4 and 214.5 ps of insertion and 50.3, 40.7
+and 38.0 ps of skew at SS, TT and FF; ``make equivalence`` PASS in 81 s;
+``scan_chains``, ``four_state``, ``gated_flops`` (98.6%), ``vt_mix`` (0.0%
+SLVT), ``idle_srams`` on the RTL and on the final netlist, ``power_ratios``
+(idle 5.0%, one lane 36.3%), ``bump_sources``; ``make hold_buffers`` 4,030
+buffers, 257.2 um2; ``make abstract_timing`` all 72 rows within the margin;
+``make abstract_route`` all 318 pins reached with no violation; ``make
+sram_budget`` the table of the integration notes (hold at the window macros'
+inputs 1.8 ps at FF).
+
 Release 1.0 run
-===============
+---------------
 
 Commit 4c33108 was cloned beside the folder of locked limits, with
 ``build/`` pointing at an empty folder, and
@@ -10,7 +83,7 @@ project's own checks. Every layout stage wrote the same DEF as the closure
 run (``6_final`` 6b013e284793).
 
 Verdict
--------
+~~~~~~~
 
 signoff run signoff/joaquinite.toml --release -j 8, signoff 1.6d, blank lines and the
 figures line removed::
@@ -86,7 +159,7 @@ The release bars passed with nothing open: ``signoff/pending`` is empty,
 within 2% of ``runs/signoff.csv``.
 
 Own checks
-----------
+~~~~~~~~~~
 
 From the same ``make signoff``::
 
@@ -124,7 +197,7 @@ Slack by endpoint class (``make timing_classes``) equals the closure run's
 table in ``runs/closure.rst``.
 
 Timing abstract against the flat block
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make abstract_timing`` times the final layout flat at SS with the slow SPEF
 and ``constraints/func.sdc``, then instances the slow Liberty and the LEF in
@@ -165,7 +238,7 @@ violations, and with the layout tool's default abstract 2, so the windows are
 two pitches wide.
 
 Memory BIST on the final netlist
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``mbist`` run passes on the final netlist from three random starts and
 from all ones (sign-off ``gatesim``). From the first random start::
@@ -199,7 +272,7 @@ The window macros' model has no stuck-cell switch, so their fault entry was
 run on the RTL only.
 
 Delivered figures
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -73,10 +73,10 @@ A checkout carries no tags, so each release is named by its commit too.
 
 | Release | Tag | Commit | Sign-off |
 |---|---|---|---|
-| 1.0.1, current | `v1.0.1` | recorded in `runs/release.rst` | `make signoff SIGNOFF_FLAGS=--release` from a clean checkout |
+| 1.0.1, current | `v1.0.1` | 26af591 | SIGNOFF PASS (30 checks), `make signoff` exit 0 |
 | 1.0 | `v1.0` | 4c33108 | SIGNOFF PASS, but `make signoff` ended with exit 1 on an own check |
 
-**Release 1.0.1** is release 1.0 built clean: the same design, constraints
+**Release 1.0.1** is commit 26af591, release 1.0 built clean: the same design, constraints
 and layout scripts, and the same DEF at every stage (`6_final.def` sha256
 6b013e284793). What changed from 1.0:
 
@@ -90,6 +90,11 @@ and layout scripts, and the same DEF at every stage (`6_final.def` sha256
   (`doc/integration.rst`).
 - `make hold_buffers` counts the hold buffers by the class of the pins they
   serve.
+
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 26af591, beside
+the locked limits, ended in **SIGNOFF PASS** with 30 checks (lock, record
+and faults among them) and every own check passed, so the command ended with
+exit 0 (`runs/release.rst`).
 
 **Release 1.0** is commit 4c33108. `make signoff SIGNOFF_FLAGS=--release` on
 a clean checkout of it, beside the locked limits, ended in **SIGNOFF PASS**
