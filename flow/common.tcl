@@ -16,10 +16,11 @@ proc read_views {} {
 
 # Read the constraints of one mode
 proc read_mode {mode} {
-  global platform dont_use_cells slvt_cells
+  global platform dont_use_cells layout_dont_use_cells slvt_cells
   read_sdc constraints/$mode.sdc
   source $platform/setRC.tcl
   set_dont_use $dont_use_cells
+  set_dont_use $layout_dont_use_cells
 
   # SLVT is held back for timing repair after the clock tree.
   set_dont_use $slvt_cells
@@ -50,7 +51,7 @@ proc corner_views {corner} {
 # Each mode is timed at each corner in a scene named MODE_CORNER. The slow
 # cells are read first, since the first library sets the units.
 proc open_stage_scenes {name modes corners} {
-  global layout_dir signal_layers clock_layers platform dont_use_cells slvt_cells
+  global layout_dir signal_layers clock_layers platform dont_use_cells layout_dont_use_cells slvt_cells
   set_thread_count 8
   set views {}
   foreach corner $corners {
@@ -78,6 +79,7 @@ proc open_stage_scenes {name modes corners} {
   }
   source $platform/setRC.tcl
   set_dont_use $dont_use_cells
+  set_dont_use $layout_dont_use_cells
   set_dont_use $slvt_cells
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }

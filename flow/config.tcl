@@ -38,6 +38,10 @@ set macro_libs [list $lib_dir/fakeram7_256x256.lib $lib_dir/fakeram_256x64.lib]
 # Fractional sizes crowd the pins, and flops with a Q output have no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 set clock_gate_cell ICGx1_ASAP7_75t_L
+# Keep the double-height clock gates out of the layout. The clock tree sized
+# the inferred gates up to them, while they have the load limit of ICGx4 and
+# ICGx5 (92 fF) at 2.3 times the area and 2.7 times the clock pin load.
+set layout_dont_use_cells {ICG*DC_ASAP7_75t_*}
 set slvt_cells *_ASAP7_75t_SL
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
