@@ -36,10 +36,14 @@ module jq_lane (
 );
 
   // Queue each context's input
+  // The lookahead of a position past a beat's first byte reads the next
+  // entry, so a queue holds at least two entries.
+  localparam int INPUT_DEPTH = 3;
+
   logic [3:0]        push;
   logic [3:0]        advance;
   logic [3:0]        pop;
-  logic [3:0][1:0]   count;
+  logic [3:0]        queued;
   logic [3:0][2:0]   head_kind;
   logic [3:0][127:0] head_data;
   logic [3:0][127:0] next_data;
@@ -53,7 +57,9 @@ module jq_lane (
   for (genvar ctx = 0; ctx < 4; ctx++) begin : g_context
     assign push[ctx] = cmd_valid && cmd_ctx == ctx;
 
-    jq_lane_stage u_stage (
+    jq_lane_stage #(
+      .DEPTH            (INPUT_DEPTH)
+    ) u_stage (
       .clk,
       .rst,
       .push             (push[ctx]),
@@ -63,7 +69,8 @@ module jq_lane (
       .push_last        (cmd_last),
       .advance          (advance[ctx]),
       .pop              (pop[ctx]),
-      .count            (count[ctx]),
+      .queued           (queued[ctx]),
+      .room             (ctx_room[ctx]),
       .head_kind        (head_kind[ctx]),
       .head_data        (head_data[ctx]),
       .next_data        (next_data[ctx]),
@@ -74,9 +81,6 @@ module jq_lane (
       .entry_end        (entry_end[ctx]),
       .message_end      (message_end[ctx])
     );
-
-    // Report room beyond this cycle's entry
-    assign ctx_room[ctx] = count[ctx] <= 2'd1 || (count[ctx] == 2'd2 && !push[ctx]);
   end
 
   // Choose slots and issue, cycles 0 and 1
@@ -401,7 +405,7 @@ module jq_lane (
   jq_pack u_pack (.clk, .rst, .h_valid, .h_ctx, .h_code_bits, .h_code_count, .h_flush, .h_final, .h_emit, .h_last, .h_evicted, .h_status, .h_bind, .h_payload, .q_valid, .q_flow, .q_type, .q_data, .q_bytes, .q_last, .q_pop, .q_free, .evict_done, .ctx_queued, .ctx_flow, .pack_busy);
 
   // Report work anywhere in the lane
-  assign busy = count != '0 || issue_busy || hash_busy || window_busy || align_busy || compare_busy || m_valid || pack_busy;
+  assign busy = queued != '0 || issue_busy || hash_busy || window_busy || align_busy || compare_busy || m_valid || pack_busy;
 
   // Check the macros of a stopped lane
   // On the lane's own clock an edge means that its enable was high, so the

@@ -1,6 +1,9 @@
 // Context input queue
 
-module jq_lane_stage (
+module jq_lane_stage #(
+  // Entries, at least two: the lookahead reads the second
+  parameter int DEPTH = 3
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         push,
@@ -10,7 +13,8 @@ module jq_lane_stage (
   input  logic         push_last,
   input  logic         advance,
   input  logic         pop,
-  output logic [1:0]   count,
+  output logic         queued,
+  output logic         room,
   output logic [2:0]   head_kind,
   output logic [127:0] head_data,
   output logic [127:0] next_data,
@@ -23,39 +27,41 @@ module jq_lane_stage (
 );
 
   localparam logic [2:0] KIND_DATA = 3'd0;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [2:0][2:0]   entry_kind;
-  logic [2:0][127:0] entry_data;
-  logic [2:0][4:0]   entry_bytes;
-  logic [2:0]        entry_last;
+  logic [DEPTH-1:0][2:0]   entry_kind;
+  logic [DEPTH-1:0][127:0] entry_data;
+  logic [DEPTH-1:0][4:0]   entry_bytes;
+  logic [DEPTH-1:0]        entry_last;
+  logic [COUNT_BITS-1:0]   count;
 
   // Decode the push target
   // The push arrives late from the dispatcher, so only registers feed this
   // decode and the data selects, and the push itself only gates the enables.
   // A push target is never shifted into in the same cycle.
-  logic [2:0] write_select;
+  logic [DEPTH-1:0] write_select;
 
   always_comb begin
-    for (int index = 0; index < 3; index++) begin
-      write_select[index] = pop ? count == index[1:0] + 2'd1 : count == index[1:0];
+    for (int index = 0; index < DEPTH; index++) begin
+      write_select[index] = pop ? count == COUNT_BITS'(index + 1) : count == COUNT_BITS'(index);
     end
   end
 
   // Shift entries toward the head
   // The last entry has nothing behind it, so its shift is never enabled.
-  logic [2:0][2:0]   behind_kind;
-  logic [2:0][127:0] behind_data;
-  logic [2:0][4:0]   behind_bytes;
-  logic [2:0]        behind_last;
+  logic [DEPTH-1:0][2:0]   behind_kind;
+  logic [DEPTH-1:0][127:0] behind_data;
+  logic [DEPTH-1:0][4:0]   behind_bytes;
+  logic [DEPTH-1:0]        behind_last;
 
-  assign behind_kind = {push_kind, entry_kind[2:1]};
-  assign behind_data = {push_data, entry_data[2:1]};
-  assign behind_bytes = {push_bytes, entry_bytes[2:1]};
-  assign behind_last = {push_last, entry_last[2:1]};
+  assign behind_kind = {push_kind, entry_kind[DEPTH-1:1]};
+  assign behind_data = {push_data, entry_data[DEPTH-1:1]};
+  assign behind_bytes = {push_bytes, entry_bytes[DEPTH-1:1]};
+  assign behind_last = {push_last, entry_last[DEPTH-1:1]};
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 3; index++) begin
-      if ((push && write_select[index]) || (pop && index + 1 < count)) begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if ((push && write_select[index]) || (pop && COUNT_BITS'(index + 1) < count)) begin
         entry_kind[index] <= write_select[index] ? push_kind : behind_kind[index];
         entry_data[index] <= write_select[index] ? push_data : behind_data[index];
         entry_bytes[index] <= write_select[index] ? push_bytes : behind_bytes[index];
@@ -67,11 +73,22 @@ module jq_lane_stage (
   // Count the entries
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= 2'd0;
+      count <= '0;
     end else begin
-      count <= count + {1'b0, push} - {1'b0, pop};
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
+
+  // Tell whether the head and the next entry are present
+  logic head_valid;
+  logic next_valid;
+
+  assign head_valid = count != '0;
+  assign next_valid = count >= COUNT_BITS'(2);
+  assign queued = head_valid;
+
+  // Report room beyond this cycle's entry
+  assign room = count < COUNT_BITS'(DEPTH - 1) || (count == COUNT_BITS'(DEPTH - 1) && !push);
 
   // Step the head byte offset
   always_ff @(posedge clk) begin
@@ -90,8 +107,8 @@ module jq_lane_stage (
   logic [4:0] remaining;
 
   always_ff @(posedge clk) begin
-    if ((pop && count[1]) || (push && write_select[0]) || advance) begin
-      if (pop && count[1]) begin
+    if ((pop && next_valid) || (push && write_select[0]) || advance) begin
+      if (pop && next_valid) begin
         remaining <= entry_bytes[1];
       end else if (write_select[0]) begin
         remaining <= push_bytes;
@@ -106,15 +123,11 @@ module jq_lane_stage (
   assign next_data = entry_data[1];
 
   // Describe the head entry
-  logic       head_valid;
-  logic       next_valid;
   logic       head_is_data;
   logic       next_is_data;
   logic       spans_next;
   logic [5:0] continued;
 
-  assign head_valid = count != 2'd0;
-  assign next_valid = count[1];
   assign head_is_data = entry_kind[0] == KIND_DATA;
   assign next_is_data = entry_kind[1] == KIND_DATA;
   assign spans_next = !entry_last[0] && offset != 4'd0;
@@ -145,7 +158,7 @@ module jq_lane_stage (
   // Check the queue
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!push || count != 2'd3 || pop) else $error("jq_lane_stage: push into a full queue");
+      assert (!push || count != COUNT_BITS'(DEPTH) || pop) else $error("jq_lane_stage: push into a full queue");
       assert (!pop || head_valid) else $error("jq_lane_stage: pop of an empty queue");
       assert (!head_valid || !head_is_data || (entry_bytes[0] >= 5'd1 && entry_bytes[0] <= 5'd16)) else $error("jq_lane_stage: data entry with %0d bytes", entry_bytes[0]);
       assert (!head_valid || !head_is_data || remaining + {1'b0, offset} == entry_bytes[0]) else $error("jq_lane_stage: byte counts of the head entry disagree");
