@@ -38,7 +38,7 @@ module jq_lane (
   // Queue each context's input
   // The lookahead of a position past a beat's first byte reads the next
   // entry, so a queue holds at least two entries.
-  localparam int INPUT_DEPTH = 3;
+  localparam int INPUT_DEPTH = 2;
 
   logic [3:0]        push;
   logic [3:0]        advance;
