@@ -21,7 +21,7 @@ module jq_compare (
   output logic [11:0]  result_pos,
   output logic [4:0]   result_length,
   output logic         result_message_end,
-  output logic [127:0] result_data,
+  output logic [79:0]  result_data,
   output logic         result_read,
   output logic         result_continue,
   output logic [11:0]  result_source,
@@ -29,6 +29,8 @@ module jq_compare (
   output logic [4:0]   result_count,
   output logic         compare_busy
 );
+
+  localparam logic [2:0] KIND_STATUS = 3'd4;
 
   // Compare bytes within the lookahead
   logic [15:0] equal;
@@ -67,7 +69,7 @@ module jq_compare (
       result_pos <= align_pos;
       result_length <= align_length;
       result_message_end <= align_message_end;
-      result_data <= align_data;
+      result_data <= align_data[79:0];
       result_read <= align_read;
       result_continue <= align_continue;
       result_source <= align_source;
@@ -78,6 +80,16 @@ module jq_compare (
   always_ff @(posedge clk) begin
     if (align_valid && align_read) begin
       result_count <= count;
+    end
+  end
+
+  // Check the status reply
+  // Only the literal byte and the payload of a status reply or a bind go
+  // on, so bytes 0 to 9 are passed. Bytes 10 to 15 of a status reply are
+  // zero, and a bind uses bits 8 to 0.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(align_valid && align_kind == KIND_STATUS) || align_data[127:80] == 48'd0) else $error("jq_compare: status reply with bytes above byte 9");
     end
   end
 

@@ -18,7 +18,7 @@ module jq_huff (
     input  logic         m_evicted,
     input  logic         m_status,
     input  logic         m_bind,
-    input  logic [127:0] m_payload,
+    input  logic [79:0]  m_payload,
     output logic         h_valid,
     output logic [1:0]   h_ctx,
     output logic [30:0]  h_code_bits,
@@ -30,7 +30,7 @@ module jq_huff (
     output logic         h_evicted,
     output logic         h_status,
     output logic         h_bind,
-    output logic [127:0] h_payload
+    output logic [79:0]  h_payload
 );
 
     // Literal code, most significant bit at bit 8

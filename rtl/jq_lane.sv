@@ -292,7 +292,7 @@ module jq_lane (
   logic [11:0]  result_pos;
   logic [4:0]   result_length;
   logic         result_message_end;
-  logic [127:0] result_data;
+  logic [79:0]  result_data;
   logic         result_read;
   logic         result_continue;
   logic [11:0]  result_source;
@@ -346,7 +346,7 @@ module jq_lane (
   logic         m_evicted;
   logic         m_status;
   logic         m_bind;
-  logic [127:0] m_payload;
+  logic [79:0]  m_payload;
 
   jq_match u_match (
     .clk,
@@ -397,7 +397,7 @@ module jq_lane (
   logic         h_evicted;
   logic         h_status;
   logic         h_bind;
-  logic [127:0] h_payload;
+  logic [79:0]  h_payload;
   logic         pack_busy;
 
   jq_huff u_huff (.clk, .rst, .m_valid, .m_ctx, .m_open, .m_code, .m_match, .m_lit, .m_len, .m_dist, .m_flush, .m_final, .m_emit, .m_last, .m_evicted, .m_status, .m_bind, .m_payload, .h_valid, .h_ctx, .h_code_bits, .h_code_count, .h_flush, .h_final, .h_emit, .h_last, .h_evicted, .h_status, .h_bind, .h_payload);

@@ -9,7 +9,7 @@ module jq_match (
   input  logic [11:0]       result_pos,
   input  logic [4:0]        result_length,
   input  logic              result_message_end,
-  input  logic [127:0]      result_data,
+  input  logic [79:0]       result_data,
   input  logic              result_read,
   input  logic              result_continue,
   input  logic [11:0]       result_source,
@@ -34,7 +34,7 @@ module jq_match (
   output logic              m_evicted,
   output logic              m_status,
   output logic              m_bind,
-  output logic [127:0]      m_payload
+  output logic [79:0]       m_payload
 );
 
   localparam logic [2:0] KIND_DATA = 3'd0;
@@ -266,6 +266,7 @@ module jq_match (
     end
   end
 
+  // Keep the payload of a status reply or a bind
   always_ff @(posedge clk) begin
     if (command && (result_kind == KIND_STATUS || result_kind == KIND_BIND)) begin
       m_payload <= result_data;

@@ -14,7 +14,7 @@ module jq_pack (
     input  logic         h_evicted,
     input  logic         h_status,
     input  logic         h_bind,
-    input  logic [127:0] h_payload,
+    input  logic [79:0]  h_payload,
     output logic         q_valid,
     output logic [7:0]   q_flow,
     output logic         q_type,
@@ -171,7 +171,7 @@ module jq_pack (
     logic [3:0]   merge_second_bytes;
     logic         merge_evicted;
     logic         merge_bind;
-    logic [127:0] merge_payload;
+    logic [79:0]  merge_payload;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -256,8 +256,8 @@ module jq_pack (
     logic [127:0] first_data;
     logic [127:0] second_data;
 
-    assign first_data = merge_first_status ? merge_payload : combined[127:0];
-    assign second_data = merge_second_status ? merge_payload : {40'd0, combined[215:128]};
+    assign first_data = merge_first_status ? {48'd0, merge_payload} : combined[127:0];
+    assign second_data = merge_second_status ? {48'd0, merge_payload} : {40'd0, combined[215:128]};
 
     jq_lane_queue u_queue (
         .clk,
