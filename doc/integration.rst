@@ -59,7 +59,7 @@ Traffic
 -------
 
 The rated 2.85 input bytes per cycle holds only when the sender rotates
-among its active flows one beat at a time. A context buffers three beats, and
+among its active flows one beat at a time. A context buffers two beats, and
 a beat for a context whose buffer is full holds the single ingress port.
 Whole messages sent one flow after another reach about half a byte per cycle
 (the ``whole_messages`` run).

@@ -213,7 +213,7 @@ Arrival contract
 ----------------
 
 The rated 2.85 input bytes per cycle assumes that the sender rotates among the
-active flows one beat at a time. Each context buffers three beats; a beat for
+active flows one beat at a time. Each context buffers two beats; a beat for
 a context whose buffer is full holds the single port, and all flows behind it
 wait. Messages sent whole, one flow after another, give less (the
 ``whole_messages`` run records its own figure).

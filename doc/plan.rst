@@ -51,6 +51,10 @@ flat netlist, with the same registers. Logic is still optimised across unit
 borders, so some glue is counted in the top level and in each lane's top
 module.
 
+The tables in this section give release 1.0. The storage that release 1.1
+removes so far, and the size it leaves, are in the next section;
+``runs/size_by_unit.txt`` holds the latest run.
+
 Cells include the macros. Clock gates are counted apart from the flops and
 from the other logic. The area is the outline of the standard cells, with
 every flop at the size of its scan flop, as the floorplan counts it. The last
@@ -322,6 +326,134 @@ lanes carry 2.886 bytes per cycle in the full-load bench against the required
 2.85, so ``NUM_LANES`` stays 3. No logic is added or left out to approach the
 estimate.
 
+Storage removed for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 recovers area. Two storage changes are in so far:
+
+- Each context's input queue holds two beats, not three (``INPUT_DEPTH`` in
+  ``jq_lane``; see Pipeline).
+- The registers that carry a status reply or a bind from the compare stage
+  to the packer keep bytes 0 to 9. Bytes 10 to 15 of a status reply are zero
+  (interface.rst) and a bind uses bits 8 to 0, so the packer sends zeros
+  above byte 9. ``jq_compare`` asserts that a status item has zero bytes
+  10 to 15.
+
+The table compares lane 0 and the block with release 1.0. Both columns come
+from ``make synth`` and ``make size_report``, at commit 7f10fec (release 1.0)
+and at commit a39dd49 (both changes). Areas are cell outlines in um2, every
+flop at its scan twin's size. The lane queue is unchanged but loses 8 to
+11 um2 a lane, because bytes 10 to 15 of a status beat are now constant at
+its input. No other unit moved by more than 4.3 um2 in any lane. Lanes 1
+and 2 come to 4,244.3 and 4,246.2 um2 (4,649.0 and 4,648.3 in release 1.0).
+
+.. list-table:: Size of the changed units, release 1.0 and 1.1 so far
+   :header-rows: 1
+
+   * - Unit
+     - Flops, 1.0
+     - Flops, 1.1
+     - Area, 1.0
+     - Area, 1.1
+   * - Input queues (four)
+     - 1,668
+     - 1,120
+     - 863.5
+     - 551.8
+   * - Compare
+     - 183
+     - 135
+     - 110.4
+     - 89.3
+   * - Match
+     - 381
+     - 333
+     - 192.0
+     - 171.0
+   * - Huffman coder
+     - 175
+     - 127
+     - 105.2
+     - 83.2
+   * - Packer
+     - 777
+     - 729
+     - 455.8
+     - 432.2
+   * - Lane queue
+     - 2,214
+     - 2,214
+     - 978.5
+     - 967.6
+   * - Lane 0 total
+     - 8,459
+     - 7,719
+     - 4,665.5
+     - 4,254.3
+   * - Block, standard cells
+     - 27,785
+     - 25,565
+     - 15,778.0
+     - 14,563.8
+
+The flat synthesis gives 71,454 cells against 78,168, and the standard-cell
+area falls by 1,214 um2 (7.7%). The area of a layout also holds hold and
+repair buffers and the clock tree, which these figures leave out.
+
+Two input-queue entries were measured before they were taken. The table
+gives the bench's figures with ``signoff run signoff/joaquinite.toml --only
+bench`` at commit 7f10fec (three entries, ``--out build/so_bench3``) and
+with ``--only bench,coverage`` at commit d33a6f7 (two entries,
+``--out build/so_a2``). The ``starved`` run prints no rate; its last output
+beat shows how long it takes.
+
+.. list-table:: Bench figures with three and two input-queue entries
+   :header-rows: 1
+
+   * - Figure
+     - Three entries
+     - Two entries
+   * - ``full_load``, bytes per cycle (at least 2.85)
+     - 2.886
+     - 2.869
+   * - ``full_load``, lanes 0, 1 and 2 (at least 0.95 each)
+     - 0.963, 0.964, 0.965
+     - 0.961, 0.961, 0.959
+   * - ``one_lane``, bytes per cycle
+     - 0.964
+     - 0.961
+   * - ``whole_messages``, bytes per cycle
+     - 0.487
+     - 0.485
+   * - ``starved``, cycle of the last output
+     - 15,343
+     - 15,603
+
+With two entries ``full_load`` stays 0.019 above 2.85 and the slowest lane
+0.009 above 0.95. The slots lost are those of a pair whose two contexts have
+both passed the first byte of their head beats and wait for their next
+beats, while the dispatcher holds a beat for a full context of another lane:
+the single ingress port is blocked at its head. The refill is then due
+within about one turn of the context, not within the use of a beat. The
+dispatcher holds one beat and takes beats in arrival order, so no other
+refill order is possible without more storage. Giving the pair's slots to
+the context that the dispatcher waits for would shorten the block, but it
+needs a signal from the dispatcher into every lane's slot choice, the worst
+placed path of release 1.0; it is not needed while the bars hold. The
+figures are for these changes alone. Measure ``full_load`` again with every
+change of release 1.1 in place, and set ``INPUT_DEPTH`` back to 3 if it then
+falls below the bars.
+
+The other large stores stay. The window macros have no write mask, so a
+window write replaces all 32 bytes of a word, and each context needs its
+whole word until the write: the four contexts of a lane fill their words in
+turn, so one accumulator cannot serve two of them, and the beats of a word
+have left the input queue by then. A packer that held fewer than 128 bits
+would have to send beats of fewer than 16 bytes before a segment ends. The
+bytes would not change, but each lane would queue and send up to twice as
+many beats, and a reservation of the output queue that counts held bits in
+beats of 16 bytes would no longer bound them.
+
 Units
 -----
 
@@ -590,6 +722,11 @@ length is known while the match still covers the position. The result is the
 rule's: the length is the same, and a position ``p + 16k`` of a match that
 ends at exactly ``16k`` bytes is still sent as a literal.
 
+Input queue. Each context's input queue holds two beats. A position at
+offset 1 to 15 of its beat takes part of its lookahead from the next beat,
+so it is not ready until that beat is queued, unless its own beat ends the
+segment. A position at offset 0 needs only its own beat.
+
 Output queue. Each lane queue holds 16 beats. A lane issues a position only
 while the queue can take every beat that the items in flight may still make,
 so the pipeline never stalls after issue.
@@ -779,7 +916,7 @@ Dispatcher to lane (one set per lane)
      - DATA only: byte count (1 to 16), last beat of a message.
    * - ``ctx_room[3:0]``
      - out
-     - The context's input queue (three entries) has a free entry beyond
+     - The context's input queue (two entries) has a free entry beyond
        the one that ``cmd_valid`` may be writing in this cycle.
    * - ``evict_done[3:0]``
      - out
@@ -836,9 +973,10 @@ One item per cycle, in the order of the actions listed.
        with ``out_last`` = ``m_last`` on the last beat.
    * - ``m_evicted``
      - Then pulse ``evict_done`` for the context.
-   * - ``m_status``, ``m_bind``, ``m_payload[127:0]``
-     - Send ``m_payload`` as a status beat; or take flow ID
-       ``m_payload[7:0]`` and clear the context's packer state.
+   * - ``m_status``, ``m_bind``, ``m_payload[79:0]``
+     - Send ``m_payload`` as bytes 0 to 9 of a status beat, whose bytes 10
+       to 15 are zero; or take flow ID ``m_payload[7:0]`` and clear the
+       context's packer state.
 
 SRAM wrappers and BIST
 ~~~~~~~~~~~~~~~~~~~~~~
