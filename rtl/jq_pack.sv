@@ -84,7 +84,9 @@ module jq_pack (
 
     // Beats of the item
     // At most 216 bits are held after an item, so an item makes one full
-    // beat and, at a segment end or a status reply, one more beat.
+    // beat and, at a segment end, one more beat. A status reply carries no
+    // code, so the bits held stay below one beat and the reply is its only
+    // beat.
     logic       full;
     logic       clear;
     logic       first_valid;
@@ -92,7 +94,6 @@ module jq_pack (
     logic       first_last;
     logic [3:0] first_bytes;
     logic       second_valid;
-    logic       second_status;
     logic       second_last;
     logic [3:0] second_bytes;
 
@@ -104,7 +105,6 @@ module jq_pack (
             first_valid = end_count != 8'd0;
             first_status = 1'b0;
             second_valid = full && end_count[6:0] != 7'd0;
-            second_status = 1'b0;
             first_last = h_last && !second_valid;
             second_last = h_last;
             first_bytes = full ? 4'd0 : end_count[6:3];
@@ -112,8 +112,7 @@ module jq_pack (
         end else begin
             first_valid = !h_bind && (h_status || full);
             first_status = !full;
-            second_valid = !h_bind && h_status && full;
-            second_status = 1'b1;
+            second_valid = 1'b0;
             first_last = !full;
             second_last = 1'b1;
             first_bytes = 4'd0;
@@ -166,7 +165,6 @@ module jq_pack (
     logic         merge_first_last;
     logic [3:0]   merge_first_bytes;
     logic         merge_second_valid;
-    logic         merge_second_status;
     logic         merge_second_last;
     logic [3:0]   merge_second_bytes;
     logic         merge_evicted;
@@ -198,7 +196,6 @@ module jq_pack (
             merge_first_last <= first_last;
             merge_first_bytes <= first_bytes;
             merge_second_valid <= second_valid;
-            merge_second_status <= second_status;
             merge_second_last <= second_last;
             merge_second_bytes <= second_bytes;
             merge_evicted <= h_evicted;
@@ -257,7 +254,7 @@ module jq_pack (
     logic [127:0] second_data;
 
     assign first_data = merge_first_status ? {48'd0, merge_payload} : combined[127:0];
-    assign second_data = merge_second_status ? {48'd0, merge_payload} : {40'd0, combined[215:128]};
+    assign second_data = {40'd0, combined[215:128]};
 
     jq_lane_queue u_queue (
         .clk,
@@ -273,7 +270,7 @@ module jq_pack (
         .second_data,
         .second_bytes (merge_second_bytes),
         .second_last (merge_second_last),
-        .second_type (merge_second_status),
+        .second_type (1'b0),
         .push_ctx (merge_ctx),
         .q_valid,
         .q_ctx (queue_ctx),
@@ -342,6 +339,7 @@ module jq_pack (
             assert (!h_final || h_flush || code_end[2:0] == 3'd0) else $error("jq_pack: final block after an open block");
             assert (!(h_emit && h_last) || end_count != 8'd0) else $error("jq_pack: segment end with no bytes");
             assert (!(h_emit && h_status)) else $error("jq_pack: status reply and segment end in one item");
+            assert (!h_status || !full) else $error("jq_pack: status reply after a full beat");
         end
         if (!rst && merge_valid && merge_bind) begin
             assert (!ctx_queued[merge_ctx]) else $error("jq_pack: bind while beats of the context are queued");
