@@ -329,7 +329,7 @@ estimate.
 Storage removed for release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 recovers area. Two storage changes are in so far:
+Release 1.1 recovers area. Three changes are in so far:
 
 - Each context's input queue holds two beats, not three (``INPUT_DEPTH`` in
   ``jq_lane``; see Pipeline).
@@ -338,14 +338,20 @@ Release 1.1 recovers area. Two storage changes are in so far:
   (interface.rst) and a bind uses bits 8 to 0, so the packer sends zeros
   above byte 9. ``jq_compare`` asserts that a status item has zero bytes
   10 to 15.
+- A status item carries no code and the packer holds fewer than 128 bits
+  of a context, so the item never fills a beat and its reply is always its
+  only beat. The packer has no path for a status reply as an item's second
+  beat, and ``jq_pack`` asserts that a status item never fills a beat.
 
 The table compares lane 0 and the block with release 1.0. Both columns come
 from ``make synth`` and ``make size_report``, at commit 7f10fec (release 1.0)
-and at commit a39dd49 (both changes). Areas are cell outlines in um2, every
-flop at its scan twin's size. The lane queue is unchanged but loses 8 to
-11 um2 a lane, because bytes 10 to 15 of a status beat are now constant at
-its input. No other unit moved by more than 4.3 um2 in any lane. Lanes 1
-and 2 come to 4,244.3 and 4,246.2 um2 (4,649.0 and 4,648.3 in release 1.0).
+and at commit 94bbc0b (all three changes). Areas are cell outlines in um2,
+every flop at its scan twin's size. The lane queue is unchanged but loses
+18 to 21 um2 a lane, because bytes 10 to 15 of a status beat are now
+constant at its input and its second beat is never a status beat. The
+glue of the lane's SRAM wrappers moves by up to 23 um2 from run to run; no
+other unit moved by more than 5 um2 in any lane. Lanes 1 and 2 come to
+4,227.5 and 4,229.7 um2 (4,649.0 and 4,648.3 in release 1.0).
 
 .. list-table:: Size of the changed units, release 1.0 and 1.1 so far
    :header-rows: 1
@@ -359,46 +365,50 @@ and 2 come to 4,244.3 and 4,246.2 um2 (4,649.0 and 4,648.3 in release 1.0).
      - 1,668
      - 1,120
      - 863.5
-     - 551.8
+     - 547.2
    * - Compare
      - 183
      - 135
      - 110.4
-     - 89.3
+     - 89.1
    * - Match
      - 381
      - 333
      - 192.0
-     - 171.0
+     - 170.9
    * - Huffman coder
      - 175
      - 127
      - 105.2
-     - 83.2
+     - 83.6
    * - Packer
      - 777
-     - 729
+     - 728
      - 455.8
-     - 432.2
+     - 433.4
    * - Lane queue
      - 2,214
      - 2,214
      - 978.5
-     - 967.6
+     - 960.8
    * - Lane 0 total
      - 8,459
-     - 7,719
+     - 7,718
      - 4,665.5
-     - 4,254.3
+     - 4,231.4
    * - Block, standard cells
      - 27,785
-     - 25,565
+     - 25,562
      - 15,778.0
-     - 14,563.8
+     - 14,507.3
 
-The flat synthesis gives 71,454 cells against 78,168, and the standard-cell
-area falls by 1,214 um2 (7.7%). The area of a layout also holds hold and
-repair buffers and the clock tree, which these figures leave out.
+The flat synthesis gives 71,391 cells against 78,168, and the standard-cell
+area falls by 1,271 um2 (8.1%). The cell area of a layout also holds hold
+and repair buffers and the clock tree, which these figures leave out, so
+only a layout shows the share of the routed 18,721 um2 that is recovered.
+The payload and packer changes leave the figures and completion cycles of
+every bench run as they were with two entries (``--only bench,coverage``
+at commits a39dd49 and 94bbc0b).
 
 Two input-queue entries were measured before they were taken. The table
 gives the bench's figures with ``signoff run signoff/joaquinite.toml --only
@@ -439,10 +449,10 @@ dispatcher holds one beat and takes beats in arrival order, so no other
 refill order is possible without more storage. Giving the pair's slots to
 the context that the dispatcher waits for would shorten the block, but it
 needs a signal from the dispatcher into every lane's slot choice, the worst
-placed path of release 1.0; it is not needed while the bars hold. The
-figures are for these changes alone. Measure ``full_load`` again with every
-change of release 1.1 in place, and set ``INPUT_DEPTH`` back to 3 if it then
-falls below the bars.
+placed path of release 1.0; it is not needed while the bars hold. These
+figures leave out the other levers of release 1.1. Measure ``full_load``
+again with every change of release 1.1 in place, and set ``INPUT_DEPTH``
+back to 3 if it then falls below the bars.
 
 The other large stores stay. The window macros have no write mask, so a
 window write replaces all 32 bytes of a word, and each context needs its
@@ -724,8 +734,9 @@ ends at exactly ``16k`` bytes is still sent as a literal.
 
 Input queue. Each context's input queue holds two beats. A position at
 offset 1 to 15 of its beat takes part of its lookahead from the next beat,
-so it is not ready until that beat is queued, unless its own beat ends the
-segment. A position at offset 0 needs only its own beat.
+so it is not ready until that beat is queued, unless its own beat is the
+last of a message; the next entry also tells whether a command ends the
+segment there. A position at offset 0 needs only its own beat.
 
 Output queue. Each lane queue holds 16 beats. A lane issues a position only
 while the queue can take every beat that the items in flight may still make,
