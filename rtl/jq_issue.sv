@@ -5,6 +5,7 @@ module jq_issue (
   input  logic              rst,
   input  logic              init_active,
   input  logic [4:0]        q_free,
+  input  logic [3:0][6:0]   held_bits,
   input  logic [3:0][2:0]   head_kind,
   input  logic [3:0][127:0] head_data,
   input  logic [3:0][127:0] next_data,
@@ -38,11 +39,22 @@ module jq_issue (
   localparam logic [2:0] KIND_WRITE = 3'd6;
 
   // Items in flight span the issue register, stages 2 to 9, the match
-  // decision register, the coder's register and one cycle more. The packer
-  // claims queue entries from the coder's register into q_free, which is
-  // registered again here, so the local copy counts an item only after it
-  // has left this span.
+  // decision register, the coder's register and two cycles more. The packer
+  // claims queue entries and adds an item's bits to its context's held count
+  // from the coder's register. Both counts are registered again here, and
+  // the bound takes the held counts one cycle after that, so an item is
+  // counted until those copies hold it. The item counts already leave out
+  // the item that drops out in the next cycle, so the line is one stage
+  // shorter than the flight.
   localparam int FLIGHT = 12;
+
+  // Queue use of an item
+  // A position adds at most 31 bits: a block header, a length code with five
+  // extra bits and a distance code with ten. An item that ends a segment or
+  // sends a status beat counts as two whole beats, the packer's claim for it.
+  localparam logic [1:0] USE_NONE = 2'd0;
+  localparam logic [1:0] USE_BITS = 2'd1;
+  localparam logic [1:0] USE_BEATS = 2'd2;
 
   function automatic logic [6:0] fold(input logic [31:0] key);
     fold = key[6:0] ^ key[13:7] ^ key[20:14] ^ key[27:21] ^ {3'b000, key[31:28]};
@@ -60,7 +72,7 @@ module jq_issue (
   logic       slot_valid;
   logic [1:0] slot_ctx;
   logic [2:0] slot_kind;
-  logic [1:0] slot_need;
+  logic [1:0] slot_use;
   logic [4:0] slot_length;
   logic       slot_message_end;
   logic [3:0] slot_offset;
@@ -72,12 +84,22 @@ module jq_issue (
   logic       phase;
   logic [1:0] last_served;
 
-  // Count reserved queue beats
-  logic [FLIGHT-1:0][1:0] need_line;
-  logic [4:0]             committed;
+  // Bound the beats that the items in flight and the held bits can make
+  // Positions are counted per context, the other items of the queue in one
+  // count for the lane.
+  logic [FLIGHT-1:0][1:0] use_line;
+  logic [FLIGHT-1:0][1:0] context_line;
+  logic [3:0][2:0]        bit_items;
+  logic [3:0]             beat_items;
+  logic [3:0][3:0]        fills_one;
+  logic [3:0][3:0]        fills_two;
+  logic [4:0]             reserved;
+  logic [4:0]             reserved_more;
+  logic [3:0]             crossing;
 
   // Find each context's next item
   logic [3:0][2:0] item_kind;
+  logic [3:0][1:0] item_use;
   logic [3:0][1:0] need;
   logic [3:0]      allowed;
   logic [3:0]      ready;
@@ -93,10 +115,16 @@ module jq_issue (
       end
 
       case (item_kind[ctx])
-        KIND_DATA: need[ctx] = message_end[ctx] ? 2'd2 : 2'd1;
-        KIND_EVICT: need[ctx] = 2'd2;
-        KIND_CLOSE: need[ctx] = 2'd2;
-        KIND_STATUS: need[ctx] = 2'd2;
+        KIND_DATA: item_use[ctx] = message_end[ctx] ? USE_BEATS : USE_BITS;
+        KIND_EVICT: item_use[ctx] = USE_BEATS;
+        KIND_CLOSE: item_use[ctx] = USE_BEATS;
+        KIND_STATUS: item_use[ctx] = USE_BEATS;
+        default: item_use[ctx] = USE_NONE;
+      endcase
+
+      case (item_use[ctx])
+        USE_BITS: need[ctx] = {1'b0, crossing[ctx]};
+        USE_BEATS: need[ctx] = 2'd2;
         default: need[ctx] = 2'd0;
       endcase
 
@@ -106,22 +134,41 @@ module jq_issue (
   end
 
   // Check queue room
-  // The free count comes from the far end of the lane, so it is taken into
-  // a register beside the slot choice first.
+  // The free count and the held bits come from the far end of the lane, so
+  // they are taken into registers beside the slot choice first. Of the held
+  // bits only their compares with the thresholds below are kept. The bound
+  // is formed from those a cycle later, so the free count is taken once
+  // more, and both then show the packer of the same cycle. The bound then
+  // never exceeds the free count, and a position that completes no beat
+  // always fits.
+  localparam logic [3:0][6:0] ONE_BEAT = {7'd4, 7'd35, 7'd66, 7'd97};
+  localparam logic [3:0][6:0] TWO_BEATS = {7'd8, 7'd39, 7'd70, 7'd101};
+
+  logic [4:0] free_copy;
   logic [4:0] queue_free;
   logic       fit_one;
   logic       fit_two;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      free_copy <= 5'd0;
       queue_free <= 5'd0;
+      fills_one <= '0;
+      fills_two <= '0;
     end else begin
-      queue_free <= q_free;
+      free_copy <= q_free;
+      queue_free <= free_copy;
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        for (int count = 0; count < 4; count++) begin
+          fills_one[ctx][count] <= held_bits[ctx] >= ONE_BEAT[count];
+          fills_two[ctx][count] <= held_bits[ctx] >= TWO_BEATS[count];
+        end
+      end
     end
   end
 
-  assign fit_one = committed < queue_free;
-  assign fit_two = {1'b0, committed} + 6'd1 < {1'b0, queue_free};
+  assign fit_one = reserved < queue_free;
+  assign fit_two = reserved_more < queue_free;
 
   // Hold a repeated bucket
   // The issue register holds the item of this pair's previous slot. Its
@@ -183,7 +230,7 @@ module jq_issue (
       phase <= 1'b0;
       last_served <= 2'b00;
       slot_valid <= 1'b0;
-      slot_need <= 2'd0;
+      slot_use <= USE_NONE;
       slot_select <= 4'd0;
       slot_advance <= 4'd0;
       slot_pop <= 4'd0;
@@ -193,7 +240,7 @@ module jq_issue (
         last_served[phase] <= pick;
       end
       slot_valid <= choice_valid;
-      slot_need <= choice_valid ? need[choice_ctx] : 2'd0;
+      slot_use <= choice_valid ? item_use[choice_ctx] : USE_NONE;
       for (int ctx = 0; ctx < 4; ctx++) begin
         slot_select[ctx] <= chosen[ctx];
         slot_advance[ctx] <= chosen[ctx] && item_kind[ctx] == KIND_DATA;
@@ -212,34 +259,110 @@ module jq_issue (
     end
   end
 
-  // Update the reservation count
-  // The three possible sums are formed ahead of the choice, which then only
-  // selects one.
-  logic [4:0] committed_base;
-  logic [4:0] committed_next;
+  // Bound each context in bits, then sum the whole beats
+  // A context makes at most the whole beats of its held bits and 31 bits a
+  // position, and every other item at most two beats. With n positions the
+  // bits fill one beat when the held bits reach 128 - 31 n (n = 1 to 4, and
+  // always from 5) and two beats when they reach 256 - 31 n (n = 5 to 8).
+  // Two beats imply one, so the count of a context needs no adder.
+  logic [3:0][8:0] reach_one;
+  logic [3:0][8:0] reach_two;
+  logic [3:0][3:0] positions;
+  logic [3:0][3:0] positions_more;
+  logic [3:0][1:0] bound_beats;
+  logic [3:0]      crossing_next;
+  logic [4:0]      reserved_base;
 
-  assign committed_base = committed - {3'd0, need_line[FLIGHT-1]};
+  always_comb begin
+    reserved_base = {beat_items, 1'b0};
+    for (int ctx = 0; ctx < 4; ctx++) begin
+      reach_one[ctx] = {4'b1111, fills_one[ctx], 1'b0};
+      reach_two[ctx] = {fills_two[ctx], 5'b00000};
+      positions[ctx] = {1'b0, bit_items[ctx]};
+      positions_more[ctx] = positions[ctx] + 4'd1;
+      bound_beats[ctx] = {reach_two[ctx][positions[ctx]], reach_one[ctx][positions[ctx]] && !reach_two[ctx][positions[ctx]]};
+      crossing_next[ctx] = reach_one[ctx][positions_more[ctx]] != reach_one[ctx][positions[ctx]] || reach_two[ctx][positions_more[ctx]] != reach_two[ctx][positions[ctx]];
+      reserved_base = reserved_base + {3'b000, bound_beats[ctx]};
+    end
+  end
+
+  // Add the chosen item
+  // The sums are formed ahead of the choice, which then only selects one.
+  // The bound is also kept plus one, so that each fit check is a compare of
+  // two registers.
+  logic [4:0] reserved_next;
+  logic [4:0] reserved_more_next;
 
   always_comb begin
     if (!choice_valid) begin
-      committed_next = committed_base;
+      reserved_next = reserved_base;
+      reserved_more_next = reserved_base + 5'd1;
     end else begin
-      case (need[choice_ctx])
-        2'd0: committed_next = committed_base;
-        2'd1: committed_next = committed_base + 5'd1;
-        default: committed_next = committed_base + 5'd2;
+      case (item_use[choice_ctx])
+        USE_BITS: begin
+          reserved_next = crossing_next[choice_ctx] ? reserved_base + 5'd1 : reserved_base;
+          reserved_more_next = crossing_next[choice_ctx] ? reserved_base + 5'd2 : reserved_base + 5'd1;
+        end
+        USE_BEATS: begin
+          reserved_next = reserved_base + 5'd2;
+          reserved_more_next = reserved_base + 5'd3;
+        end
+        default: begin
+          reserved_next = reserved_base;
+          reserved_more_next = reserved_base + 5'd1;
+        end
       endcase
     end
   end
 
+  // Register the bound
+  // The crossing flags serve the next slot, whose pair was not chosen in
+  // this one, so they need no update for the choice.
   always_ff @(posedge clk) begin
     if (rst) begin
-      need_line <= '0;
-      committed <= 5'd0;
+      reserved <= 5'd0;
+      reserved_more <= 5'd1;
+      crossing <= 4'd0;
     end else begin
-      need_line <= {need_line[FLIGHT-2:0], slot_need};
-      committed <= committed_next;
+      reserved <= reserved_next;
+      reserved_more <= reserved_more_next;
+      crossing <= crossing_next;
     end
+  end
+
+  // Count the chosen item and drop the leaving one
+  logic [1:0]      leave_use;
+  logic [1:0]      leave_ctx;
+  logic [3:0][2:0] bit_items_kept;
+  logic [3:0]      beat_items_kept;
+
+  assign leave_use = use_line[FLIGHT-1];
+  assign leave_ctx = context_line[FLIGHT-1];
+
+  always_comb begin
+    for (int ctx = 0; ctx < 4; ctx++) begin
+      bit_items_kept[ctx] = bit_items[ctx] - {2'b00, leave_use == USE_BITS && leave_ctx == ctx[1:0]};
+    end
+  end
+
+  assign beat_items_kept = beat_items - {3'b000, leave_use == USE_BEATS};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      use_line <= '0;
+      bit_items <= '0;
+      beat_items <= 4'd0;
+    end else begin
+      use_line <= {use_line[FLIGHT-2:0], slot_use};
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        bit_items[ctx] <= (chosen[ctx] && item_use[ctx] == USE_BITS) ? bit_items_kept[ctx] + 3'd1 : bit_items_kept[ctx];
+      end
+      beat_items <= (choice_valid && item_use[choice_ctx] == USE_BEATS) ? beat_items_kept + 4'd1 : beat_items_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    context_line <= {context_line[FLIGHT-2:0], slot_ctx};
   end
 
   // Apply the slot item
@@ -366,6 +489,7 @@ module jq_issue (
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(slot_valid && slot_kind == KIND_BIND && bound[slot_ctx])) else $error("jq_issue: BIND of a bound context");
+      assert (reserved <= queue_free) else $error("jq_issue: queue bound above the free entries");
       for (int ctx = 0; ctx < 4; ctx++) begin
         assert (bound[ctx] || !(position_ready[ctx] || (command_ready[ctx] && head_kind[ctx] != KIND_BIND))) else $error("jq_issue: entry other than BIND for unbound context %0d", ctx);
       end

@@ -81,6 +81,7 @@ module jq_lane (
 
   // Choose slots and issue, cycles 0 and 1
   logic [4:0]   q_free;
+  logic [27:0]  held_bits;
   logic         issue_valid;
   logic [2:0]   issue_kind;
   logic [1:0]   issue_ctx;
@@ -98,6 +99,7 @@ module jq_lane (
     .rst,
     .init_active,
     .q_free,
+    .held_bits,
     .head_kind,
     .head_data,
     .next_data,
@@ -398,7 +400,7 @@ module jq_lane (
 
   jq_huff u_huff (.clk, .rst, .m_valid, .m_ctx, .m_open, .m_code, .m_match, .m_lit, .m_len, .m_dist, .m_flush, .m_final, .m_emit, .m_last, .m_evicted, .m_status, .m_bind, .m_payload, .h_valid, .h_ctx, .h_code_bits, .h_code_count, .h_flush, .h_final, .h_emit, .h_last, .h_evicted, .h_status, .h_bind, .h_payload);
 
-  jq_pack u_pack (.clk, .rst, .h_valid, .h_ctx, .h_code_bits, .h_code_count, .h_flush, .h_final, .h_emit, .h_last, .h_evicted, .h_status, .h_bind, .h_payload, .q_valid, .q_flow, .q_type, .q_data, .q_bytes, .q_last, .q_pop, .q_free, .evict_done, .ctx_queued, .ctx_flow, .pack_busy);
+  jq_pack u_pack (.clk, .rst, .m_valid, .m_ctx, .h_valid, .h_ctx, .h_code_bits, .h_code_count, .h_flush, .h_final, .h_emit, .h_last, .h_evicted, .h_status, .h_bind, .h_payload, .q_valid, .q_flow, .q_type, .q_data, .q_bytes, .q_last, .q_pop, .q_free, .evict_done, .ctx_queued, .ctx_flow, .held_bits, .pack_busy);
 
   // Report work anywhere in the lane
   assign busy = count != '0 || issue_busy || hash_busy || window_busy || align_busy || compare_busy || m_valid || pack_busy;

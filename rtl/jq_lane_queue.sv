@@ -27,15 +27,20 @@ module jq_lane_queue (
     output logic [3:0]   ctx_queued
 );
 
-    logic [3:0]         write_pointer;
-    logic [3:0]         read_pointer;
-    logic [4:0]         held_count;
-    logic [3:0][4:0]    ctx_count;
-    logic [15:0][127:0] entry_data;
-    logic [15:0][3:0]   entry_bytes;
-    logic [15:0]        entry_last;
-    logic [15:0]        entry_type;
-    logic [15:0][1:0]   entry_ctx;
+    // Entries; the depth must be even, see the parity steering below
+    localparam int DEPTH = 16;
+    localparam int POINTER_BITS = $clog2(DEPTH);
+    localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
+
+    logic [POINTER_BITS-1:0]  write_pointer;
+    logic [POINTER_BITS-1:0]  read_pointer;
+    logic [4:0]               held_count;
+    logic [3:0][4:0]          ctx_count;
+    logic [DEPTH-1:0][127:0]  entry_data;
+    logic [DEPTH-1:0][3:0]    entry_bytes;
+    logic [DEPTH-1:0]         entry_last;
+    logic [DEPTH-1:0]         entry_type;
+    logic [DEPTH-1:0][1:0]    entry_ctx;
 
     // Beats pushed this cycle
     logic [1:0] push_count;
@@ -43,17 +48,18 @@ module jq_lane_queue (
     assign push_count = {1'b0, first_valid} + {1'b0, second_valid};
 
     // Entries written, the first beat at the write pointer
-    logic [15:0] first_select;
-    logic [15:0] second_select;
-    logic [15:0] entry_write;
+    logic [DEPTH-1:0] first_select;
+    logic [DEPTH-1:0] second_select;
+    logic [DEPTH-1:0] entry_write;
 
-    assign first_select = 16'd1 << write_pointer;
-    assign second_select = {first_select[14:0], first_select[15]};
-    assign entry_write = (first_valid ? first_select : 16'd0) | (second_valid ? second_select : 16'd0);
+    assign first_select = DEPTH'(1) << write_pointer;
+    assign second_select = {first_select[DEPTH-2:0], first_select[DEPTH-1]};
+    assign entry_write = (first_valid ? first_select : '0) | (second_valid ? second_select : '0);
 
     // Steer each beat to the even or the odd entries
     // The two beats of a cycle land in entries of opposite parity, so one
-    // swap here replaces a data multiplexer in front of every entry.
+    // swap here replaces a data multiplexer in front of every entry. With an
+    // even depth this holds across the wrap too.
     logic         swap;
     logic [127:0] even_data;
     logic [3:0]   even_bytes;
@@ -75,7 +81,7 @@ module jq_lane_queue (
     assign odd_type = swap ? first_type : second_type;
 
     // Entry storage
-    for (genvar index = 0; index < 16; index++) begin : g_entry
+    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
         always_ff @(posedge clk) begin
             if (entry_write[index]) begin
                 entry_data[index] <= (index % 2 == 1) ? odd_data : even_data;
@@ -101,27 +107,34 @@ module jq_lane_queue (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            q_free <= 5'd16;
+            q_free <= 5'(DEPTH);
         end else begin
             q_free <= free_next[4:0];
         end
     end
 
     // Pointers and fill
-    logic [5:0] held_kept;
-    logic [5:0] held_next;
+    // The pointers wrap at the depth, which need not be a power of two.
+    logic [5:0]              held_kept;
+    logic [5:0]              held_next;
+    logic [POINTER_BITS:0]   write_sum;
+    logic [POINTER_BITS-1:0] write_next;
+    logic [POINTER_BITS-1:0] read_next;
 
     assign held_kept = {1'b0, held_count} + {4'b0000, push_count};
     assign held_next = q_pop ? held_kept - 6'd1 : held_kept;
+    assign write_sum = {1'b0, write_pointer} + (POINTER_BITS + 1)'(push_count);
+    assign write_next = write_sum >= (POINTER_BITS + 1)'(DEPTH) ? POINTER_BITS'(write_sum - (POINTER_BITS + 1)'(DEPTH)) : write_sum[POINTER_BITS-1:0];
+    assign read_next = read_pointer == LAST_ENTRY ? '0 : read_pointer + 1'b1;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            write_pointer <= 4'd0;
-            read_pointer <= 4'd0;
+            write_pointer <= '0;
+            read_pointer <= '0;
             held_count <= 5'd0;
         end else begin
-            write_pointer <= write_pointer + {2'b00, push_count};
-            read_pointer <= q_pop ? read_pointer + 4'd1 : read_pointer;
+            write_pointer <= write_next;
+            read_pointer <= q_pop ? read_next : read_pointer;
             held_count <= held_next[4:0];
         end
     end
@@ -162,8 +175,8 @@ module jq_lane_queue (
     // Overflow and underflow
     always_ff @(posedge clk) begin
         if (!rst) begin
-            assert (!free_next[5] && !held_next[5] && held_next <= 6'd16) else $error("jq_lane_queue: output queue overflow");
-            assert (free_next <= 6'd16) else $error("jq_lane_queue: free count above the queue depth");
+            assert (!free_next[5] && !held_next[5] && held_next <= 6'(DEPTH)) else $error("jq_lane_queue: output queue overflow");
+            assert (free_next <= 6'(DEPTH)) else $error("jq_lane_queue: free count above the queue depth");
             assert (!q_pop || q_valid) else $error("jq_lane_queue: pop of an empty queue");
             assert (!second_valid || first_valid) else $error("jq_lane_queue: second beat without a first");
             assert (push_count <= push_claim) else $error("jq_lane_queue: more beats than claimed");

@@ -3,6 +3,8 @@
 module jq_pack (
     input  logic         clk,
     input  logic         rst,
+    input  logic         m_valid,
+    input  logic [1:0]   m_ctx,
     input  logic         h_valid,
     input  logic [1:0]   h_ctx,
     input  logic [30:0]  h_code_bits,
@@ -26,6 +28,7 @@ module jq_pack (
     output logic [3:0]   evict_done,
     output logic [3:0]   ctx_queued,
     output logic [31:0]  ctx_flow,
+    output logic [27:0]  held_bits,
     output logic         pack_busy
 );
 
@@ -33,6 +36,17 @@ module jq_pack (
     logic [3:0][6:0]   bit_count;
     logic [3:0][126:0] accumulator;
     logic [3:0][7:0]   flow;
+
+    // Cycle 10: room left in the item's beat
+    // Items of one context are at least two cycles apart, so the count read
+    // a cycle ahead of the item already holds its context's previous item.
+    logic [7:0] h_room;
+
+    always_ff @(posedge clk) begin
+        if (m_valid) begin
+            h_room <= 8'd128 - {1'b0, bit_count[m_ctx]};
+        end
+    end
 
     // Cycle 11: bit positions of the item
 
@@ -122,9 +136,11 @@ module jq_pack (
     end
 
     // Queue entries claimed for the item
-    // The claim is the most beats that the item's flags allow, so the bit
-    // positions stay off the path to q_free. Entries that the item leaves
-    // unused return in the next cycle.
+    // A position claims a beat only when its code fills the room left in the
+    // beat, which the lane's issue counts on. A segment end or a status
+    // reply claims the most beats that its flags allow, so the bit positions
+    // stay off the path to q_free. Entries that the item leaves unused return
+    // in the next cycle.
     logic [1:0] claim_count;
 
     always_comb begin
@@ -133,7 +149,7 @@ module jq_pack (
         end else if (h_emit || h_status) begin
             claim_count = 2'd2;
         end else begin
-            claim_count = 2'd1;
+            claim_count = {1'b0, {2'b00, h_code_count} >= h_room};
         end
     end
 
@@ -143,11 +159,17 @@ module jq_pack (
     assign shifted_code = {7'd0, h_code_bits} << start_count[2:0];
 
     // Bits held after the item
+    // The lane's issue bounds its queue use by these counts, so they start
+    // at zero.
     always_ff @(posedge clk) begin
-        if (h_valid) begin
+        if (rst) begin
+            bit_count <= '0;
+        end else if (h_valid) begin
             bit_count[h_ctx] <= clear ? 7'd0 : end_count[6:0];
         end
     end
+
+    assign held_bits = bit_count;
 
     // Cycle 11 to 12 registers
     logic         merge_valid;
@@ -342,6 +364,12 @@ module jq_pack (
             assert (!h_final || h_flush || code_end[2:0] == 3'd0) else $error("jq_pack: final block after an open block");
             assert (!(h_emit && h_last) || end_count != 8'd0) else $error("jq_pack: segment end with no bytes");
             assert (!(h_emit && h_status)) else $error("jq_pack: status reply and segment end in one item");
+        end
+        if (!rst && m_valid && h_valid) begin
+            assert (m_ctx != h_ctx) else $error("jq_pack: items of one context in adjacent cycles");
+        end
+        if (!rst && h_valid && !h_emit && !h_status && !h_bind) begin
+            assert (claim_count == {1'b0, first_valid}) else $error("jq_pack: position claim differs from its beats");
         end
         if (!rst && merge_valid && merge_bind) begin
             assert (!ctx_queued[merge_ctx]) else $error("jq_pack: bind while beats of the context are queued");
