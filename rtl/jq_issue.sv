@@ -100,7 +100,6 @@ module jq_issue (
   // Find each context's next item
   logic [3:0][2:0] item_kind;
   logic [3:0][1:0] item_use;
-  logic [3:0][1:0] need;
   logic [3:0]      allowed;
   logic [3:0]      ready;
 
@@ -122,12 +121,6 @@ module jq_issue (
         default: item_use[ctx] = USE_NONE;
       endcase
 
-      case (item_use[ctx])
-        USE_BITS: need[ctx] = {1'b0, crossing[ctx]};
-        USE_BEATS: need[ctx] = 2'd2;
-        default: need[ctx] = 2'd0;
-      endcase
-
       allowed[ctx] = bound[ctx] || (command_ready[ctx] && head_kind[ctx] == KIND_BIND);
       ready[ctx] = !init_active && (write_pending[ctx] || (allowed[ctx] && (command_ready[ctx] || position_ready[ctx])));
     end
@@ -139,8 +132,7 @@ module jq_issue (
   // bits only their compares with the thresholds below are kept. The bound
   // is formed from those a cycle later, so the free count is taken once
   // more, and both then show the packer of the same cycle. The bound then
-  // never exceeds the free count, and a position that completes no beat
-  // always fits.
+  // never exceeds the free count, so each fit check is a test for equality.
   localparam logic [3:0][6:0] ONE_BEAT = {7'd4, 7'd35, 7'd66, 7'd97};
   localparam logic [3:0][6:0] TWO_BEATS = {7'd8, 7'd39, 7'd70, 7'd101};
 
@@ -167,8 +159,19 @@ module jq_issue (
     end
   end
 
-  assign fit_one = reserved < queue_free;
-  assign fit_two = reserved_more < queue_free;
+  assign fit_one = reserved != queue_free;
+  assign fit_two = reserved != queue_free && reserved_more != queue_free;
+
+  // Fit a position of each context
+  // A position adds a beat only where its context's bits can cross into the
+  // next beat.
+  logic [3:0] fit_position;
+
+  always_comb begin
+    for (int ctx = 0; ctx < 4; ctx++) begin
+      fit_position[ctx] = !crossing[ctx] || fit_one;
+    end
+  end
 
   // Hold a repeated bucket
   // The issue register holds the item of this pair's previous slot. Its
@@ -182,9 +185,9 @@ module jq_issue (
   always_comb begin
     for (int ctx = 0; ctx < 4; ctx++) begin
       hold[ctx] = item_kind[ctx] == KIND_DATA && issue_valid && issue_kind == KIND_DATA && issue_ctx == ctx[1:0] && issue_repeat;
-      case (need[ctx])
-        2'd0: fits[ctx] = 1'b1;
-        2'd1: fits[ctx] = fit_one;
+      case (item_use[ctx])
+        USE_NONE: fits[ctx] = 1'b1;
+        USE_BITS: fits[ctx] = fit_position[ctx];
         default: fits[ctx] = fit_two;
       endcase
       eligible[ctx] = ready[ctx] && fits[ctx] && !hold[ctx];
@@ -288,8 +291,8 @@ module jq_issue (
 
   // Add the chosen item
   // The sums are formed ahead of the choice, which then only selects one.
-  // The bound is also kept plus one, so that each fit check is a compare of
-  // two registers.
+  // The bound is also kept plus one, so that each fit check compares
+  // registers.
   logic [4:0] reserved_next;
   logic [4:0] reserved_more_next;
 
