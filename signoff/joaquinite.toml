@@ -28,7 +28,7 @@ to_ns = "${workload}_end_ns"
 macro_mw.fakeram7_256x256 = 1.81
 
 # Bumps at 50 um pitch, VDD and VSS alternating in both directions
-# Bump centres lie at x = 18.665 + 50 i and y = 28.63 + 50 j (i = 0 to 4,
+# Bump centres lie at x = 13.967 + 50 i and y = 22.555 + 50 j (i = 0 to 4,
 # j = 0 to 5, die coordinates), VDD where i + j is even. Each centre lies
 # midway between the VSS and VDD straps of a pair on M8 and on M9 (2 um straps,
 # pairs at 6.25 um, 3.125 um apart). A bump's 16 um pad feeds its net at the
@@ -39,278 +39,278 @@ macro_mw.fakeram7_256x256 = 1.81
 # (flow/grid.tcl) writes it; make bump_sources compares the two.
 [power.sources]
 VDD = [
-  ["M9", 13.978, 23.942],
-  ["M9", 13.978, 30.192],
-  ["M9", 13.978, 36.442],
-  ["M9", 20.228, 23.942],
-  ["M9", 20.228, 30.192],
-  ["M9", 20.228, 36.442],
-  ["M9", 26.478, 23.942],
-  ["M9", 26.478, 30.192],
-  ["M9", 26.478, 36.442],
-  ["M9", 113.978, 23.942],
-  ["M9", 113.978, 30.192],
-  ["M9", 113.978, 36.442],
-  ["M9", 120.228, 23.942],
-  ["M9", 120.228, 30.192],
-  ["M9", 120.228, 36.442],
-  ["M9", 126.478, 23.942],
-  ["M9", 126.478, 30.192],
-  ["M9", 126.478, 36.442],
-  ["M9", 213.978, 23.942],
-  ["M9", 213.978, 30.192],
-  ["M9", 213.978, 36.442],
-  ["M9", 220.228, 23.942],
-  ["M9", 220.228, 30.192],
-  ["M9", 220.228, 36.442],
-  ["M9", 226.478, 23.942],
-  ["M9", 226.478, 30.192],
-  ["M9", 226.478, 36.442],
-  ["M9", 63.978, 73.943],
-  ["M9", 63.978, 80.193],
-  ["M9", 63.978, 86.443],
-  ["M9", 70.228, 73.943],
-  ["M9", 70.228, 80.193],
-  ["M9", 70.228, 86.443],
-  ["M9", 76.478, 73.943],
-  ["M9", 76.478, 80.193],
-  ["M9", 76.478, 86.443],
-  ["M9", 163.978, 73.943],
-  ["M9", 163.978, 80.193],
-  ["M9", 163.978, 86.443],
-  ["M9", 170.228, 73.943],
-  ["M9", 170.228, 80.193],
-  ["M9", 170.228, 86.443],
-  ["M9", 176.478, 73.943],
-  ["M9", 176.478, 80.193],
-  ["M9", 176.478, 86.443],
-  ["M9", 13.978, 123.943],
-  ["M9", 13.978, 130.193],
-  ["M9", 13.978, 136.443],
-  ["M9", 20.228, 123.943],
-  ["M9", 20.228, 130.193],
-  ["M9", 20.228, 136.443],
-  ["M9", 26.478, 123.943],
-  ["M9", 26.478, 130.193],
-  ["M9", 26.478, 136.443],
-  ["M9", 113.978, 123.943],
-  ["M9", 113.978, 130.193],
-  ["M9", 113.978, 136.443],
-  ["M9", 120.228, 123.943],
-  ["M9", 120.228, 130.193],
-  ["M9", 120.228, 136.443],
-  ["M9", 126.478, 123.943],
-  ["M9", 126.478, 130.193],
-  ["M9", 126.478, 136.443],
-  ["M9", 213.978, 123.943],
-  ["M9", 213.978, 130.193],
-  ["M9", 213.978, 136.443],
-  ["M9", 220.228, 123.943],
-  ["M9", 220.228, 130.193],
-  ["M9", 220.228, 136.443],
-  ["M9", 226.478, 123.943],
-  ["M9", 226.478, 130.193],
-  ["M9", 226.478, 136.443],
-  ["M9", 63.978, 173.943],
-  ["M9", 63.978, 180.193],
-  ["M9", 63.978, 186.443],
-  ["M9", 70.228, 173.943],
-  ["M9", 70.228, 180.193],
-  ["M9", 70.228, 186.443],
-  ["M9", 76.478, 173.943],
-  ["M9", 76.478, 180.193],
-  ["M9", 76.478, 186.443],
-  ["M9", 163.978, 173.943],
-  ["M9", 163.978, 180.193],
-  ["M9", 163.978, 186.443],
-  ["M9", 170.228, 173.943],
-  ["M9", 170.228, 180.193],
-  ["M9", 170.228, 186.443],
-  ["M9", 176.478, 173.943],
-  ["M9", 176.478, 180.193],
-  ["M9", 176.478, 186.443],
-  ["M9", 13.978, 223.943],
-  ["M9", 13.978, 230.193],
-  ["M9", 13.978, 236.443],
-  ["M9", 20.228, 223.943],
-  ["M9", 20.228, 230.193],
-  ["M9", 20.228, 236.443],
-  ["M9", 26.478, 223.943],
-  ["M9", 26.478, 230.193],
-  ["M9", 26.478, 236.443],
-  ["M9", 113.978, 223.943],
-  ["M9", 113.978, 230.193],
-  ["M9", 113.978, 236.443],
-  ["M9", 120.228, 223.943],
-  ["M9", 120.228, 230.193],
-  ["M9", 120.228, 236.443],
-  ["M9", 126.478, 223.943],
-  ["M9", 126.478, 230.193],
-  ["M9", 126.478, 236.443],
-  ["M9", 213.978, 223.943],
-  ["M9", 213.978, 230.193],
-  ["M9", 213.978, 236.443],
-  ["M9", 220.228, 223.943],
-  ["M9", 220.228, 230.193],
-  ["M9", 220.228, 236.443],
-  ["M9", 226.478, 223.943],
-  ["M9", 226.478, 230.193],
-  ["M9", 226.478, 236.443],
-  ["M9", 63.978, 273.943],
-  ["M9", 63.978, 280.193],
-  ["M9", 63.978, 286.443],
-  ["M9", 70.228, 273.943],
-  ["M9", 70.228, 280.193],
-  ["M9", 70.228, 286.443],
-  ["M9", 76.478, 273.943],
-  ["M9", 76.478, 280.193],
-  ["M9", 76.478, 286.443],
-  ["M9", 163.978, 273.943],
-  ["M9", 163.978, 280.193],
-  ["M9", 163.978, 286.443],
-  ["M9", 170.228, 273.943],
-  ["M9", 170.228, 280.193],
-  ["M9", 170.228, 286.443],
-  ["M9", 176.478, 273.943],
-  ["M9", 176.478, 280.193],
-  ["M9", 176.478, 286.443],
+  ["M9", 9.279, 17.868],
+  ["M9", 9.279, 24.118],
+  ["M9", 9.279, 30.368],
+  ["M9", 15.529, 17.868],
+  ["M9", 15.529, 24.118],
+  ["M9", 15.529, 30.368],
+  ["M9", 21.780, 17.868],
+  ["M9", 21.780, 24.118],
+  ["M9", 21.780, 30.368],
+  ["M9", 109.280, 17.868],
+  ["M9", 109.280, 24.118],
+  ["M9", 109.280, 30.368],
+  ["M9", 115.530, 17.868],
+  ["M9", 115.530, 24.118],
+  ["M9", 115.530, 30.368],
+  ["M9", 121.780, 17.868],
+  ["M9", 121.780, 24.118],
+  ["M9", 121.780, 30.368],
+  ["M9", 209.279, 17.868],
+  ["M9", 209.279, 24.118],
+  ["M9", 209.279, 30.368],
+  ["M9", 215.529, 17.868],
+  ["M9", 215.529, 24.118],
+  ["M9", 215.529, 30.368],
+  ["M9", 221.779, 17.868],
+  ["M9", 221.779, 24.118],
+  ["M9", 221.779, 30.368],
+  ["M9", 59.280, 67.868],
+  ["M9", 59.280, 74.118],
+  ["M9", 59.280, 80.368],
+  ["M9", 65.530, 67.868],
+  ["M9", 65.530, 74.118],
+  ["M9", 65.530, 80.368],
+  ["M9", 71.780, 67.868],
+  ["M9", 71.780, 74.118],
+  ["M9", 71.780, 80.368],
+  ["M9", 159.279, 67.868],
+  ["M9", 159.279, 74.118],
+  ["M9", 159.279, 80.368],
+  ["M9", 165.529, 67.868],
+  ["M9", 165.529, 74.118],
+  ["M9", 165.529, 80.368],
+  ["M9", 171.779, 67.868],
+  ["M9", 171.779, 74.118],
+  ["M9", 171.779, 80.368],
+  ["M9", 9.279, 117.868],
+  ["M9", 9.279, 124.118],
+  ["M9", 9.279, 130.368],
+  ["M9", 15.529, 117.868],
+  ["M9", 15.529, 124.118],
+  ["M9", 15.529, 130.368],
+  ["M9", 21.780, 117.868],
+  ["M9", 21.780, 124.118],
+  ["M9", 21.780, 130.368],
+  ["M9", 109.280, 117.868],
+  ["M9", 109.280, 124.118],
+  ["M9", 109.280, 130.368],
+  ["M9", 115.530, 117.868],
+  ["M9", 115.530, 124.118],
+  ["M9", 115.530, 130.368],
+  ["M9", 121.780, 117.868],
+  ["M9", 121.780, 124.118],
+  ["M9", 121.780, 130.368],
+  ["M9", 209.279, 117.868],
+  ["M9", 209.279, 124.118],
+  ["M9", 209.279, 130.368],
+  ["M9", 215.529, 117.868],
+  ["M9", 215.529, 124.118],
+  ["M9", 215.529, 130.368],
+  ["M9", 221.779, 117.868],
+  ["M9", 221.779, 124.118],
+  ["M9", 221.779, 130.368],
+  ["M9", 59.280, 167.868],
+  ["M9", 59.280, 174.118],
+  ["M9", 59.280, 180.368],
+  ["M9", 65.530, 167.868],
+  ["M9", 65.530, 174.118],
+  ["M9", 65.530, 180.368],
+  ["M9", 71.780, 167.868],
+  ["M9", 71.780, 174.118],
+  ["M9", 71.780, 180.368],
+  ["M9", 159.279, 167.868],
+  ["M9", 159.279, 174.118],
+  ["M9", 159.279, 180.368],
+  ["M9", 165.529, 167.868],
+  ["M9", 165.529, 174.118],
+  ["M9", 165.529, 180.368],
+  ["M9", 171.779, 167.868],
+  ["M9", 171.779, 174.118],
+  ["M9", 171.779, 180.368],
+  ["M9", 9.279, 217.868],
+  ["M9", 9.279, 224.118],
+  ["M9", 9.279, 230.368],
+  ["M9", 15.529, 217.868],
+  ["M9", 15.529, 224.118],
+  ["M9", 15.529, 230.368],
+  ["M9", 21.780, 217.868],
+  ["M9", 21.780, 224.118],
+  ["M9", 21.780, 230.368],
+  ["M9", 109.280, 217.868],
+  ["M9", 109.280, 224.118],
+  ["M9", 109.280, 230.368],
+  ["M9", 115.530, 217.868],
+  ["M9", 115.530, 224.118],
+  ["M9", 115.530, 230.368],
+  ["M9", 121.780, 217.868],
+  ["M9", 121.780, 224.118],
+  ["M9", 121.780, 230.368],
+  ["M9", 209.279, 217.868],
+  ["M9", 209.279, 224.118],
+  ["M9", 209.279, 230.368],
+  ["M9", 215.529, 217.868],
+  ["M9", 215.529, 224.118],
+  ["M9", 215.529, 230.368],
+  ["M9", 221.779, 217.868],
+  ["M9", 221.779, 224.118],
+  ["M9", 221.779, 230.368],
+  ["M9", 59.280, 267.868],
+  ["M9", 59.280, 274.118],
+  ["M9", 59.280, 280.368],
+  ["M9", 65.530, 267.868],
+  ["M9", 65.530, 274.118],
+  ["M9", 65.530, 280.368],
+  ["M9", 71.780, 267.868],
+  ["M9", 71.780, 274.118],
+  ["M9", 71.780, 280.368],
+  ["M9", 159.279, 267.868],
+  ["M9", 159.279, 274.118],
+  ["M9", 159.279, 280.368],
+  ["M9", 165.529, 267.868],
+  ["M9", 165.529, 274.118],
+  ["M9", 165.529, 280.368],
+  ["M9", 171.779, 267.868],
+  ["M9", 171.779, 274.118],
+  ["M9", 171.779, 280.368],
 ]
 VSS = [
-  ["M9", 60.853, 20.817],
-  ["M9", 60.853, 27.067],
-  ["M9", 60.853, 33.317],
-  ["M9", 67.103, 20.817],
-  ["M9", 67.103, 27.067],
-  ["M9", 67.103, 33.317],
-  ["M9", 73.353, 20.817],
-  ["M9", 73.353, 27.067],
-  ["M9", 73.353, 33.317],
-  ["M9", 160.853, 20.817],
-  ["M9", 160.853, 27.067],
-  ["M9", 160.853, 33.317],
-  ["M9", 167.103, 20.817],
-  ["M9", 167.103, 27.067],
-  ["M9", 167.103, 33.317],
-  ["M9", 173.353, 20.817],
-  ["M9", 173.353, 27.067],
-  ["M9", 173.353, 33.317],
-  ["M9", 10.853, 70.818],
-  ["M9", 10.853, 77.068],
-  ["M9", 10.853, 83.318],
-  ["M9", 17.103, 70.818],
-  ["M9", 17.103, 77.068],
-  ["M9", 17.103, 83.318],
-  ["M9", 23.353, 70.818],
-  ["M9", 23.353, 77.068],
-  ["M9", 23.353, 83.318],
-  ["M9", 110.853, 70.818],
-  ["M9", 110.853, 77.068],
-  ["M9", 110.853, 83.318],
-  ["M9", 117.103, 70.818],
-  ["M9", 117.103, 77.068],
-  ["M9", 117.103, 83.318],
-  ["M9", 123.353, 70.818],
-  ["M9", 123.353, 77.068],
-  ["M9", 123.353, 83.318],
-  ["M9", 210.853, 70.818],
-  ["M9", 210.853, 77.068],
-  ["M9", 210.853, 83.318],
-  ["M9", 217.103, 70.818],
-  ["M9", 217.103, 77.068],
-  ["M9", 217.103, 83.318],
-  ["M9", 223.353, 70.818],
-  ["M9", 223.353, 77.068],
-  ["M9", 223.353, 83.318],
-  ["M9", 60.853, 120.818],
-  ["M9", 60.853, 127.068],
-  ["M9", 60.853, 133.318],
-  ["M9", 67.103, 120.818],
-  ["M9", 67.103, 127.068],
-  ["M9", 67.103, 133.318],
-  ["M9", 73.353, 120.818],
-  ["M9", 73.353, 127.068],
-  ["M9", 73.353, 133.318],
-  ["M9", 160.853, 120.818],
-  ["M9", 160.853, 127.068],
-  ["M9", 160.853, 133.318],
-  ["M9", 167.103, 120.818],
-  ["M9", 167.103, 127.068],
-  ["M9", 167.103, 133.318],
-  ["M9", 173.353, 120.818],
-  ["M9", 173.353, 127.068],
-  ["M9", 173.353, 133.318],
-  ["M9", 10.853, 170.818],
-  ["M9", 10.853, 177.068],
-  ["M9", 10.853, 183.318],
-  ["M9", 17.103, 170.818],
-  ["M9", 17.103, 177.068],
-  ["M9", 17.103, 183.318],
-  ["M9", 23.353, 170.818],
-  ["M9", 23.353, 177.068],
-  ["M9", 23.353, 183.318],
-  ["M9", 110.853, 170.818],
-  ["M9", 110.853, 177.068],
-  ["M9", 110.853, 183.318],
-  ["M9", 117.103, 170.818],
-  ["M9", 117.103, 177.068],
-  ["M9", 117.103, 183.318],
-  ["M9", 123.353, 170.818],
-  ["M9", 123.353, 177.068],
-  ["M9", 123.353, 183.318],
-  ["M9", 210.853, 170.818],
-  ["M9", 210.853, 177.068],
-  ["M9", 210.853, 183.318],
-  ["M9", 217.103, 170.818],
-  ["M9", 217.103, 177.068],
-  ["M9", 217.103, 183.318],
-  ["M9", 223.353, 170.818],
-  ["M9", 223.353, 177.068],
-  ["M9", 223.353, 183.318],
-  ["M9", 60.853, 220.818],
-  ["M9", 60.853, 227.068],
-  ["M9", 60.853, 233.318],
-  ["M9", 67.103, 220.818],
-  ["M9", 67.103, 227.068],
-  ["M9", 67.103, 233.318],
-  ["M9", 73.353, 220.818],
-  ["M9", 73.353, 227.068],
-  ["M9", 73.353, 233.318],
-  ["M9", 160.853, 220.818],
-  ["M9", 160.853, 227.068],
-  ["M9", 160.853, 233.318],
-  ["M9", 167.103, 220.818],
-  ["M9", 167.103, 227.068],
-  ["M9", 167.103, 233.318],
-  ["M9", 173.353, 220.818],
-  ["M9", 173.353, 227.068],
-  ["M9", 173.353, 233.318],
-  ["M9", 10.853, 270.818],
-  ["M9", 10.853, 277.068],
-  ["M9", 10.853, 283.318],
-  ["M9", 17.103, 270.818],
-  ["M9", 17.103, 277.068],
-  ["M9", 17.103, 283.318],
-  ["M9", 23.353, 270.818],
-  ["M9", 23.353, 277.068],
-  ["M9", 23.353, 283.318],
-  ["M9", 110.853, 270.818],
-  ["M9", 110.853, 277.068],
-  ["M9", 110.853, 283.318],
-  ["M9", 117.103, 270.818],
-  ["M9", 117.103, 277.068],
-  ["M9", 117.103, 283.318],
-  ["M9", 123.353, 270.818],
-  ["M9", 123.353, 277.068],
-  ["M9", 123.353, 283.318],
-  ["M9", 210.853, 270.818],
-  ["M9", 210.853, 277.068],
-  ["M9", 210.853, 283.318],
-  ["M9", 217.103, 270.818],
-  ["M9", 217.103, 277.068],
-  ["M9", 217.103, 283.318],
-  ["M9", 223.353, 270.818],
-  ["M9", 223.353, 277.068],
-  ["M9", 223.353, 283.318],
+  ["M9", 56.155, 14.743],
+  ["M9", 56.155, 20.993],
+  ["M9", 56.155, 27.243],
+  ["M9", 62.405, 14.743],
+  ["M9", 62.405, 20.993],
+  ["M9", 62.405, 27.243],
+  ["M9", 68.655, 14.743],
+  ["M9", 68.655, 20.993],
+  ["M9", 68.655, 27.243],
+  ["M9", 156.154, 14.743],
+  ["M9", 156.154, 20.993],
+  ["M9", 156.154, 27.243],
+  ["M9", 162.404, 14.743],
+  ["M9", 162.404, 20.993],
+  ["M9", 162.404, 27.243],
+  ["M9", 168.654, 14.743],
+  ["M9", 168.654, 20.993],
+  ["M9", 168.654, 27.243],
+  ["M9", 6.154, 64.743],
+  ["M9", 6.154, 70.993],
+  ["M9", 6.154, 77.243],
+  ["M9", 12.404, 64.743],
+  ["M9", 12.404, 70.993],
+  ["M9", 12.404, 77.243],
+  ["M9", 18.655, 64.743],
+  ["M9", 18.655, 70.993],
+  ["M9", 18.655, 77.243],
+  ["M9", 106.155, 64.743],
+  ["M9", 106.155, 70.993],
+  ["M9", 106.155, 77.243],
+  ["M9", 112.405, 64.743],
+  ["M9", 112.405, 70.993],
+  ["M9", 112.405, 77.243],
+  ["M9", 118.655, 64.743],
+  ["M9", 118.655, 70.993],
+  ["M9", 118.655, 77.243],
+  ["M9", 206.154, 64.743],
+  ["M9", 206.154, 70.993],
+  ["M9", 206.154, 77.243],
+  ["M9", 212.404, 64.743],
+  ["M9", 212.404, 70.993],
+  ["M9", 212.404, 77.243],
+  ["M9", 218.654, 64.743],
+  ["M9", 218.654, 70.993],
+  ["M9", 218.654, 77.243],
+  ["M9", 56.155, 114.743],
+  ["M9", 56.155, 120.993],
+  ["M9", 56.155, 127.243],
+  ["M9", 62.405, 114.743],
+  ["M9", 62.405, 120.993],
+  ["M9", 62.405, 127.243],
+  ["M9", 68.655, 114.743],
+  ["M9", 68.655, 120.993],
+  ["M9", 68.655, 127.243],
+  ["M9", 156.154, 114.743],
+  ["M9", 156.154, 120.993],
+  ["M9", 156.154, 127.243],
+  ["M9", 162.404, 114.743],
+  ["M9", 162.404, 120.993],
+  ["M9", 162.404, 127.243],
+  ["M9", 168.654, 114.743],
+  ["M9", 168.654, 120.993],
+  ["M9", 168.654, 127.243],
+  ["M9", 6.154, 164.743],
+  ["M9", 6.154, 170.993],
+  ["M9", 6.154, 177.243],
+  ["M9", 12.404, 164.743],
+  ["M9", 12.404, 170.993],
+  ["M9", 12.404, 177.243],
+  ["M9", 18.655, 164.743],
+  ["M9", 18.655, 170.993],
+  ["M9", 18.655, 177.243],
+  ["M9", 106.155, 164.743],
+  ["M9", 106.155, 170.993],
+  ["M9", 106.155, 177.243],
+  ["M9", 112.405, 164.743],
+  ["M9", 112.405, 170.993],
+  ["M9", 112.405, 177.243],
+  ["M9", 118.655, 164.743],
+  ["M9", 118.655, 170.993],
+  ["M9", 118.655, 177.243],
+  ["M9", 206.154, 164.743],
+  ["M9", 206.154, 170.993],
+  ["M9", 206.154, 177.243],
+  ["M9", 212.404, 164.743],
+  ["M9", 212.404, 170.993],
+  ["M9", 212.404, 177.243],
+  ["M9", 218.654, 164.743],
+  ["M9", 218.654, 170.993],
+  ["M9", 218.654, 177.243],
+  ["M9", 56.155, 214.743],
+  ["M9", 56.155, 220.993],
+  ["M9", 56.155, 227.243],
+  ["M9", 62.405, 214.743],
+  ["M9", 62.405, 220.993],
+  ["M9", 62.405, 227.243],
+  ["M9", 68.655, 214.743],
+  ["M9", 68.655, 220.993],
+  ["M9", 68.655, 227.243],
+  ["M9", 156.154, 214.743],
+  ["M9", 156.154, 220.993],
+  ["M9", 156.154, 227.243],
+  ["M9", 162.404, 214.743],
+  ["M9", 162.404, 220.993],
+  ["M9", 162.404, 227.243],
+  ["M9", 168.654, 214.743],
+  ["M9", 168.654, 220.993],
+  ["M9", 168.654, 227.243],
+  ["M9", 6.154, 264.743],
+  ["M9", 6.154, 270.993],
+  ["M9", 6.154, 277.243],
+  ["M9", 12.404, 264.743],
+  ["M9", 12.404, 270.993],
+  ["M9", 12.404, 277.243],
+  ["M9", 18.655, 264.743],
+  ["M9", 18.655, 270.993],
+  ["M9", 18.655, 277.243],
+  ["M9", 106.155, 264.743],
+  ["M9", 106.155, 270.993],
+  ["M9", 106.155, 277.243],
+  ["M9", 112.405, 264.743],
+  ["M9", 112.405, 270.993],
+  ["M9", 112.405, 277.243],
+  ["M9", 118.655, 264.743],
+  ["M9", 118.655, 270.993],
+  ["M9", 118.655, 277.243],
+  ["M9", 206.154, 264.743],
+  ["M9", 206.154, 270.993],
+  ["M9", 206.154, 277.243],
+  ["M9", 212.404, 264.743],
+  ["M9", 212.404, 270.993],
+  ["M9", 212.404, 277.243],
+  ["M9", 218.654, 264.743],
+  ["M9", 218.654, 270.993],
+  ["M9", 218.654, 277.243],
 ]
 
 [[macro]]
