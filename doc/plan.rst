@@ -814,10 +814,12 @@ even window macro (mirrored, pins east), a channel holding ``jq_align`` and
 east edge. The TAP, BIST controller, reset synchroniser, clock and scan pins sit
 at the centre of the south edge.
 
-The sizes follow from the first full netlist (about 78,000 cells and
-35,000 um2 including 21,300 um2 of macros, every flop counted at its scan
-twin's size). At 53% the core is 233.1 um wide and 302.9 um high, so each
-stripe is 101 um high around the 84 um window macros. Every macro has a 2 um
+The sizes follow from the netlist at the RTL freeze of release 1.1 (66,075
+cells and 34,456 um2, of which 21,674 um2 are macros and 12,782 um2 standard
+cells with every flop counted at its scan twin's size). At 53% the core is
+223.6 um wide and 290.8 um high, so each stripe is 96.9 um high around the
+84 um window macros. Release 1.0's netlist (78,168 cells, 15,742 um2 of
+standard cells) gave a core of 233.0 x 302.9 um. Every macro has a 2 um
 halo; the channel between the two windows is 20 um wide, which leaves room
 for the alignment and compare logic and for hold buffers at the macro pins,
 and the hash logic between the banks and the even window gets 20 um. The
@@ -833,12 +835,19 @@ line to the middle stripe, where the lane gates and the shared gates sit; each
 lane's tree branches from there. Insertion delay is at most 350 ps and skew at
 most 80 ps, SRAM clock pins included, at the slow corner.
 
+The inferred clock gates drive their registers directly, at most seven each,
+and the tree sizes them by load. The double-height gates (ICGx2p67DC to
+ICGx8DC) are kept out of the layout. They have the 92 fF load limit of ICGx4
+and ICGx5 at 2.3 times the area and 2.7 times the clock pin load. In release
+1.0 the tree sized 4,532 gates up to them, which took 3,173 um2, 17% of the
+standard-cell area.
+
 The grid has M1 rails, M5 and M6 straps (which cross the macros' M4 supply
 pins), and M7, M8 and M9 straps. Bumps at 50 um pitch over the block,
 alternating VDD and VSS, feed M9. Signals use M1 to M7. The static drop
 budget is 2.4% of the supply per rail at full-load power.
 
-The bump centres lie on a 50 um grid whose origin is at (18.665, 28.63) um
+The bump centres lie on a 50 um grid whose origin is at (13.967, 22.555) um
 from the lower left corner of the die, in five columns and six rows; the grid
 stage centres the array on the die. A bump carries VDD where its column and
 row numbers, counted from 0 at the origin, add up to an even number, and VSS
