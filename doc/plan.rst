@@ -34,7 +34,7 @@ Sizes and names
      - 6 x fakeram7_256x256 (windows), 7 x fakeram_256x64 (six hash banks,
        one context store)
    * - Cells
-     - 78,168 after synthesis, 13 of them macros (first estimate about
+     - 72,890 after synthesis, 13 of them macros (first estimate about
        50,000, see below)
 
 Planned size
@@ -42,14 +42,17 @@ Planned size
 
 The first estimate put the block at about 50,000 cells (about 14,000 for each
 of three lanes and 8,000 shared) and 13 SRAMs. The complete RTL synthesises to
-78,168 cells with 27,785 registers, and that is the planned size. The tables
-below break it down by unit. They come from a synthesis that keeps the
-hierarchy and otherwise uses the cells and settings of the flow's synthesis.
-You rebuild them with ``make size_report``, which writes
-``runs/size_by_unit.txt``. That run gives 78,033 cells, 0.17% fewer than the
-flat netlist, with the same registers. Logic is still optimised across unit
-borders, so some glue is counted in the top level and in each lane's top
-module.
+72,890 cells with 23,981 registers (``make synth`` at commit 3e8665a), and
+that is the planned size. The tables below break it down by unit. They come
+from a synthesis that keeps the hierarchy and otherwise uses the cells and
+settings of the flow's synthesis. You rebuild them with ``make size_report``,
+which writes ``runs/size_by_unit.txt``. That run gives 72,844 cells, 0.06%
+fewer than the flat netlist, with the same registers. Logic is still
+optimised across unit borders, so some glue is counted in the top level, in
+each lane's top module and in the merger. The merger's share moves most: it
+builds the lane queues' read multiplexers together with its own choice of
+lane, and its cell count changes from one netlist to the next although its
+RTL does not.
 
 Cells include the macros. Clock gates are counted apart from the flops and
 from the other logic. The area is the outline of the standard cells, with
@@ -74,68 +77,68 @@ column gives the cells of the same unit with ``NUM_LANES`` = 2.
      - 142.0
      - 640
    * - Dispatcher
-     - 3,444
+     - 3,405
      - 1,436
      - 203
-     - 1,805
-     - 755.4
-     - 2,514
+     - 1,766
+     - 754.4
+     - 2,493
    * - Context store
-     - 265
+     - 263
      - 125
      - 18
-     - 122
-     - 65.6
-     - 259
+     - 120
+     - 65.3
+     - 252
    * - Context store SRAM wrapper, with its macro
-     - 255
+     - 254
      - 3
      - 0
-     - 251
-     - 23.3
+     - 250
+     - 23.2
      - 254
    * - Merge
-     - 3,942
+     - 2,187
      - 443
      - 42
-     - 3,457
-     - 668.3
-     - 3,208
+     - 1,702
+     - 398.8
+     - 1,877
    * - MBIST
-     - 119
+     - 107
      - 23
      - 4
-     - 92
-     - 17.8
-     - 111
+     - 80
+     - 17.2
+     - 109
    * - TAP
-     - 255
+     - 256
      - 67
      - 0
-     - 188
+     - 189
      - 41.2
-     - 245
+     - 237
    * - Reset and BIST request synchronisers
-     - 8
+     - 9
      - 5
      - 0
-     - 3
+     - 4
      - 2.0
-     - 8
+     - 9
    * - Top level
-     - 946
+     - 892
      - 15
      - 0
-     - 931
-     - 99.7
-     - 827
+     - 877
+     - 92.1
+     - 755
    * - Shared total
-     - 9,874
+     - 8,013
      - 2,408
      - 309
-     - 7,156
-     - 1,815.2
-     - 8,066
+     - 5,295
+     - 1,536.2
+     - 6,626
 
 .. list-table:: Units of lane 0, three lanes
    :header-rows: 1
@@ -148,40 +151,40 @@ column gives the cells of the same unit with ``NUM_LANES`` = 2.
      - Area (um2)
      - Cells, two lanes
    * - Input queues (four)
-     - 4,216
+     - 4,237
      - 1,668
      - 244
-     - 2,304
-     - 863.5
-     - 4,261
+     - 2,325
+     - 864.6
+     - 4,127
    * - Issue
-     - 2,280
-     - 306
+     - 2,621
+     - 392
      - 34
-     - 1,940
-     - 336.4
-     - 2,241
+     - 2,195
+     - 397.5
+     - 2,630
    * - Hash
-     - 2,097
+     - 2,105
      - 809
      - 119
-     - 1,169
-     - 405.5
-     - 2,097
+     - 1,177
+     - 406.1
+     - 2,090
    * - Window
-     - 3,685
+     - 3,691
      - 1,628
      - 344
-     - 1,713
-     - 873.1
-     - 3,694
+     - 1,719
+     - 874.1
+     - 3,696
    * - Align
-     - 1,182
+     - 1,192
      - 306
      - 45
-     - 831
-     - 206.1
-     - 1,193
+     - 841
+     - 206.2
+     - 1,168
    * - Compare
      - 612
      - 183
@@ -190,47 +193,47 @@ column gives the cells of the same unit with ``NUM_LANES`` = 2.
      - 110.4
      - 609
    * - Match
-     - 893
+     - 901
      - 381
      - 57
-     - 455
-     - 192.0
-     - 901
+     - 463
+     - 192.4
+     - 896
    * - Huffman coder
-     - 629
+     - 624
      - 175
      - 26
-     - 428
-     - 105.2
-     - 628
+     - 423
+     - 104.6
+     - 613
    * - Packer
-     - 2,353
-     - 777
-     - 118
-     - 1,458
-     - 455.8
-     - 2,365
+     - 2,461
+     - 785
+     - 116
+     - 1,560
+     - 466.0
+     - 2,381
    * - Lane queue
-     - 3,362
-     - 2,214
-     - 320
-     - 828
-     - 978.5
-     - 3,300
+     - 1,756
+     - 852
+     - 120
+     - 784
+     - 424.2
+     - 1,723
    * - SRAM wrappers (four), with their macros
-     - 1,138
+     - 1,128
      - 12
      - 0
-     - 1,122
-     - 120.6
-     - 1,104
+     - 1,112
+     - 101.3
+     - 1,124
    * - Lane top module
-     - 302
+     - 283
      - 0
      - 0
-     - 302
-     - 18.1
-     - 262
+     - 283
+     - 17.3
+     - 293
    * - Lane clock gate
      - 3
      - 0
@@ -239,18 +242,24 @@ column gives the cells of the same unit with ``NUM_LANES`` = 2.
      - 0.4
      - 3
    * - Lane total
-     - 22,752
-     - 8,459
-     - 1,335
-     - 12,954
-     - 4,665.5
-     - 22,658
+     - 21,614
+     - 7,191
+     - 1,133
+     - 13,286
+     - 4,165.1
+     - 21,353
 
-Every lane has the same 8,459 flops. Lanes 1 and 2 come to 22,694 and
-22,713 cells with three lanes, and lane 1 to 22,698 with two, because each
-lane's logic is optimised in its own place.
+Every lane has the same 7,191 flops. Lanes 1 and 2 come to 21,594 and
+21,623 cells with three lanes, and lane 1 to 21,303 with two, because each
+lane's logic is optimised in its own place. Release 1.0 had 8,459 flops a
+lane, 2,214 of them in a 16-beat lane queue, 78,168 cells in the flat
+synthesis and 15,778.0 um2 of standard cells by the tables (now 14,021.6
+um2). The bound of the lane queue and issue section cut the queue to 6
+entries (852 flops) and added 86 flops to the issue and 8 to the packer.
 
-The table below compares the first estimate with two and three lanes. The
+The table below, from release 1.0, compares the first estimate with two and
+three lanes. It set ``NUM_LANES`` and the outline, which stays until the RTL
+of release 1.1 is frozen. The
 macro area is the outline that the kit's LEF gives, 33.25 x 84.0 um
 (2,793.0 um2) for a fakeram7_256x256 and 16.72 x 42.0 um (702.24 um2) for a
 fakeram_256x64. The core holds the cells and macros at 53% utilisation with a
@@ -313,14 +322,14 @@ Three lanes need 56% more standard cells than the estimate, but the macros
 take 21,674 um2 of the 37,452 um2 that is placed, so the core is only 18%
 larger than the estimate's. The flat netlist gives the flow's core of
 233.0 x 302.9 um. A lane exceeds its estimate mainly by the storage that this
-specification fixes. Of its 8,459 flops, the four three-beat input queues
-hold 1,668, the window stage with its four 32-byte word accumulators 1,628
-and the 16-beat lane queue 2,214. Two lanes would need a core 20% smaller
-than the estimate's, but they hold eight contexts, not twelve, and at about
-0.964 bytes per cycle a lane they carry about 1.93 bytes per cycle. Three
-lanes carry 2.886 bytes per cycle in the full-load bench against the required
-2.85, so ``NUM_LANES`` stays 3. No logic is added or left out to approach the
-estimate.
+specification fixes. Of its 8,459 flops in release 1.0, the four three-beat
+input queues held 1,668, the window stage with its four 32-byte word
+accumulators 1,628 and the 16-beat lane queue 2,214. Two lanes would need a
+core 20% smaller than the estimate's, but they hold eight contexts, not
+twelve, and at about 0.964 bytes per cycle a lane they carry about 1.93 bytes
+per cycle. Three lanes carry 2.886 bytes per cycle in the full-load bench
+against the required 2.85, so ``NUM_LANES`` stays 3. No logic is added or
+left out to approach the estimate.
 
 Units
 -----
@@ -590,9 +599,132 @@ length is known while the match still covers the position. The result is the
 rule's: the length is the same, and a position ``p + 16k`` of a match that
 ends at exactly ``16k`` bytes is still sent as a literal.
 
-Output queue. Each lane queue holds 16 beats. A lane issues a position only
-while the queue can take every beat that the items in flight may still make,
-so the pipeline never stalls after issue.
+Lane queue and issue bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane queue holds 6 beats. Nothing after the slot choice can stall, so a
+lane issues an item only while its queue is sure to take every beat that the
+items in flight and the bits held in the packer can still make. The issue
+keeps that bound in whole beats for the lane, as the sum over its four
+contexts of::
+
+    floor((held + 31 p) / 128) + 2 e
+
+where ``held`` is the context's bit count in the packer (0 to 127), ``p`` the
+positions in flight that do not end a segment, and ``e`` the other items in
+flight that use the queue: positions that end a segment, EVICT, CLOSE and
+STATUS.
+
+31 bits is the longest code of one position: the block header (3 bits), a
+length code of 8 bits with 5 extra bits and a distance code of 5 bits with 10
+extra bits. An item that ends a segment writes more than that. After its code
+come end-of-block, the stored block header, the padding and ``00 00 FF FF``
+(up to 49 bits), and for CLOSE the final block (16 bits), and then the partly
+filled beat is sent. With 96 bits held, a position with a 31-bit code that
+ends a message makes 176 bits, which is two beats. Such an item makes at most
+two beats, leaves nothing held, and the packer claims two entries for it, so
+it counts two whole beats. A status reply is one beat, but the packer also
+claims two entries for it. BIND, MODE and window writes use no entry. A
+position covered by a match makes no code, but it is counted like any other.
+
+An item is counted from its slot choice until the issue's copies of the
+packer's claims and held bits include it, 14 cycles in all (the packer takes
+an item 11 cycles after its slot register). The packer claims an entry for a
+position only when the position's code fills the room left in its context's
+beat, which the packer registers one cycle ahead, so a claim never exceeds the
+position's share of the bound. Items of one context are at least two cycles
+apart, which makes that early count exact, and an assertion in the packer
+checks both facts. The issue takes the free count through two registers, so
+that the free count and the bound show the packer of the same cycle. The
+bound then never exceeds the free count, which an assertion in the issue
+checks.
+
+A slot can take an item when the bound plus the beats that the item adds fits
+in the free count. The item adds nothing when it uses no entry, two beats for
+a segment end, EVICT, CLOSE or STATUS, and for a position one beat where the
+context's bits can cross into the next beat, that is, where
+``(held + 31 p) mod 128 >= 97``, else nothing. The crossing flags, the bound
+and the bound plus one are registers. Because the bound never exceeds the
+free count, one beat fits when the bound differs from the free count, and two
+beats fit when the bound plus one differs from it too. These equality tests
+and each context's fit for a position are formed from registers ahead of the
+round-robin, so the item kind, which arrives late, passes one selection, as
+in release 1.0. There, every item in flight reserved a whole beat (two for a
+segment end, EVICT, CLOSE or STATUS), and 16 entries were needed for the
+reservation, not for what the queue held.
+
+Depth. The table gives the bench at each depth. The figures at 6 entries come
+from ``signoff run signoff/joaquinite.toml --only bench,coverage`` at commit
+3e8665a. The other depths come from the same bench built with the depth
+changed in ``jq_lane_queue.sv`` and with a monitor of the bound attached to
+each lane. That monitor is not part of the repository. The depth must be even
+(see the parity steering in ``jq_lane_queue.sv``), so 5 entries were measured
+with one more multiplexer in front of entry 0. Withheld slots count the slots
+in which a context was ready but the queue bound stopped it.
+
+.. list-table:: Bench figures by lane queue depth
+   :header-rows: 1
+
+   * - Entries
+     - ``full_load`` (bytes/cycle)
+     - Lanes 0, 1, 2
+     - ``starved``, last output (cycle)
+     - ``one_lane`` (bytes/cycle)
+     - Withheld slots, ``full_load`` lanes
+   * - 16, release 1.0
+     - 2.886
+     - 0.963, 0.964, 0.965
+     - 15,343
+     - 0.964
+     - not counted
+   * - 16
+     - 2.886
+     - 0.963, 0.964, 0.965
+     - 15,339
+     - 0.965
+     - 0, 0, 0
+   * - 8
+     - 2.886
+     - 0.963, 0.964, 0.965
+     - 15,339
+     - 0.964
+     - 2, 0, 0
+   * - 6
+     - 2.886
+     - 0.963, 0.964, 0.965
+     - 15,339
+     - 0.963
+     - 19, 12, 14
+   * - 5
+     - 2.885
+     - 0.962, 0.963, 0.964
+     - 15,337
+     - 0.962
+     - 71, 110, 83
+   * - 4
+     - 2.860
+     - 0.957, 0.958, 0.956
+     - 15,396
+     - 0.954
+     - 1,737, 1,871, 1,575
+
+With 16 entries the bound stops no slot in ``full_load`` or ``starved``. The
+peak of the bound plus the beats held or claimed is then 9, 7 and 7 beats in
+the three lanes of ``full_load`` and 6, 8 and 6 in ``starved``, while the
+queue itself holds at most 3 beats (2 in ``starved``). Counted over the
+slots in which a context was ready, a demand above 6 beats comes in 16, 18
+and 15 of about 30,000 in the lanes of ``full_load`` (0.06% at most) and in
+2, 11 and 1 of 5,153, 10,130 and 10,000 in ``starved`` (0.11% at most). The
+context's partner or a later slot then takes the withheld slot. Six entries
+is the smallest depth at which ``full_load`` and ``starved`` give the figures
+of 16 entries. That keeps the margin of release 1.0, 0.036 bytes per cycle
+above the required 2.85 and 0.013 above 0.95 a lane. ``one_lane`` loses
+0.002 bytes per cycle against 16 entries. Four entries still pass at 2.860,
+but with 0.010 left, and the bound withholds about 6% of the slots there.
+
+With credits withheld (``swaps`` and ``mbist``) the lane queues fill to all
+six entries. The queue's overflow assertion stays silent in every run, at 6
+entries and in the measurements down to 2.
 
 Resets, initialisation and BIST
 -------------------------------
