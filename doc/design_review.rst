@@ -1,7 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before any RTL by reading only, in two rounds. Each
+The plan was reviewed before any RTL by reading only, in two rounds, and its
+area recovery for release 1.1 once more before that RTL changed. Each
 entry gives the failing case that the review showed, its severity, the fix
 now in the specification (plan.rst and interface.rst), and the test or run
 that covers it. The state of each test is in the verification review
@@ -133,3 +134,60 @@ Second round
        request still high after a core reset must first be seen low; the
        TAP's status reports the abort.
      - ``mbist`` run (core reset during BIST, aborted read through the TAP).
+
+Area recovery, release 1.1
+--------------------------
+
+The plan's area recovery was reviewed the same way before its RTL. Row A1a
+is that review's finding on the lane queue. Rows A1b and A1c were shown while
+the fix was worked out, A1b by working a message end through the packer and
+A1c in bench runs of the bound with the packer's earlier claim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1a
+     - The lane queue is cut to 8 entries while every item in flight still
+       reserves a whole beat for about 13 cycles. A lane then issues about 7
+       items in 13 cycles, about 1.6 bytes per cycle for the engine against
+       the required 2.85.
+     - High
+     - The issue bounds each context in bits: its held bits plus 31 bits a
+       position in flight, and two beats for every other item that uses the
+       queue. The bound is registered, and the depth (6) comes from the
+       bench by depth (plan.rst, lane queue and issue bound).
+     - ``full_load`` at 6 entries (2.886 bytes per cycle, lanes 0.963,
+       0.964, 0.965) and ``starved``; issue assertion that the bound never
+       exceeds the free entries, in every run.
+   * - A1b
+     - A bound of held bits plus 31 bits an item and one more beat for a
+       segment end misses the flush. With 96 bits held, a position with a
+       31-bit code that ends a message adds end-of-block, the stored block
+       header, padding and ``00 00 FF FF``: 176 bits, two beats, where that
+       bound counts one. With credits withheld the second beat overflows a
+       full queue.
+     - High
+     - Every segment end, EVICT, CLOSE and STATUS counts two whole beats,
+       the most that such an item makes and the packer's claim for it.
+     - ``swaps`` and ``mbist`` (credits withheld, queues full at 6 entries)
+       and ``config``, with the queue's overflow assertion.
+   * - A1c
+     - The packer claims one entry for every position at its coder
+       register, while the bound counts a position as 31 bits. With credits
+       withheld and the queue full, positions of contexts with few held bits
+       add no beat to the bound and keep issuing, and each takes an entry
+       that is not free: the overflow assertion fires in ``swaps`` and
+       ``mbist`` with the bound at 8 entries.
+     - High
+     - A position claims an entry only when its code fills the room left in
+       its beat, which the packer registers one cycle ahead. Packer
+       assertions check that the claim equals the position's beats and that
+       items of one context are never in adjacent cycles.
+     - ``swaps`` and ``mbist`` with the overflow assertion; the packer
+       assertions in every run.

@@ -81,6 +81,23 @@ model's vectors.
      - ``mbist`` (core reset while busy; aborted reads 1 and done 0 through
        the TAP, and clears when the request is written 0).
      - Passes
+   * - A1a
+     - Whole-beat reservations for every item in flight make the lane queue
+       too deep, or too slow when it is cut.
+     - ``full_load`` and ``starved`` at 6 entries; the issue's assertion
+       that the bound never exceeds the free entries, in every run.
+     - Passes (2.886; lanes 0.963, 0.964, 0.965)
+   * - A1b
+     - A segment end makes a second beat that a bound of one beat misses.
+     - ``swaps`` and ``mbist`` (queues full at 6 entries with credits
+       withheld) and ``config``, with the lane queue's overflow assertion.
+     - Passes
+   * - A1c
+     - A position claims a queue entry that the bound did not count.
+     - ``swaps`` and ``mbist`` with the overflow assertion; the packer's
+       assertions that a position claims exactly its beats and that items of
+       one context are never in adjacent cycles, in every run.
+     - Passes
 
 Surviving mutants
 -----------------
