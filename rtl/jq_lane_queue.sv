@@ -28,7 +28,7 @@ module jq_lane_queue (
 );
 
     // Entries; the depth must be even, see the parity steering below
-    localparam int DEPTH = 6;
+    localparam int DEPTH = 10;
     localparam int POINTER_BITS = $clog2(DEPTH);
     localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
 
