@@ -160,11 +160,13 @@ A1c in bench runs of the bound with the packer's earlier claim.
      - High
      - The issue bounds each context in bits: its held bits plus 31 bits a
        position in flight, and two beats for every other item that uses the
-       queue. The bound is registered, and the depth (6) comes from the
-       bench by depth (plan.rst, lane queue and issue bound).
-     - ``full_load`` at 6 entries (2.886 bytes per cycle, lanes 0.963,
-       0.964, 0.965) and ``starved``; issue assertion that the bound never
-       exceeds the free entries, in every run.
+       queue. The bound is registered, and the depth (10) is the peak of the
+       bound plus the beats held or claimed, 9 beats, rounded up to an even
+       depth (plan.rst, lane queue and issue bound).
+     - ``full_load`` at 10 entries (2.870 bytes per cycle, lanes 0.961,
+       0.961, 0.959, with the two-entry input queues) and ``starved``; issue
+       assertion that the bound never exceeds the free entries, in every
+       run.
    * - A1b
      - A bound of held bits plus 31 bits an item and one more beat for a
        segment end misses the flush. With 96 bits held, a position with a
@@ -175,8 +177,8 @@ A1c in bench runs of the bound with the packer's earlier claim.
      - High
      - Every segment end, EVICT, CLOSE and STATUS counts two whole beats,
        the most that such an item makes and the packer's claim for it.
-     - ``swaps`` and ``mbist`` (credits withheld, queues full at 6 entries)
-       and ``config``, with the queue's overflow assertion.
+     - ``swaps`` and ``mbist`` (credits withheld, queues full at 10
+       entries) and ``config``, with the queue's overflow assertion.
    * - A1c
      - The packer claims one entry for every position at its coder
        register, while the bound counts a position as 31 bits. With credits
@@ -191,3 +193,28 @@ A1c in bench runs of the bound with the packer's earlier claim.
        items of one context are never in adjacent cycles.
      - ``swaps`` and ``mbist`` with the overflow assertion; the packer
        assertions in every run.
+   * - A2
+     - Every context's input queue is cut to two entries. The second entry
+       serves the lookahead, so a context whose head beat is past its first
+       byte waits for its next beat, and the single ingress port blocks
+       while the dispatcher holds a beat for a full context elsewhere.
+       ``full_load`` falls from 2.886 to 2.869 bytes per cycle with the
+       other changes left out.
+     - Medium
+     - Two entries are taken only because ``full_load`` with every change of
+       release 1.1 in place still gives at least 2.85 and 0.95 a lane:
+       2.870, lanes 0.961, 0.961 and 0.959, a margin of 0.020 and 0.009.
+     - ``full_load`` (``signoff run --only bench,coverage`` at d59c8af);
+       ``starved`` and ``whole_messages`` recorded in plan.rst.
+   * - A3
+     - A further lead of the SRAM clock pins to save hold buffers adds skew
+       one for one. Release 1.0 already led the SRAM pins by 15 to 35 ps
+       and had 29.7 ps left to the 80 ps skew limit.
+     - Medium
+     - No further lead. ``make hold_buffers`` counts the hold buffers by the
+       class of the pins they serve: 4,030 buffers and 257.2 um2 in release
+       1.0, of which 600 buffers and 40.4 um2 at macro inputs, so the lever
+       is worth at most 0.2% of the area. The area comes from the clock
+       gates' size instead (plan.rst, clock tree).
+     - ``make hold_buffers`` and ``make clock_report`` on the final layouts
+       of release 1.0 and 1.1 (runs/area_recovery.rst).

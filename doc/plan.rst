@@ -750,7 +750,7 @@ segment there. A position at offset 0 needs only its own beat.
 Lane queue and issue bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane queue holds 6 beats. Nothing after the slot choice can stall, so a
+Each lane queue holds 10 beats. Nothing after the slot choice can stall, so a
 lane issues an item only while its queue is sure to take every beat that the
 items in flight and the bits held in the packer can still make. The issue
 keeps that bound in whole beats for the lane, as the sum over its four
@@ -801,9 +801,9 @@ in release 1.0. There, every item in flight reserved a whole beat (two for a
 segment end, EVICT, CLOSE or STATUS), and 16 entries were needed for the
 reservation, not for what the queue held.
 
-Depth. The table gives the bench at each depth. The figures at 6 entries come
-from ``signoff run signoff/joaquinite.toml --only bench,coverage`` at commit
-3e8665a. The other depths come from the same bench built with the depth
+Depth. The table gives the bench at each depth, with the three-entry input
+queues of release 1.0. The figures at 6 entries come from ``signoff run
+signoff/joaquinite.toml --only bench,coverage`` at commit 3e8665a. The other depths come from the same bench built with the depth
 changed in ``jq_lane_queue.sv`` and with a monitor of the bound attached to
 each lane. That monitor is not part of the repository. The depth must be even
 (see the parity steering in ``jq_lane_queue.sv``), so 5 entries were measured
@@ -863,15 +863,20 @@ queue itself holds at most 3 beats (2 in ``starved``). Counted over the
 slots in which a context was ready, a demand above 6 beats comes in 16, 18
 and 15 of about 30,000 in the lanes of ``full_load`` (0.06% at most) and in
 2, 11 and 1 of 5,153, 10,130 and 10,000 in ``starved`` (0.11% at most). The
-context's partner or a later slot then takes the withheld slot. Six entries
-is the smallest depth at which ``full_load`` and ``starved`` give the figures
-of 16 entries. That keeps the margin of release 1.0, 0.036 bytes per cycle
-above the required 2.85 and 0.013 above 0.95 a lane. ``one_lane`` loses
-0.002 bytes per cycle against 16 entries. Four entries still pass at 2.860,
-but with 0.010 left, and the bound withholds about 6% of the slots there.
+context's partner or a later slot then takes the withheld slot.
 
-With credits withheld (``swaps`` and ``mbist``) the lane queues fill to all
-six entries. The queue's overflow assertion stays silent in every run, at 6
+The depth is sized from the peak: 9 beats, so ten entries, the next even
+depth, and the bound withholds no slot in ``full_load``. Six entries would
+give the same bench figures, since a demand above 6 beats is rare, but the
+queue would then limit issue in those slots. With ten entries and the
+two-entry input queues of release 1.1, ``signoff run
+signoff/joaquinite.toml --only bench,coverage`` at commit d59c8af gives
+2.870 bytes per cycle in ``full_load`` (lanes 0.961, 0.961 and 0.959), so
+the margin is 0.020 above 2.85 and 0.009 above 0.95 a lane; the input queues
+take the rest of release 1.0's margin (see Storage removed for release 1.1).
+
+With credits withheld (``swaps`` and ``mbist``) the lane queues fill to every
+entry. The queue's overflow assertion stays silent in every run, at 10 and 6
 entries and in the measurements down to 2.
 
 Resets, initialisation and BIST

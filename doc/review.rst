@@ -84,12 +84,13 @@ model's vectors.
    * - A1a
      - Whole-beat reservations for every item in flight make the lane queue
        too deep, or too slow when it is cut.
-     - ``full_load`` and ``starved`` at 6 entries; the issue's assertion
+     - ``full_load`` and ``starved`` at 10 entries; the issue's assertion
        that the bound never exceeds the free entries, in every run.
-     - Passes (2.886; lanes 0.963, 0.964, 0.965)
+     - Passes (2.870; lanes 0.961, 0.961, 0.959, with the two-entry input
+       queues)
    * - A1b
      - A segment end makes a second beat that a bound of one beat misses.
-     - ``swaps`` and ``mbist`` (queues full at 6 entries with credits
+     - ``swaps`` and ``mbist`` (queues full at 10 entries with credits
        withheld) and ``config``, with the lane queue's overflow assertion.
      - Passes
    * - A1c
@@ -98,6 +99,17 @@ model's vectors.
        assertions that a position claims exactly its beats and that items of
        one context are never in adjacent cycles, in every run.
      - Passes
+   * - A2
+     - Two input-queue entries lower ``full_load`` below the bars.
+     - ``full_load`` with every change of release 1.1 in place (``signoff
+       run --only bench,coverage`` at d59c8af); ``starved`` and
+       ``whole_messages`` recorded.
+     - Passes (2.870; lanes 0.961, 0.961, 0.959)
+   * - A3
+     - A further SRAM clock lead spends the skew budget for little area.
+     - ``make hold_buffers`` and ``make clock_report`` on the release 1.0
+       and 1.1 layouts; no further lead is taken.
+     - Passes (see runs/area_recovery.rst)
 
 Surviving mutants
 -----------------
