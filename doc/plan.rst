@@ -951,10 +951,10 @@ even window macro (mirrored, pins east), a channel holding ``jq_align`` and
 east edge. The TAP, BIST controller, reset synchroniser, clock and scan pins sit
 at the centre of the south edge.
 
-The sizes follow from the netlist at the RTL freeze of release 1.1 (66,075
-cells and 34,456 um2, of which 21,674 um2 are macros and 12,782 um2 standard
+The sizes follow from the netlist at the RTL freeze of release 1.1 (68,724
+cells and 35,239 um2, of which 21,674 um2 are macros and 13,565 um2 standard
 cells with every flop counted at its scan twin's size). At 53% the core is
-223.6 um wide and 290.8 um high, so each stripe is 96.9 um high around the
+226.2 um wide and 294.0 um high, so each stripe is 98.0 um high around the
 84 um window macros. Release 1.0's netlist (78,168 cells, 15,742 um2 of
 standard cells) gave a core of 233.0 x 302.9 um. Every macro has a 2 um
 halo; the channel between the two windows is 20 um wide, which leaves room
@@ -984,7 +984,7 @@ pins), and M7, M8 and M9 straps. Bumps at 50 um pitch over the block,
 alternating VDD and VSS, feed M9. Signals use M1 to M7. The static drop
 budget is 2.4% of the supply per rail at full-load power.
 
-The bump centres lie on a 50 um grid whose origin is at (13.967, 22.555) um
+The bump centres lie on a 50 um grid whose origin is at (15.236, 24.175) um
 from the lower left corner of the die, in five columns and six rows; the grid
 stage centres the array on the die. A bump carries VDD where its column and
 row numbers, counted from 0 at the origin, add up to an even number, and VSS

@@ -28,7 +28,7 @@ to_ns = "${workload}_end_ns"
 macro_mw.fakeram7_256x256 = 1.81
 
 # Bumps at 50 um pitch, VDD and VSS alternating in both directions
-# Bump centres lie at x = 13.967 + 50 i and y = 22.555 + 50 j (i = 0 to 4,
+# Bump centres lie at x = 15.236 + 50 i and y = 24.175 + 50 j (i = 0 to 4,
 # j = 0 to 5, die coordinates), VDD where i + j is even. Each centre lies
 # midway between the VSS and VDD straps of a pair on M8 and on M9 (2 um straps,
 # pairs at 6.25 um, 3.125 um apart). A bump's 16 um pad feeds its net at the
@@ -39,278 +39,278 @@ macro_mw.fakeram7_256x256 = 1.81
 # (flow/grid.tcl) writes it; make bump_sources compares the two.
 [power.sources]
 VDD = [
-  ["M9", 9.279, 17.868],
-  ["M9", 9.279, 24.118],
-  ["M9", 9.279, 30.368],
-  ["M9", 15.529, 17.868],
-  ["M9", 15.529, 24.118],
-  ["M9", 15.529, 30.368],
-  ["M9", 21.780, 17.868],
-  ["M9", 21.780, 24.118],
-  ["M9", 21.780, 30.368],
-  ["M9", 109.280, 17.868],
-  ["M9", 109.280, 24.118],
-  ["M9", 109.280, 30.368],
-  ["M9", 115.530, 17.868],
-  ["M9", 115.530, 24.118],
-  ["M9", 115.530, 30.368],
-  ["M9", 121.780, 17.868],
-  ["M9", 121.780, 24.118],
-  ["M9", 121.780, 30.368],
-  ["M9", 209.279, 17.868],
-  ["M9", 209.279, 24.118],
-  ["M9", 209.279, 30.368],
-  ["M9", 215.529, 17.868],
-  ["M9", 215.529, 24.118],
-  ["M9", 215.529, 30.368],
-  ["M9", 221.779, 17.868],
-  ["M9", 221.779, 24.118],
-  ["M9", 221.779, 30.368],
-  ["M9", 59.280, 67.868],
-  ["M9", 59.280, 74.118],
-  ["M9", 59.280, 80.368],
-  ["M9", 65.530, 67.868],
-  ["M9", 65.530, 74.118],
-  ["M9", 65.530, 80.368],
-  ["M9", 71.780, 67.868],
-  ["M9", 71.780, 74.118],
-  ["M9", 71.780, 80.368],
-  ["M9", 159.279, 67.868],
-  ["M9", 159.279, 74.118],
-  ["M9", 159.279, 80.368],
-  ["M9", 165.529, 67.868],
-  ["M9", 165.529, 74.118],
-  ["M9", 165.529, 80.368],
-  ["M9", 171.779, 67.868],
-  ["M9", 171.779, 74.118],
-  ["M9", 171.779, 80.368],
-  ["M9", 9.279, 117.868],
-  ["M9", 9.279, 124.118],
-  ["M9", 9.279, 130.368],
-  ["M9", 15.529, 117.868],
-  ["M9", 15.529, 124.118],
-  ["M9", 15.529, 130.368],
-  ["M9", 21.780, 117.868],
-  ["M9", 21.780, 124.118],
-  ["M9", 21.780, 130.368],
-  ["M9", 109.280, 117.868],
-  ["M9", 109.280, 124.118],
-  ["M9", 109.280, 130.368],
-  ["M9", 115.530, 117.868],
-  ["M9", 115.530, 124.118],
-  ["M9", 115.530, 130.368],
-  ["M9", 121.780, 117.868],
-  ["M9", 121.780, 124.118],
-  ["M9", 121.780, 130.368],
-  ["M9", 209.279, 117.868],
-  ["M9", 209.279, 124.118],
-  ["M9", 209.279, 130.368],
-  ["M9", 215.529, 117.868],
-  ["M9", 215.529, 124.118],
-  ["M9", 215.529, 130.368],
-  ["M9", 221.779, 117.868],
-  ["M9", 221.779, 124.118],
-  ["M9", 221.779, 130.368],
-  ["M9", 59.280, 167.868],
-  ["M9", 59.280, 174.118],
-  ["M9", 59.280, 180.368],
-  ["M9", 65.530, 167.868],
-  ["M9", 65.530, 174.118],
-  ["M9", 65.530, 180.368],
-  ["M9", 71.780, 167.868],
-  ["M9", 71.780, 174.118],
-  ["M9", 71.780, 180.368],
-  ["M9", 159.279, 167.868],
-  ["M9", 159.279, 174.118],
-  ["M9", 159.279, 180.368],
-  ["M9", 165.529, 167.868],
-  ["M9", 165.529, 174.118],
-  ["M9", 165.529, 180.368],
-  ["M9", 171.779, 167.868],
-  ["M9", 171.779, 174.118],
-  ["M9", 171.779, 180.368],
-  ["M9", 9.279, 217.868],
-  ["M9", 9.279, 224.118],
-  ["M9", 9.279, 230.368],
-  ["M9", 15.529, 217.868],
-  ["M9", 15.529, 224.118],
-  ["M9", 15.529, 230.368],
-  ["M9", 21.780, 217.868],
-  ["M9", 21.780, 224.118],
-  ["M9", 21.780, 230.368],
-  ["M9", 109.280, 217.868],
-  ["M9", 109.280, 224.118],
-  ["M9", 109.280, 230.368],
-  ["M9", 115.530, 217.868],
-  ["M9", 115.530, 224.118],
-  ["M9", 115.530, 230.368],
-  ["M9", 121.780, 217.868],
-  ["M9", 121.780, 224.118],
-  ["M9", 121.780, 230.368],
-  ["M9", 209.279, 217.868],
-  ["M9", 209.279, 224.118],
-  ["M9", 209.279, 230.368],
-  ["M9", 215.529, 217.868],
-  ["M9", 215.529, 224.118],
-  ["M9", 215.529, 230.368],
-  ["M9", 221.779, 217.868],
-  ["M9", 221.779, 224.118],
-  ["M9", 221.779, 230.368],
-  ["M9", 59.280, 267.868],
-  ["M9", 59.280, 274.118],
-  ["M9", 59.280, 280.368],
-  ["M9", 65.530, 267.868],
-  ["M9", 65.530, 274.118],
-  ["M9", 65.530, 280.368],
-  ["M9", 71.780, 267.868],
-  ["M9", 71.780, 274.118],
-  ["M9", 71.780, 280.368],
-  ["M9", 159.279, 267.868],
-  ["M9", 159.279, 274.118],
-  ["M9", 159.279, 280.368],
-  ["M9", 165.529, 267.868],
-  ["M9", 165.529, 274.118],
-  ["M9", 165.529, 280.368],
-  ["M9", 171.779, 267.868],
-  ["M9", 171.779, 274.118],
-  ["M9", 171.779, 280.368],
+  ["M9", 10.549, 19.488],
+  ["M9", 10.549, 25.738],
+  ["M9", 10.549, 31.988],
+  ["M9", 16.799, 19.488],
+  ["M9", 16.799, 25.738],
+  ["M9", 16.799, 31.988],
+  ["M9", 23.049, 19.488],
+  ["M9", 23.049, 25.738],
+  ["M9", 23.049, 31.988],
+  ["M9", 110.549, 19.488],
+  ["M9", 110.549, 25.738],
+  ["M9", 110.549, 31.988],
+  ["M9", 116.799, 19.488],
+  ["M9", 116.799, 25.738],
+  ["M9", 116.799, 31.988],
+  ["M9", 123.049, 19.488],
+  ["M9", 123.049, 25.738],
+  ["M9", 123.049, 31.988],
+  ["M9", 210.549, 19.488],
+  ["M9", 210.549, 25.738],
+  ["M9", 210.549, 31.988],
+  ["M9", 216.799, 19.488],
+  ["M9", 216.799, 25.738],
+  ["M9", 216.799, 31.988],
+  ["M9", 223.049, 19.488],
+  ["M9", 223.049, 25.738],
+  ["M9", 223.049, 31.988],
+  ["M9", 60.549, 69.488],
+  ["M9", 60.549, 75.738],
+  ["M9", 60.549, 81.988],
+  ["M9", 66.799, 69.488],
+  ["M9", 66.799, 75.738],
+  ["M9", 66.799, 81.988],
+  ["M9", 73.049, 69.488],
+  ["M9", 73.049, 75.738],
+  ["M9", 73.049, 81.988],
+  ["M9", 160.549, 69.488],
+  ["M9", 160.549, 75.738],
+  ["M9", 160.549, 81.988],
+  ["M9", 166.799, 69.488],
+  ["M9", 166.799, 75.738],
+  ["M9", 166.799, 81.988],
+  ["M9", 173.049, 69.488],
+  ["M9", 173.049, 75.738],
+  ["M9", 173.049, 81.988],
+  ["M9", 10.549, 119.488],
+  ["M9", 10.549, 125.738],
+  ["M9", 10.549, 131.988],
+  ["M9", 16.799, 119.488],
+  ["M9", 16.799, 125.738],
+  ["M9", 16.799, 131.988],
+  ["M9", 23.049, 119.488],
+  ["M9", 23.049, 125.738],
+  ["M9", 23.049, 131.988],
+  ["M9", 110.549, 119.488],
+  ["M9", 110.549, 125.738],
+  ["M9", 110.549, 131.988],
+  ["M9", 116.799, 119.488],
+  ["M9", 116.799, 125.738],
+  ["M9", 116.799, 131.988],
+  ["M9", 123.049, 119.488],
+  ["M9", 123.049, 125.738],
+  ["M9", 123.049, 131.988],
+  ["M9", 210.549, 119.488],
+  ["M9", 210.549, 125.738],
+  ["M9", 210.549, 131.988],
+  ["M9", 216.799, 119.488],
+  ["M9", 216.799, 125.738],
+  ["M9", 216.799, 131.988],
+  ["M9", 223.049, 119.488],
+  ["M9", 223.049, 125.738],
+  ["M9", 223.049, 131.988],
+  ["M9", 60.549, 169.488],
+  ["M9", 60.549, 175.738],
+  ["M9", 60.549, 181.988],
+  ["M9", 66.799, 169.488],
+  ["M9", 66.799, 175.738],
+  ["M9", 66.799, 181.988],
+  ["M9", 73.049, 169.488],
+  ["M9", 73.049, 175.738],
+  ["M9", 73.049, 181.988],
+  ["M9", 160.549, 169.488],
+  ["M9", 160.549, 175.738],
+  ["M9", 160.549, 181.988],
+  ["M9", 166.799, 169.488],
+  ["M9", 166.799, 175.738],
+  ["M9", 166.799, 181.988],
+  ["M9", 173.049, 169.488],
+  ["M9", 173.049, 175.738],
+  ["M9", 173.049, 181.988],
+  ["M9", 10.549, 219.488],
+  ["M9", 10.549, 225.738],
+  ["M9", 10.549, 231.988],
+  ["M9", 16.799, 219.488],
+  ["M9", 16.799, 225.738],
+  ["M9", 16.799, 231.988],
+  ["M9", 23.049, 219.488],
+  ["M9", 23.049, 225.738],
+  ["M9", 23.049, 231.988],
+  ["M9", 110.549, 219.488],
+  ["M9", 110.549, 225.738],
+  ["M9", 110.549, 231.988],
+  ["M9", 116.799, 219.488],
+  ["M9", 116.799, 225.738],
+  ["M9", 116.799, 231.988],
+  ["M9", 123.049, 219.488],
+  ["M9", 123.049, 225.738],
+  ["M9", 123.049, 231.988],
+  ["M9", 210.549, 219.488],
+  ["M9", 210.549, 225.738],
+  ["M9", 210.549, 231.988],
+  ["M9", 216.799, 219.488],
+  ["M9", 216.799, 225.738],
+  ["M9", 216.799, 231.988],
+  ["M9", 223.049, 219.488],
+  ["M9", 223.049, 225.738],
+  ["M9", 223.049, 231.988],
+  ["M9", 60.549, 269.488],
+  ["M9", 60.549, 275.738],
+  ["M9", 60.549, 281.988],
+  ["M9", 66.799, 269.488],
+  ["M9", 66.799, 275.738],
+  ["M9", 66.799, 281.988],
+  ["M9", 73.049, 269.488],
+  ["M9", 73.049, 275.738],
+  ["M9", 73.049, 281.988],
+  ["M9", 160.549, 269.488],
+  ["M9", 160.549, 275.738],
+  ["M9", 160.549, 281.988],
+  ["M9", 166.799, 269.488],
+  ["M9", 166.799, 275.738],
+  ["M9", 166.799, 281.988],
+  ["M9", 173.049, 269.488],
+  ["M9", 173.049, 275.738],
+  ["M9", 173.049, 281.988],
 ]
 VSS = [
-  ["M9", 56.155, 14.743],
-  ["M9", 56.155, 20.993],
-  ["M9", 56.155, 27.243],
-  ["M9", 62.405, 14.743],
-  ["M9", 62.405, 20.993],
-  ["M9", 62.405, 27.243],
-  ["M9", 68.655, 14.743],
-  ["M9", 68.655, 20.993],
-  ["M9", 68.655, 27.243],
-  ["M9", 156.154, 14.743],
-  ["M9", 156.154, 20.993],
-  ["M9", 156.154, 27.243],
-  ["M9", 162.404, 14.743],
-  ["M9", 162.404, 20.993],
-  ["M9", 162.404, 27.243],
-  ["M9", 168.654, 14.743],
-  ["M9", 168.654, 20.993],
-  ["M9", 168.654, 27.243],
-  ["M9", 6.154, 64.743],
-  ["M9", 6.154, 70.993],
-  ["M9", 6.154, 77.243],
-  ["M9", 12.404, 64.743],
-  ["M9", 12.404, 70.993],
-  ["M9", 12.404, 77.243],
-  ["M9", 18.655, 64.743],
-  ["M9", 18.655, 70.993],
-  ["M9", 18.655, 77.243],
-  ["M9", 106.155, 64.743],
-  ["M9", 106.155, 70.993],
-  ["M9", 106.155, 77.243],
-  ["M9", 112.405, 64.743],
-  ["M9", 112.405, 70.993],
-  ["M9", 112.405, 77.243],
-  ["M9", 118.655, 64.743],
-  ["M9", 118.655, 70.993],
-  ["M9", 118.655, 77.243],
-  ["M9", 206.154, 64.743],
-  ["M9", 206.154, 70.993],
-  ["M9", 206.154, 77.243],
-  ["M9", 212.404, 64.743],
-  ["M9", 212.404, 70.993],
-  ["M9", 212.404, 77.243],
-  ["M9", 218.654, 64.743],
-  ["M9", 218.654, 70.993],
-  ["M9", 218.654, 77.243],
-  ["M9", 56.155, 114.743],
-  ["M9", 56.155, 120.993],
-  ["M9", 56.155, 127.243],
-  ["M9", 62.405, 114.743],
-  ["M9", 62.405, 120.993],
-  ["M9", 62.405, 127.243],
-  ["M9", 68.655, 114.743],
-  ["M9", 68.655, 120.993],
-  ["M9", 68.655, 127.243],
-  ["M9", 156.154, 114.743],
-  ["M9", 156.154, 120.993],
-  ["M9", 156.154, 127.243],
-  ["M9", 162.404, 114.743],
-  ["M9", 162.404, 120.993],
-  ["M9", 162.404, 127.243],
-  ["M9", 168.654, 114.743],
-  ["M9", 168.654, 120.993],
-  ["M9", 168.654, 127.243],
-  ["M9", 6.154, 164.743],
-  ["M9", 6.154, 170.993],
-  ["M9", 6.154, 177.243],
-  ["M9", 12.404, 164.743],
-  ["M9", 12.404, 170.993],
-  ["M9", 12.404, 177.243],
-  ["M9", 18.655, 164.743],
-  ["M9", 18.655, 170.993],
-  ["M9", 18.655, 177.243],
-  ["M9", 106.155, 164.743],
-  ["M9", 106.155, 170.993],
-  ["M9", 106.155, 177.243],
-  ["M9", 112.405, 164.743],
-  ["M9", 112.405, 170.993],
-  ["M9", 112.405, 177.243],
-  ["M9", 118.655, 164.743],
-  ["M9", 118.655, 170.993],
-  ["M9", 118.655, 177.243],
-  ["M9", 206.154, 164.743],
-  ["M9", 206.154, 170.993],
-  ["M9", 206.154, 177.243],
-  ["M9", 212.404, 164.743],
-  ["M9", 212.404, 170.993],
-  ["M9", 212.404, 177.243],
-  ["M9", 218.654, 164.743],
-  ["M9", 218.654, 170.993],
-  ["M9", 218.654, 177.243],
-  ["M9", 56.155, 214.743],
-  ["M9", 56.155, 220.993],
-  ["M9", 56.155, 227.243],
-  ["M9", 62.405, 214.743],
-  ["M9", 62.405, 220.993],
-  ["M9", 62.405, 227.243],
-  ["M9", 68.655, 214.743],
-  ["M9", 68.655, 220.993],
-  ["M9", 68.655, 227.243],
-  ["M9", 156.154, 214.743],
-  ["M9", 156.154, 220.993],
-  ["M9", 156.154, 227.243],
-  ["M9", 162.404, 214.743],
-  ["M9", 162.404, 220.993],
-  ["M9", 162.404, 227.243],
-  ["M9", 168.654, 214.743],
-  ["M9", 168.654, 220.993],
-  ["M9", 168.654, 227.243],
-  ["M9", 6.154, 264.743],
-  ["M9", 6.154, 270.993],
-  ["M9", 6.154, 277.243],
-  ["M9", 12.404, 264.743],
-  ["M9", 12.404, 270.993],
-  ["M9", 12.404, 277.243],
-  ["M9", 18.655, 264.743],
-  ["M9", 18.655, 270.993],
-  ["M9", 18.655, 277.243],
-  ["M9", 106.155, 264.743],
-  ["M9", 106.155, 270.993],
-  ["M9", 106.155, 277.243],
-  ["M9", 112.405, 264.743],
-  ["M9", 112.405, 270.993],
-  ["M9", 112.405, 277.243],
-  ["M9", 118.655, 264.743],
-  ["M9", 118.655, 270.993],
-  ["M9", 118.655, 277.243],
-  ["M9", 206.154, 264.743],
-  ["M9", 206.154, 270.993],
-  ["M9", 206.154, 277.243],
-  ["M9", 212.404, 264.743],
-  ["M9", 212.404, 270.993],
-  ["M9", 212.404, 277.243],
-  ["M9", 218.654, 264.743],
-  ["M9", 218.654, 270.993],
-  ["M9", 218.654, 277.243],
+  ["M9", 57.424, 16.363],
+  ["M9", 57.424, 22.613],
+  ["M9", 57.424, 28.863],
+  ["M9", 63.674, 16.363],
+  ["M9", 63.674, 22.613],
+  ["M9", 63.674, 28.863],
+  ["M9", 69.924, 16.363],
+  ["M9", 69.924, 22.613],
+  ["M9", 69.924, 28.863],
+  ["M9", 157.424, 16.363],
+  ["M9", 157.424, 22.613],
+  ["M9", 157.424, 28.863],
+  ["M9", 163.674, 16.363],
+  ["M9", 163.674, 22.613],
+  ["M9", 163.674, 28.863],
+  ["M9", 169.924, 16.363],
+  ["M9", 169.924, 22.613],
+  ["M9", 169.924, 28.863],
+  ["M9", 7.424, 66.363],
+  ["M9", 7.424, 72.613],
+  ["M9", 7.424, 78.863],
+  ["M9", 13.674, 66.363],
+  ["M9", 13.674, 72.613],
+  ["M9", 13.674, 78.863],
+  ["M9", 19.924, 66.363],
+  ["M9", 19.924, 72.613],
+  ["M9", 19.924, 78.863],
+  ["M9", 107.424, 66.363],
+  ["M9", 107.424, 72.613],
+  ["M9", 107.424, 78.863],
+  ["M9", 113.674, 66.363],
+  ["M9", 113.674, 72.613],
+  ["M9", 113.674, 78.863],
+  ["M9", 119.924, 66.363],
+  ["M9", 119.924, 72.613],
+  ["M9", 119.924, 78.863],
+  ["M9", 207.424, 66.363],
+  ["M9", 207.424, 72.613],
+  ["M9", 207.424, 78.863],
+  ["M9", 213.674, 66.363],
+  ["M9", 213.674, 72.613],
+  ["M9", 213.674, 78.863],
+  ["M9", 219.924, 66.363],
+  ["M9", 219.924, 72.613],
+  ["M9", 219.924, 78.863],
+  ["M9", 57.424, 116.363],
+  ["M9", 57.424, 122.613],
+  ["M9", 57.424, 128.863],
+  ["M9", 63.674, 116.363],
+  ["M9", 63.674, 122.613],
+  ["M9", 63.674, 128.863],
+  ["M9", 69.924, 116.363],
+  ["M9", 69.924, 122.613],
+  ["M9", 69.924, 128.863],
+  ["M9", 157.424, 116.363],
+  ["M9", 157.424, 122.613],
+  ["M9", 157.424, 128.863],
+  ["M9", 163.674, 116.363],
+  ["M9", 163.674, 122.613],
+  ["M9", 163.674, 128.863],
+  ["M9", 169.924, 116.363],
+  ["M9", 169.924, 122.613],
+  ["M9", 169.924, 128.863],
+  ["M9", 7.424, 166.363],
+  ["M9", 7.424, 172.613],
+  ["M9", 7.424, 178.863],
+  ["M9", 13.674, 166.363],
+  ["M9", 13.674, 172.613],
+  ["M9", 13.674, 178.863],
+  ["M9", 19.924, 166.363],
+  ["M9", 19.924, 172.613],
+  ["M9", 19.924, 178.863],
+  ["M9", 107.424, 166.363],
+  ["M9", 107.424, 172.613],
+  ["M9", 107.424, 178.863],
+  ["M9", 113.674, 166.363],
+  ["M9", 113.674, 172.613],
+  ["M9", 113.674, 178.863],
+  ["M9", 119.924, 166.363],
+  ["M9", 119.924, 172.613],
+  ["M9", 119.924, 178.863],
+  ["M9", 207.424, 166.363],
+  ["M9", 207.424, 172.613],
+  ["M9", 207.424, 178.863],
+  ["M9", 213.674, 166.363],
+  ["M9", 213.674, 172.613],
+  ["M9", 213.674, 178.863],
+  ["M9", 219.924, 166.363],
+  ["M9", 219.924, 172.613],
+  ["M9", 219.924, 178.863],
+  ["M9", 57.424, 216.363],
+  ["M9", 57.424, 222.613],
+  ["M9", 57.424, 228.863],
+  ["M9", 63.674, 216.363],
+  ["M9", 63.674, 222.613],
+  ["M9", 63.674, 228.863],
+  ["M9", 69.924, 216.363],
+  ["M9", 69.924, 222.613],
+  ["M9", 69.924, 228.863],
+  ["M9", 157.424, 216.363],
+  ["M9", 157.424, 222.613],
+  ["M9", 157.424, 228.863],
+  ["M9", 163.674, 216.363],
+  ["M9", 163.674, 222.613],
+  ["M9", 163.674, 228.863],
+  ["M9", 169.924, 216.363],
+  ["M9", 169.924, 222.613],
+  ["M9", 169.924, 228.863],
+  ["M9", 7.424, 266.363],
+  ["M9", 7.424, 272.613],
+  ["M9", 7.424, 278.863],
+  ["M9", 13.674, 266.363],
+  ["M9", 13.674, 272.613],
+  ["M9", 13.674, 278.863],
+  ["M9", 19.924, 266.363],
+  ["M9", 19.924, 272.613],
+  ["M9", 19.924, 278.863],
+  ["M9", 107.424, 266.363],
+  ["M9", 107.424, 272.613],
+  ["M9", 107.424, 278.863],
+  ["M9", 113.674, 266.363],
+  ["M9", 113.674, 272.613],
+  ["M9", 113.674, 278.863],
+  ["M9", 119.924, 266.363],
+  ["M9", 119.924, 272.613],
+  ["M9", 119.924, 278.863],
+  ["M9", 207.424, 266.363],
+  ["M9", 207.424, 272.613],
+  ["M9", 207.424, 278.863],
+  ["M9", 213.674, 266.363],
+  ["M9", 213.674, 272.613],
+  ["M9", 213.674, 278.863],
+  ["M9", 219.924, 266.363],
+  ["M9", 219.924, 272.613],
+  ["M9", 219.924, 278.863],
 ]
 
 [[macro]]
