@@ -488,9 +488,26 @@ module jq_issue (
 
   assign issue_busy = slot_valid || issue_valid || write_pending != 4'd0;
 
-  // Check the binding order
+  // Count the items of one use in the slot register and the flight line
+  // A context of 4 counts the items of every context.
+  function automatic logic [4:0] items_in_flight(input logic [1:0] use_kind, input logic [2:0] ctx);
+    items_in_flight = (slot_use == use_kind && (ctx[2] || slot_ctx == ctx[1:0])) ? 5'd1 : 5'd0;
+    for (int stage = 0; stage < FLIGHT; stage++) begin
+      if (use_line[stage] == use_kind && (ctx[2] || context_line[stage] == ctx[1:0])) begin
+        items_in_flight = items_in_flight + 5'd1;
+      end
+    end
+  endfunction
+
+  // Check the binding order and the counts of the bound
+  // The bound is only safe while its counts equal the items in flight, and a
+  // queue deeper than the bench's peak would hide a wrong count.
   always_ff @(posedge clk) begin
     if (!rst) begin
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        assert ({2'b00, bit_items[ctx]} == items_in_flight(USE_BITS, 3'(ctx))) else $error("jq_issue: position count of context %0d differs from the flight line", ctx);
+      end
+      assert ({1'b0, beat_items} == items_in_flight(USE_BEATS, 3'd4)) else $error("jq_issue: beat item count differs from the flight line");
       assert (!(slot_valid && slot_kind == KIND_BIND && bound[slot_ctx])) else $error("jq_issue: BIND of a bound context");
       assert (reserved <= queue_free) else $error("jq_issue: queue bound above the free entries");
       for (int ctx = 0; ctx < 4; ctx++) begin

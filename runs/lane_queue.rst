@@ -5,9 +5,11 @@ In release 1.0 every item in flight reserved a whole beat of its lane queue
 for about 13 cycles, two beats for a segment end, EVICT, CLOSE or STATUS. The
 16-beat queue held at most 3 beats in the full-load run, but the reservation
 used all 16 (the bound plus the beats used peaked at 16 in every lane). The
-issue now bounds each context in bits and the queue holds 6 beats (commits
-021bc65, 8b30515 and 3e8665a). The specification gives the bound and the
-depth table (plan.rst, lane queue and issue bound).
+issue now bounds each context in bits (commits 021bc65 and 3e8665a). The
+runs below chose 6 beats (8b30515); the design takes 10 (d59c8af), the peak
+of 9 beats rounded up to an even depth, so that the queue never withholds a
+slot in ``full_load``. The specification gives the bound and the depth table
+(plan.rst, lane queue and issue bound).
 
 Sizing runs
 -----------
