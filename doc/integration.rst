@@ -168,91 +168,89 @@ than its margin.
 
 The margin is the interpolation error of the group's tables, estimated from
 the view itself, plus 5 ps for what one cell cannot hold (one arc per pin,
-one lumped pin capacitance, pins that switch together). The interpolation
-error is 0.72 to 2.15 ps at SS, 0.69 to 1.82 ps at TT and 0.37 to 1.69 ps at
-FF. No row differs by more than 2.88 ps, so the same 5 ps serve at every
-corner.
+one lumped pin capacitance, pins that switch together). On the release 1.1
+layout the margins are 5.75 to 7.15 ps and no row differs by more than
+0.77 ps. On the release 1.0 layout no row differed by more than 2.88 ps.
 
-The table was made by ``make abstract_timing`` at commit f6c4aac on the
-release 1.0 layout (``6_final.def`` with sha256 beginning 6b013e284793). The
-mbist rows equal the func rows, since the constraints at these ports are the
-same.
+The table was made by ``make abstract_timing`` on the release 1.1 layout
+(``6_final.def`` with sha256 beginning 0929fc0b2c09). The mbist rows equal
+the func rows, since the constraints at these ports are the same.
 
 ======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
 Corner   Mode    Port group       Check   Flat (ps)   Model (ps)   Difference (ps)   Margin (ps)   Result
 ======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
-SS       func    ingress inputs   setup      104.79       105.04              0.26          6.27   PASS
-SS       func    ingress inputs   hold        39.56        39.58              0.02          6.27   PASS
-SS       func    in_ready         setup      357.20       357.12             -0.08          6.23   PASS
-SS       func    in_ready         hold        67.83        68.07              0.25          6.23   PASS
-SS       func    egress outputs   setup      123.35       123.20             -0.15          7.15   PASS
-SS       func    egress outputs   hold        58.63        58.92              0.29          7.15   PASS
-SS       func    out_credit       setup      103.79       103.03             -0.75          6.17   PASS
-SS       func    out_credit       hold        46.33        47.54              1.20          6.17   PASS
-SS       func    TAP inputs       setup    11598.71     11601.35              2.63          6.29   PASS
-SS       func    TAP inputs       hold       127.27       125.93             -1.34          6.29   PASS
-SS       func    TAP outputs      setup     1662.47      1660.74             -1.74          5.72   PASS
-SS       func    TAP outputs      hold     10230.42     10233.15              2.73          5.72   PASS
-SS       mbist   ingress inputs   setup      104.79       105.04              0.26          6.27   PASS
-SS       mbist   ingress inputs   hold        39.56        39.58              0.02          6.27   PASS
-SS       mbist   in_ready         setup      357.20       357.12             -0.08          6.23   PASS
-SS       mbist   in_ready         hold        67.83        68.07              0.25          6.23   PASS
-SS       mbist   egress outputs   setup      123.35       123.20             -0.15          7.15   PASS
-SS       mbist   egress outputs   hold        58.63        58.92              0.29          7.15   PASS
-SS       mbist   out_credit       setup      103.79       103.03             -0.75          6.17   PASS
-SS       mbist   out_credit       hold        46.33        47.54              1.20          6.17   PASS
-SS       mbist   TAP inputs       setup    11598.71     11601.35              2.63          6.29   PASS
-SS       mbist   TAP inputs       hold       127.27       125.93             -1.34          6.29   PASS
-SS       mbist   TAP outputs      setup     1662.47      1660.74             -1.74          5.72   PASS
-SS       mbist   TAP outputs      hold     10230.42     10233.15              2.73          5.72   PASS
-TT       func    ingress inputs   setup      245.14       245.30              0.16          6.26   PASS
-TT       func    ingress inputs   hold        15.97        16.55              0.58          6.26   PASS
-TT       func    in_ready         setup      416.89       416.63             -0.26          6.03   PASS
-TT       func    in_ready         hold        43.64        43.85              0.21          6.03   PASS
-TT       func    egress outputs   setup      213.14       213.08             -0.06          6.82   PASS
-TT       func    egress outputs   hold        39.20        39.26              0.06          6.82   PASS
-TT       func    out_credit       setup      200.27       199.33             -0.94          5.88   PASS
-TT       func    out_credit       hold        25.66        26.75              1.09          5.88   PASS
-TT       func    TAP inputs       setup    11717.28     11719.57              2.29          6.30   PASS
-TT       func    TAP inputs       hold        77.77        76.27             -1.50          6.30   PASS
-TT       func    TAP outputs      setup     1755.23      1752.93             -2.29          5.69   PASS
-TT       func    TAP outputs      hold     10161.95     10164.83              2.88          5.69   PASS
-TT       mbist   ingress inputs   setup      245.14       245.30              0.16          6.26   PASS
-TT       mbist   ingress inputs   hold        15.97        16.55              0.58          6.26   PASS
-TT       mbist   in_ready         setup      416.89       416.63             -0.26          6.03   PASS
-TT       mbist   in_ready         hold        43.64        43.85              0.21          6.03   PASS
-TT       mbist   egress outputs   setup      213.14       213.08             -0.06          6.82   PASS
-TT       mbist   egress outputs   hold        39.20        39.26              0.06          6.82   PASS
-TT       mbist   out_credit       setup      200.27       199.33             -0.94          5.88   PASS
-TT       mbist   out_credit       hold        25.66        26.75              1.09          5.88   PASS
-TT       mbist   TAP inputs       setup    11717.28     11719.57              2.29          6.30   PASS
-TT       mbist   TAP inputs       hold        77.77        76.27             -1.50          6.30   PASS
-TT       mbist   TAP outputs      setup     1755.23      1752.93             -2.29          5.69   PASS
-TT       mbist   TAP outputs      hold     10161.95     10164.83              2.88          5.69   PASS
-FF       func    ingress inputs   setup      312.57       312.69              0.12          6.50   PASS
-FF       func    ingress inputs   hold        10.20        10.61              0.41          6.50   PASS
-FF       func    in_ready         setup      461.18       460.92             -0.25          5.92   PASS
-FF       func    in_ready         hold        17.61        17.62              0.01          5.92   PASS
-FF       func    egress outputs   setup      276.23       276.16             -0.08          6.69   PASS
-FF       func    egress outputs   hold        13.71        13.73              0.02          6.69   PASS
-FF       func    out_credit       setup      238.42       237.52             -0.90          5.62   PASS
-FF       func    out_credit       hold        23.32        24.27              0.94          5.62   PASS
-FF       func    TAP inputs       setup    11782.45     11784.72              2.27          5.99   PASS
-FF       func    TAP inputs       hold        50.06        48.25             -1.81          5.99   PASS
-FF       func    TAP outputs      setup     1806.44      1803.96             -2.48          5.37   PASS
-FF       func    TAP outputs      hold     10123.66     10126.49              2.83          5.37   PASS
-FF       mbist   ingress inputs   setup      312.57       312.69              0.12          6.50   PASS
-FF       mbist   ingress inputs   hold        10.20        10.61              0.41          6.50   PASS
-FF       mbist   in_ready         setup      461.18       460.92             -0.25          5.92   PASS
-FF       mbist   in_ready         hold        17.61        17.62              0.01          5.92   PASS
-FF       mbist   egress outputs   setup      276.23       276.16             -0.08          6.69   PASS
-FF       mbist   egress outputs   hold        13.71        13.73              0.02          6.69   PASS
-FF       mbist   out_credit       setup      238.42       237.52             -0.90          5.62   PASS
-FF       mbist   out_credit       hold        23.32        24.27              0.94          5.62   PASS
-FF       mbist   TAP inputs       setup    11782.45     11784.72              2.27          5.99   PASS
-FF       mbist   TAP inputs       hold        50.06        48.25             -1.81          5.99   PASS
-FF       mbist   TAP outputs      setup     1806.44      1803.96             -2.48          5.37   PASS
-FF       mbist   TAP outputs      hold     10123.66     10126.49              2.83          5.37   PASS
+SS       func    ingress inputs   setup      111.56       111.86              0.29          6.26   PASS
+SS       func    ingress inputs   hold        42.52        42.49             -0.03          6.26   PASS
+SS       func    in_ready         setup      309.06       308.75             -0.32          6.12   PASS
+SS       func    in_ready         hold       111.95       111.95             -0.00          6.12   PASS
+SS       func    egress outputs   setup      133.36       133.14             -0.21          7.15   PASS
+SS       func    egress outputs   hold        57.86        58.10              0.24          7.15   PASS
+SS       func    out_credit       setup       57.37        56.84             -0.53          6.17   PASS
+SS       func    out_credit       hold        50.80        51.54              0.73          6.17   PASS
+SS       func    TAP inputs       setup    11607.20     11607.50              0.30          6.52   PASS
+SS       func    TAP inputs       hold       106.21       106.21             -0.01          6.52   PASS
+SS       func    TAP outputs      setup     1686.64      1686.73              0.08          6.51   PASS
+SS       func    TAP outputs      hold     10199.19     10199.30              0.11          6.51   PASS
+SS       mbist   ingress inputs   setup      111.56       111.86              0.29          6.26   PASS
+SS       mbist   ingress inputs   hold        42.52        42.49             -0.03          6.26   PASS
+SS       mbist   in_ready         setup      309.06       308.75             -0.32          6.12   PASS
+SS       mbist   in_ready         hold       111.95       111.95             -0.00          6.12   PASS
+SS       mbist   egress outputs   setup      133.36       133.14             -0.21          7.15   PASS
+SS       mbist   egress outputs   hold        57.86        58.10              0.24          7.15   PASS
+SS       mbist   out_credit       setup       57.37        56.84             -0.53          6.17   PASS
+SS       mbist   out_credit       hold        50.80        51.54              0.73          6.17   PASS
+SS       mbist   TAP inputs       setup    11607.20     11607.50              0.30          6.52   PASS
+SS       mbist   TAP inputs       hold       106.21       106.21             -0.01          6.52   PASS
+SS       mbist   TAP outputs      setup     1686.64      1686.73              0.08          6.51   PASS
+SS       mbist   TAP outputs      hold     10199.19     10199.30              0.11          6.51   PASS
+TT       func    ingress inputs   setup      249.84       250.07              0.23          6.19   PASS
+TT       func    ingress inputs   hold        23.45        23.42             -0.03          6.19   PASS
+TT       func    in_ready         setup      383.99       383.92             -0.07          5.94   PASS
+TT       func    in_ready         hold        74.56        74.66              0.09          5.94   PASS
+TT       func    egress outputs   setup      223.55       223.38             -0.17          6.34   PASS
+TT       func    egress outputs   hold        33.71        33.93              0.22          6.34   PASS
+TT       func    out_credit       setup      168.34       167.68             -0.66          6.10   PASS
+TT       func    out_credit       hold        27.53        28.30              0.77          6.10   PASS
+TT       func    TAP inputs       setup    11728.92     11729.15              0.23          6.33   PASS
+TT       func    TAP inputs       hold        63.40        63.39             -0.01          6.33   PASS
+TT       func    TAP outputs      setup     1768.59      1768.53             -0.05          5.94   PASS
+TT       func    TAP outputs      hold     10143.22     10143.45              0.23          5.94   PASS
+TT       mbist   ingress inputs   setup      249.84       250.07              0.23          6.19   PASS
+TT       mbist   ingress inputs   hold        23.45        23.42             -0.03          6.19   PASS
+TT       mbist   in_ready         setup      383.99       383.92             -0.07          5.94   PASS
+TT       mbist   in_ready         hold        74.56        74.66              0.09          5.94   PASS
+TT       mbist   egress outputs   setup      223.55       223.38             -0.17          6.34   PASS
+TT       mbist   egress outputs   hold        33.71        33.93              0.22          6.34   PASS
+TT       mbist   out_credit       setup      168.34       167.68             -0.66          6.10   PASS
+TT       mbist   out_credit       hold        27.53        28.30              0.77          6.10   PASS
+TT       mbist   TAP inputs       setup    11728.92     11729.15              0.23          6.33   PASS
+TT       mbist   TAP inputs       hold        63.40        63.39             -0.01          6.33   PASS
+TT       mbist   TAP outputs      setup     1768.59      1768.53             -0.05          5.94   PASS
+TT       mbist   TAP outputs      hold     10143.22     10143.45              0.23          5.94   PASS
+FF       func    ingress inputs   setup      320.13       320.31              0.18          6.41   PASS
+FF       func    ingress inputs   hold        15.07        15.05             -0.02          6.41   PASS
+FF       func    in_ready         setup      430.32       430.03             -0.28          5.93   PASS
+FF       func    in_ready         hold        47.63        47.43             -0.20          5.93   PASS
+FF       func    egress outputs   setup      279.51       279.39             -0.12          6.13   PASS
+FF       func    egress outputs   hold        15.46        15.63              0.16          6.13   PASS
+FF       func    out_credit       setup      221.59       220.98             -0.61          6.23   PASS
+FF       func    out_credit       hold        17.76        18.43              0.67          6.23   PASS
+FF       func    TAP inputs       setup    11795.74     11795.92              0.18          6.04   PASS
+FF       func    TAP inputs       hold        38.61        38.60             -0.01          6.04   PASS
+FF       func    TAP outputs      setup     1813.56      1813.46             -0.10          5.75   PASS
+FF       func    TAP outputs      hold     10112.22     10112.42              0.20          5.75   PASS
+FF       mbist   ingress inputs   setup      320.13       320.31              0.18          6.41   PASS
+FF       mbist   ingress inputs   hold        15.07        15.05             -0.02          6.41   PASS
+FF       mbist   in_ready         setup      430.32       430.03             -0.28          5.93   PASS
+FF       mbist   in_ready         hold        47.63        47.43             -0.20          5.93   PASS
+FF       mbist   egress outputs   setup      279.51       279.39             -0.12          6.13   PASS
+FF       mbist   egress outputs   hold        15.46        15.63              0.16          6.13   PASS
+FF       mbist   out_credit       setup      221.59       220.98             -0.61          6.23   PASS
+FF       mbist   out_credit       hold        17.76        18.43              0.67          6.23   PASS
+FF       mbist   TAP inputs       setup    11795.74     11795.92              0.18          6.04   PASS
+FF       mbist   TAP inputs       hold        38.61        38.60             -0.01          6.04   PASS
+FF       mbist   TAP outputs      setup     1813.56      1813.46             -0.10          5.75   PASS
+FF       mbist   TAP outputs      hold     10112.22     10112.42              0.20          5.75   PASS
 ======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
 
 ``make abstract_timing ABSTRACT_CORNERS=fast`` runs one corner, and
@@ -436,10 +434,10 @@ views, each view must meet the figures below at its corner for the block to
 close as laid out. They are estimates from the typical-only views, not
 sign-off figures.
 
-``make sram_budget`` made them (commit 88f5f72) from the release 1.0 layout
-(``6_final.def``, sha256 prefix ``6b013e284793``) with the slow and fast SPEF
-files of ``build/views/``, in the functional and memory BIST modes, which give
-the same figures. It writes ``build/sram_budget/budget.txt``, with each
+``make sram_budget`` made them from the release 1.1 layout (``6_final.def``,
+sha256 prefix ``0929fc0b2c09``) with the slow and fast SPEF files of
+``build/views/``, in the functional and memory BIST modes, which give the
+same figures. It writes ``build/sram_budget/budget.txt``, with each
 instance's slack and the worst pin of each group.
 
 .. list-table::
@@ -454,32 +452,32 @@ instance's slack and the worst pin of each group.
      - Clock pin arrival (ps)
    * - ``fakeram7_256x256`` (6 window macros)
      - SS
-     - 421.7 (383.4)
-     - 52.9 (58.8)
-     - 160.2
-     - 107.4
-     - 251.6 to 304.7
+     - 449.8 (408.9)
+     - 55.2 (61.4)
+     - 189.6
+     - 117.4
+     - 247.4 to 327.9
    * - ``fakeram7_256x256``
      - FF
-     - 640.8 (582.5)
-     - 37.5 (41.6)
-     - 498.7
-     - 51.8
-     - 162.5 to 196.1
+     - 667.0 (606.4)
+     - 43.2 (48.0)
+     - 500.2
+     - 58.3
+     - 159.0 to 216.3
    * - ``fakeram_256x64`` (6 hash banks, context store)
      - SS
-     - 494.6 (449.6)
-     - 56.7 (63.0)
-     - 260.7
-     - 123.0
-     - 253.2 to 312.2
+     - 444.5 (404.1)
+     - 57.8 (64.2)
+     - 160.7
+     - 116.3
+     - 264.7 to 353.1
    * - ``fakeram_256x64``
      - FF
-     - 673.4 (612.2)
-     - 37.8 (42.0)
-     - 530.0
-     - 56.9
-     - 164.0 to 203.7
+     - 647.3 (588.4)
+     - 40.1 (44.5)
+     - 485.2
+     - 57.4
+     - 172.4 to 226.9
 
 How to read the table:
 
@@ -499,9 +497,10 @@ How to read the table:
   with the block's 5% derates on the clock cells. The budget assumes it.
 
 The binding figures are the SS clock to output and setup, and the FF hold.
-Hold at the inputs of the window macros has 1.8 ps to spare at FF (write data
-of lane 2's odd macro), so a compiled FF view whose hold check is above
-51.8 ps there needs hold repair. The worst read paths at SS end at the memory
+Hold at the inputs has 7.4 ps to spare at FF at a hash bank (write data of
+lane 0's bank B) and 8.3 ps at a window macro (lane 1's odd macro), so a
+compiled FF view whose hold check is above 57.4 ps (256x64) or 58.3 ps
+(256x256) needs hold repair. The worst read paths at SS end at the memory
 BIST compare registers (``fail``), so BIST at speed sets the access time
 budget.
 
