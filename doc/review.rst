@@ -308,3 +308,47 @@ passes on the synthesised and the final netlist from all four starts.
      - 29
      - 19
      - 19
+
+Release 1.1
+~~~~~~~~~~~
+
+The default draw on the release 1.1 RTL (``signoff run
+signoff/joaquinite.toml --only mutants`` at commit 343f00a) caught 24 of 30
+mutants over all modules, below the bar of 26. Mutants 7, 11 and 22 are
+those of release 1.0 above. Three are new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 40 44
+
+   * - Draw
+     - Mutant
+     - Change
+     - Answer
+   * - Default
+     - 26
+     - ``jq_issue.sv:361``: a context's position count increments for items
+       that use no queue entry instead of positions.
+     - Not visible at the ports. With ten lane queue entries, the measured
+       peak of the bound, no run fills a queue to where the wrong bound lets
+       a beat overflow it. With six entries (commit 3e8665a) ``swaps`` caught
+       it. The
+       assertion that each count equals the items in the flight line fails
+       in eleven of the twelve runs with this change made by hand, but the
+       mutants run without assertions.
+   * - Default
+     - 27
+     - ``jq_issue.sv:361``: bit 2 of a context's incremented position count
+       inverted.
+     - As mutant 26. The same assertion fails in eleven runs with the change
+       made by hand.
+   * - Default
+     - 29
+     - ``jq_lane_stage.sv:64``: an input-queue entry shifts forward on every
+       pop, also from beyond the count.
+     - Equivalent by reasoning, not proved within the tool's time: the
+       entry beyond the count is empty, and a stale copy in an empty slot is
+       never read, since the count gates every read.
+
+The bench is locked for release 1.1, so no run can be added for mutants 26
+and 27, and ``signoff/pending`` lists the miss.
