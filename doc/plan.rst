@@ -34,7 +34,7 @@ Sizes and names
      - 6 x fakeram7_256x256 (windows), 7 x fakeram_256x64 (six hash banks,
        one context store)
    * - Cells
-     - 78,168 after synthesis, 13 of them macros (first estimate about
+     - 72,890 after synthesis, 13 of them macros (first estimate about
        50,000, see below)
 
 Planned size
@@ -42,14 +42,21 @@ Planned size
 
 The first estimate put the block at about 50,000 cells (about 14,000 for each
 of three lanes and 8,000 shared) and 13 SRAMs. The complete RTL synthesises to
-78,168 cells with 27,785 registers, and that is the planned size. The tables
-below break it down by unit. They come from a synthesis that keeps the
-hierarchy and otherwise uses the cells and settings of the flow's synthesis.
-You rebuild them with ``make size_report``, which writes
-``runs/size_by_unit.txt``. That run gives 78,033 cells, 0.17% fewer than the
-flat netlist, with the same registers. Logic is still optimised across unit
-borders, so some glue is counted in the top level and in each lane's top
-module.
+72,890 cells with 23,981 registers (``make synth`` at commit 3e8665a), and
+that is the planned size. The tables below break it down by unit. They come
+from a synthesis that keeps the hierarchy and otherwise uses the cells and
+settings of the flow's synthesis. You rebuild them with ``make size_report``,
+which writes ``runs/size_by_unit.txt``. That run gives 72,844 cells, 0.06%
+fewer than the flat netlist, with the same registers. Logic is still
+optimised across unit borders, so some glue is counted in the top level, in
+each lane's top module and in the merger. The merger's share moves most: it
+builds the lane queues' read multiplexers together with its own choice of
+lane, and its cell count changes from one netlist to the next although its
+RTL does not.
+
+The tables in this section give release 1.0. The storage that release 1.1
+removes so far, and the size it leaves, are in the next section;
+``runs/size_by_unit.txt`` holds the latest run.
 
 Cells include the macros. Clock gates are counted apart from the flops and
 from the other logic. The area is the outline of the standard cells, with
@@ -74,68 +81,68 @@ column gives the cells of the same unit with ``NUM_LANES`` = 2.
      - 142.0
      - 640
    * - Dispatcher
-     - 3,444
+     - 3,405
      - 1,436
      - 203
-     - 1,805
-     - 755.4
-     - 2,514
+     - 1,766
+     - 754.4
+     - 2,493
    * - Context store
-     - 265
+     - 263
      - 125
      - 18
-     - 122
-     - 65.6
-     - 259
+     - 120
+     - 65.3
+     - 252
    * - Context store SRAM wrapper, with its macro
-     - 255
+     - 254
      - 3
      - 0
-     - 251
-     - 23.3
+     - 250
+     - 23.2
      - 254
    * - Merge
-     - 3,942
+     - 2,187
      - 443
      - 42
-     - 3,457
-     - 668.3
-     - 3,208
+     - 1,702
+     - 398.8
+     - 1,877
    * - MBIST
-     - 119
+     - 107
      - 23
      - 4
-     - 92
-     - 17.8
-     - 111
+     - 80
+     - 17.2
+     - 109
    * - TAP
-     - 255
+     - 256
      - 67
      - 0
-     - 188
+     - 189
      - 41.2
-     - 245
+     - 237
    * - Reset and BIST request synchronisers
-     - 8
+     - 9
      - 5
      - 0
-     - 3
+     - 4
      - 2.0
-     - 8
+     - 9
    * - Top level
-     - 946
+     - 892
      - 15
      - 0
-     - 931
-     - 99.7
-     - 827
+     - 877
+     - 92.1
+     - 755
    * - Shared total
-     - 9,874
+     - 8,013
      - 2,408
      - 309
-     - 7,156
-     - 1,815.2
-     - 8,066
+     - 5,295
+     - 1,536.2
+     - 6,626
 
 .. list-table:: Units of lane 0, three lanes
    :header-rows: 1
@@ -148,40 +155,40 @@ column gives the cells of the same unit with ``NUM_LANES`` = 2.
      - Area (um2)
      - Cells, two lanes
    * - Input queues (four)
-     - 4,216
+     - 4,237
      - 1,668
      - 244
-     - 2,304
-     - 863.5
-     - 4,261
+     - 2,325
+     - 864.6
+     - 4,127
    * - Issue
-     - 2,280
-     - 306
+     - 2,621
+     - 392
      - 34
-     - 1,940
-     - 336.4
-     - 2,241
+     - 2,195
+     - 397.5
+     - 2,630
    * - Hash
-     - 2,097
+     - 2,105
      - 809
      - 119
-     - 1,169
-     - 405.5
-     - 2,097
+     - 1,177
+     - 406.1
+     - 2,090
    * - Window
-     - 3,685
+     - 3,691
      - 1,628
      - 344
-     - 1,713
-     - 873.1
-     - 3,694
+     - 1,719
+     - 874.1
+     - 3,696
    * - Align
-     - 1,182
+     - 1,192
      - 306
      - 45
-     - 831
-     - 206.1
-     - 1,193
+     - 841
+     - 206.2
+     - 1,168
    * - Compare
      - 612
      - 183
@@ -190,47 +197,47 @@ column gives the cells of the same unit with ``NUM_LANES`` = 2.
      - 110.4
      - 609
    * - Match
-     - 893
+     - 901
      - 381
      - 57
-     - 455
-     - 192.0
-     - 901
+     - 463
+     - 192.4
+     - 896
    * - Huffman coder
-     - 629
+     - 624
      - 175
      - 26
-     - 428
-     - 105.2
-     - 628
+     - 423
+     - 104.6
+     - 613
    * - Packer
-     - 2,353
-     - 777
-     - 118
-     - 1,458
-     - 455.8
-     - 2,365
+     - 2,461
+     - 785
+     - 116
+     - 1,560
+     - 466.0
+     - 2,381
    * - Lane queue
-     - 3,362
-     - 2,214
-     - 320
-     - 828
-     - 978.5
-     - 3,300
+     - 1,756
+     - 852
+     - 120
+     - 784
+     - 424.2
+     - 1,723
    * - SRAM wrappers (four), with their macros
-     - 1,138
+     - 1,128
      - 12
      - 0
-     - 1,122
-     - 120.6
-     - 1,104
+     - 1,112
+     - 101.3
+     - 1,124
    * - Lane top module
-     - 302
+     - 283
      - 0
      - 0
-     - 302
-     - 18.1
-     - 262
+     - 283
+     - 17.3
+     - 293
    * - Lane clock gate
      - 3
      - 0
@@ -239,18 +246,24 @@ column gives the cells of the same unit with ``NUM_LANES`` = 2.
      - 0.4
      - 3
    * - Lane total
-     - 22,752
-     - 8,459
-     - 1,335
-     - 12,954
-     - 4,665.5
-     - 22,658
+     - 21,614
+     - 7,191
+     - 1,133
+     - 13,286
+     - 4,165.1
+     - 21,353
 
-Every lane has the same 8,459 flops. Lanes 1 and 2 come to 22,694 and
-22,713 cells with three lanes, and lane 1 to 22,698 with two, because each
-lane's logic is optimised in its own place.
+Every lane has the same 7,191 flops. Lanes 1 and 2 come to 21,594 and
+21,623 cells with three lanes, and lane 1 to 21,303 with two, because each
+lane's logic is optimised in its own place. Release 1.0 had 8,459 flops a
+lane, 2,214 of them in a 16-beat lane queue, 78,168 cells in the flat
+synthesis and 15,778.0 um2 of standard cells by the tables (now 14,021.6
+um2). The bound of the lane queue and issue section cut the queue to 6
+entries (852 flops) and added 86 flops to the issue and 8 to the packer.
 
-The table below compares the first estimate with two and three lanes. The
+The table below, from release 1.0, compares the first estimate with two and
+three lanes. It set ``NUM_LANES`` and the outline, which stays until the RTL
+of release 1.1 is frozen. The
 macro area is the outline that the kit's LEF gives, 33.25 x 84.0 um
 (2,793.0 um2) for a fakeram7_256x256 and 16.72 x 42.0 um (702.24 um2) for a
 fakeram_256x64. The core holds the cells and macros at 53% utilisation with a
@@ -313,14 +326,152 @@ Three lanes need 56% more standard cells than the estimate, but the macros
 take 21,674 um2 of the 37,452 um2 that is placed, so the core is only 18%
 larger than the estimate's. The flat netlist gives the flow's core of
 233.0 x 302.9 um. A lane exceeds its estimate mainly by the storage that this
-specification fixes. Of its 8,459 flops, the four three-beat input queues
-hold 1,668, the window stage with its four 32-byte word accumulators 1,628
-and the 16-beat lane queue 2,214. Two lanes would need a core 20% smaller
-than the estimate's, but they hold eight contexts, not twelve, and at about
-0.964 bytes per cycle a lane they carry about 1.93 bytes per cycle. Three
-lanes carry 2.886 bytes per cycle in the full-load bench against the required
-2.85, so ``NUM_LANES`` stays 3. No logic is added or left out to approach the
-estimate.
+specification fixes. Of its 8,459 flops in release 1.0, the four three-beat
+input queues held 1,668, the window stage with its four 32-byte word
+accumulators 1,628 and the 16-beat lane queue 2,214. Two lanes would need a
+core 20% smaller than the estimate's, but they hold eight contexts, not
+twelve, and at about 0.964 bytes per cycle a lane they carry about 1.93 bytes
+per cycle. Three lanes carry 2.886 bytes per cycle in the full-load bench
+against the required 2.85, so ``NUM_LANES`` stays 3. No logic is added or
+left out to approach the estimate.
+
+Storage removed for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 recovers area. Three changes are in so far:
+
+- Each context's input queue holds two beats, not three (``INPUT_DEPTH`` in
+  ``jq_lane``; see Pipeline).
+- The registers that carry a status reply or a bind from the compare stage
+  to the packer keep bytes 0 to 9. Bytes 10 to 15 of a status reply are zero
+  (interface.rst) and a bind uses bits 8 to 0, so the packer sends zeros
+  above byte 9. ``jq_compare`` asserts that a status item has zero bytes
+  10 to 15.
+- A status item carries no code and the packer holds fewer than 128 bits
+  of a context, so the item never fills a beat and its reply is always its
+  only beat. The packer has no path for a status reply as an item's second
+  beat, and ``jq_pack`` asserts that a status item never fills a beat.
+
+The table compares lane 0 and the block with release 1.0. Both columns come
+from ``make synth`` and ``make size_report``, at commit 7f10fec (release 1.0)
+and at commit 94bbc0b (all three changes). Areas are cell outlines in um2,
+every flop at its scan twin's size. The lane queue is unchanged but loses
+18 to 21 um2 a lane, because bytes 10 to 15 of a status beat are now
+constant at its input and its second beat is never a status beat. The
+glue of the lane's SRAM wrappers moves by up to 23 um2 from run to run; no
+other unit moved by more than 5 um2 in any lane. Lanes 1 and 2 come to
+4,227.5 and 4,229.7 um2 (4,649.0 and 4,648.3 in release 1.0).
+
+.. list-table:: Size of the changed units, release 1.0 and 1.1 so far
+   :header-rows: 1
+
+   * - Unit
+     - Flops, 1.0
+     - Flops, 1.1
+     - Area, 1.0
+     - Area, 1.1
+   * - Input queues (four)
+     - 1,668
+     - 1,120
+     - 863.5
+     - 547.2
+   * - Compare
+     - 183
+     - 135
+     - 110.4
+     - 89.1
+   * - Match
+     - 381
+     - 333
+     - 192.0
+     - 170.9
+   * - Huffman coder
+     - 175
+     - 127
+     - 105.2
+     - 83.6
+   * - Packer
+     - 777
+     - 728
+     - 455.8
+     - 433.4
+   * - Lane queue
+     - 2,214
+     - 2,214
+     - 978.5
+     - 960.8
+   * - Lane 0 total
+     - 8,459
+     - 7,718
+     - 4,665.5
+     - 4,231.4
+   * - Block, standard cells
+     - 27,785
+     - 25,562
+     - 15,778.0
+     - 14,507.3
+
+The flat synthesis gives 71,391 cells against 78,168, and the standard-cell
+area falls by 1,271 um2 (8.1%). The cell area of a layout also holds hold
+and repair buffers and the clock tree, which these figures leave out, so
+only a layout shows the share of the routed 18,721 um2 that is recovered.
+The payload and packer changes leave the figures and completion cycles of
+every bench run as they were with two entries (``--only bench,coverage``
+at commits a39dd49 and 94bbc0b).
+
+Two input-queue entries were measured before they were taken. The table
+gives the bench's figures with ``signoff run signoff/joaquinite.toml --only
+bench`` at commit 7f10fec (three entries, ``--out build/so_bench3``) and
+with ``--only bench,coverage`` at commit d33a6f7 (two entries,
+``--out build/so_a2``). The ``starved`` run prints no rate; its last output
+beat shows how long it takes.
+
+.. list-table:: Bench figures with three and two input-queue entries
+   :header-rows: 1
+
+   * - Figure
+     - Three entries
+     - Two entries
+   * - ``full_load``, bytes per cycle (at least 2.85)
+     - 2.886
+     - 2.869
+   * - ``full_load``, lanes 0, 1 and 2 (at least 0.95 each)
+     - 0.963, 0.964, 0.965
+     - 0.961, 0.961, 0.959
+   * - ``one_lane``, bytes per cycle
+     - 0.964
+     - 0.961
+   * - ``whole_messages``, bytes per cycle
+     - 0.487
+     - 0.485
+   * - ``starved``, cycle of the last output
+     - 15,343
+     - 15,603
+
+With two entries ``full_load`` stays 0.019 above 2.85 and the slowest lane
+0.009 above 0.95. The slots lost are those of a pair whose two contexts have
+both passed the first byte of their head beats and wait for their next
+beats, while the dispatcher holds a beat for a full context of another lane:
+the single ingress port is blocked at its head. The refill is then due
+within about one turn of the context, not within the use of a beat. The
+dispatcher holds one beat and takes beats in arrival order, so no other
+refill order is possible without more storage. Giving the pair's slots to
+the context that the dispatcher waits for would shorten the block, but it
+needs a signal from the dispatcher into every lane's slot choice, the worst
+placed path of release 1.0; it is not needed while the bars hold. These
+figures leave out the other levers of release 1.1. Measure ``full_load``
+again with every change of release 1.1 in place, and set ``INPUT_DEPTH``
+back to 3 if it then falls below the bars.
+
+The other large stores stay. The window macros have no write mask, so a
+window write replaces all 32 bytes of a word, and each context needs its
+whole word until the write: the four contexts of a lane fill their words in
+turn, so one accumulator cannot serve two of them, and the beats of a word
+have left the input queue by then. A packer that held fewer than 128 bits
+would have to send beats of fewer than 16 bytes before a segment ends. The
+bytes would not change, but each lane would queue and send up to twice as
+many beats, and a reservation of the output queue that counts held bits in
+beats of 16 bytes would no longer bound them.
 
 Units
 -----
@@ -590,9 +741,143 @@ length is known while the match still covers the position. The result is the
 rule's: the length is the same, and a position ``p + 16k`` of a match that
 ends at exactly ``16k`` bytes is still sent as a literal.
 
-Output queue. Each lane queue holds 16 beats. A lane issues a position only
-while the queue can take every beat that the items in flight may still make,
-so the pipeline never stalls after issue.
+Input queue. Each context's input queue holds two beats. A position at
+offset 1 to 15 of its beat takes part of its lookahead from the next beat,
+so it is not ready until that beat is queued, unless its own beat is the
+last of a message; the next entry also tells whether a command ends the
+segment there. A position at offset 0 needs only its own beat.
+
+Lane queue and issue bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane queue holds 10 beats. Nothing after the slot choice can stall, so a
+lane issues an item only while its queue is sure to take every beat that the
+items in flight and the bits held in the packer can still make. The issue
+keeps that bound in whole beats for the lane, as the sum over its four
+contexts of::
+
+    floor((held + 31 p) / 128) + 2 e
+
+where ``held`` is the context's bit count in the packer (0 to 127), ``p`` the
+positions in flight that do not end a segment, and ``e`` the other items in
+flight that use the queue: positions that end a segment, EVICT, CLOSE and
+STATUS.
+
+31 bits is the longest code of one position: the block header (3 bits), a
+length code of 8 bits with 5 extra bits and a distance code of 5 bits with 10
+extra bits. An item that ends a segment writes more than that. After its code
+come end-of-block, the stored block header, the padding and ``00 00 FF FF``
+(up to 49 bits), and for CLOSE the final block (16 bits), and then the partly
+filled beat is sent. With 96 bits held, a position with a 31-bit code that
+ends a message makes 176 bits, which is two beats. Such an item makes at most
+two beats, leaves nothing held, and the packer claims two entries for it, so
+it counts two whole beats. A status reply is one beat, but the packer also
+claims two entries for it. BIND, MODE and window writes use no entry. A
+position covered by a match makes no code, but it is counted like any other.
+
+An item is counted from its slot choice until the issue's copies of the
+packer's claims and held bits include it, 14 cycles in all (the packer takes
+an item 11 cycles after its slot register). The packer claims an entry for a
+position only when the position's code fills the room left in its context's
+beat, which the packer registers one cycle ahead, so a claim never exceeds the
+position's share of the bound. Items of one context are at least two cycles
+apart, which makes that early count exact, and an assertion in the packer
+checks both facts. The issue takes the free count through two registers, so
+that the free count and the bound show the packer of the same cycle. The
+bound then never exceeds the free count, which an assertion in the issue
+checks.
+
+A slot can take an item when the bound plus the beats that the item adds fits
+in the free count. The item adds nothing when it uses no entry, two beats for
+a segment end, EVICT, CLOSE or STATUS, and for a position one beat where the
+context's bits can cross into the next beat, that is, where
+``(held + 31 p) mod 128 >= 97``, else nothing. The crossing flags, the bound
+and the bound plus one are registers. Because the bound never exceeds the
+free count, one beat fits when the bound differs from the free count, and two
+beats fit when the bound plus one differs from it too. These equality tests
+and each context's fit for a position are formed from registers ahead of the
+round-robin, so the item kind, which arrives late, passes one selection, as
+in release 1.0. There, every item in flight reserved a whole beat (two for a
+segment end, EVICT, CLOSE or STATUS), and 16 entries were needed for the
+reservation, not for what the queue held.
+
+Depth. The table gives the bench at each depth, with the three-entry input
+queues of release 1.0. The figures at 6 entries come from ``signoff run
+signoff/joaquinite.toml --only bench,coverage`` at commit 3e8665a. The other depths come from the same bench built with the depth
+changed in ``jq_lane_queue.sv`` and with a monitor of the bound attached to
+each lane. That monitor is not part of the repository. The depth must be even
+(see the parity steering in ``jq_lane_queue.sv``), so 5 entries were measured
+with one more multiplexer in front of entry 0. Withheld slots count the slots
+in which a context was ready but the queue bound stopped it.
+
+.. list-table:: Bench figures by lane queue depth
+   :header-rows: 1
+
+   * - Entries
+     - ``full_load`` (bytes/cycle)
+     - Lanes 0, 1, 2
+     - ``starved``, last output (cycle)
+     - ``one_lane`` (bytes/cycle)
+     - Withheld slots, ``full_load`` lanes
+   * - 16, release 1.0
+     - 2.886
+     - 0.963, 0.964, 0.965
+     - 15,343
+     - 0.964
+     - not counted
+   * - 16
+     - 2.886
+     - 0.963, 0.964, 0.965
+     - 15,339
+     - 0.965
+     - 0, 0, 0
+   * - 8
+     - 2.886
+     - 0.963, 0.964, 0.965
+     - 15,339
+     - 0.964
+     - 2, 0, 0
+   * - 6
+     - 2.886
+     - 0.963, 0.964, 0.965
+     - 15,339
+     - 0.963
+     - 19, 12, 14
+   * - 5
+     - 2.885
+     - 0.962, 0.963, 0.964
+     - 15,337
+     - 0.962
+     - 71, 110, 83
+   * - 4
+     - 2.860
+     - 0.957, 0.958, 0.956
+     - 15,396
+     - 0.954
+     - 1,737, 1,871, 1,575
+
+With 16 entries the bound stops no slot in ``full_load`` or ``starved``. The
+peak of the bound plus the beats held or claimed is then 9, 7 and 7 beats in
+the three lanes of ``full_load`` and 6, 8 and 6 in ``starved``, while the
+queue itself holds at most 3 beats (2 in ``starved``). Counted over the
+slots in which a context was ready, a demand above 6 beats comes in 16, 18
+and 15 of about 30,000 in the lanes of ``full_load`` (0.06% at most) and in
+2, 11 and 1 of 5,153, 10,130 and 10,000 in ``starved`` (0.11% at most). The
+context's partner or a later slot then takes the withheld slot.
+
+The depth is sized from the peak: 9 beats, so ten entries, the next even
+depth, and the bound withholds no slot in ``full_load``. Six entries would
+give the same bench figures, since a demand above 6 beats is rare, but the
+queue would then limit issue in those slots. With ten entries and the
+two-entry input queues of release 1.1, ``signoff run
+signoff/joaquinite.toml --only bench,coverage`` at commit d59c8af gives
+2.870 bytes per cycle in ``full_load`` (lanes 0.961, 0.961 and 0.959), so
+the margin is 0.020 above 2.85 and 0.009 above 0.95 a lane; the input queues
+take the rest of release 1.0's margin (see Storage removed for release 1.1).
+
+With credits withheld (``swaps`` and ``mbist``) the lane queues fill to every
+entry. The queue's overflow assertion stays silent in every run, at 10 and 6
+entries and in the measurements down to 2.
 
 Resets, initialisation and BIST
 -------------------------------
@@ -666,10 +951,12 @@ even window macro (mirrored, pins east), a channel holding ``jq_align`` and
 east edge. The TAP, BIST controller, reset synchroniser, clock and scan pins sit
 at the centre of the south edge.
 
-The sizes follow from the first full netlist (about 78,000 cells and
-35,000 um2 including 21,300 um2 of macros, every flop counted at its scan
-twin's size). At 53% the core is 233.1 um wide and 302.9 um high, so each
-stripe is 101 um high around the 84 um window macros. Every macro has a 2 um
+The sizes follow from the netlist at the RTL freeze of release 1.1 (68,724
+cells and 35,239 um2, of which 21,674 um2 are macros and 13,565 um2 standard
+cells with every flop counted at its scan twin's size). At 53% the core is
+226.2 um wide and 294.0 um high, so each stripe is 98.0 um high around the
+84 um window macros. Release 1.0's netlist (78,168 cells, 15,742 um2 of
+standard cells) gave a core of 233.0 x 302.9 um. Every macro has a 2 um
 halo; the channel between the two windows is 20 um wide, which leaves room
 for the alignment and compare logic and for hold buffers at the macro pins,
 and the hash logic between the banks and the even window gets 20 um. The
@@ -685,12 +972,19 @@ line to the middle stripe, where the lane gates and the shared gates sit; each
 lane's tree branches from there. Insertion delay is at most 350 ps and skew at
 most 80 ps, SRAM clock pins included, at the slow corner.
 
+The inferred clock gates drive their registers directly, at most seven each,
+and the tree sizes them by load. The double-height gates (ICGx2p67DC to
+ICGx8DC) are kept out of the layout. They have the 92 fF load limit of ICGx4
+and ICGx5 at 2.3 times the area and 2.7 times the clock pin load. In release
+1.0 the tree sized 4,532 gates up to them, which took 3,173 um2, 17% of the
+standard-cell area.
+
 The grid has M1 rails, M5 and M6 straps (which cross the macros' M4 supply
 pins), and M7, M8 and M9 straps. Bumps at 50 um pitch over the block,
 alternating VDD and VSS, feed M9. Signals use M1 to M7. The static drop
 budget is 2.4% of the supply per rail at full-load power.
 
-The bump centres lie on a 50 um grid whose origin is at (18.665, 28.63) um
+The bump centres lie on a 50 um grid whose origin is at (15.236, 24.175) um
 from the lower left corner of the die, in five columns and six rows; the grid
 stage centres the array on the die. A bump carries VDD where its column and
 row numbers, counted from 0 at the origin, add up to an even number, and VSS
@@ -779,7 +1073,7 @@ Dispatcher to lane (one set per lane)
      - DATA only: byte count (1 to 16), last beat of a message.
    * - ``ctx_room[3:0]``
      - out
-     - The context's input queue (three entries) has a free entry beyond
+     - The context's input queue (two entries) has a free entry beyond
        the one that ``cmd_valid`` may be writing in this cycle.
    * - ``evict_done[3:0]``
      - out
@@ -836,9 +1130,10 @@ One item per cycle, in the order of the actions listed.
        with ``out_last`` = ``m_last`` on the last beat.
    * - ``m_evicted``
      - Then pulse ``evict_done`` for the context.
-   * - ``m_status``, ``m_bind``, ``m_payload[127:0]``
-     - Send ``m_payload`` as a status beat; or take flow ID
-       ``m_payload[7:0]`` and clear the context's packer state.
+   * - ``m_status``, ``m_bind``, ``m_payload[79:0]``
+     - Send ``m_payload`` as bytes 0 to 9 of a status beat, whose bytes 10
+       to 15 are zero; or take flow ID ``m_payload[7:0]`` and clear the
+       context's packer state.
 
 SRAM wrappers and BIST
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -3,6 +3,8 @@
 module jq_pack (
     input  logic         clk,
     input  logic         rst,
+    input  logic         m_valid,
+    input  logic [1:0]   m_ctx,
     input  logic         h_valid,
     input  logic [1:0]   h_ctx,
     input  logic [30:0]  h_code_bits,
@@ -14,7 +16,7 @@ module jq_pack (
     input  logic         h_evicted,
     input  logic         h_status,
     input  logic         h_bind,
-    input  logic [127:0] h_payload,
+    input  logic [79:0]  h_payload,
     output logic         q_valid,
     output logic [7:0]   q_flow,
     output logic         q_type,
@@ -26,6 +28,7 @@ module jq_pack (
     output logic [3:0]   evict_done,
     output logic [3:0]   ctx_queued,
     output logic [31:0]  ctx_flow,
+    output logic [27:0]  held_bits,
     output logic         pack_busy
 );
 
@@ -33,6 +36,17 @@ module jq_pack (
     logic [3:0][6:0]   bit_count;
     logic [3:0][126:0] accumulator;
     logic [3:0][7:0]   flow;
+
+    // Cycle 10: room left in the item's beat
+    // Items of one context are at least two cycles apart, so the count read
+    // a cycle ahead of the item already holds its context's previous item.
+    logic [7:0] h_room;
+
+    always_ff @(posedge clk) begin
+        if (m_valid) begin
+            h_room <= 8'd128 - {1'b0, bit_count[m_ctx]};
+        end
+    end
 
     // Cycle 11: bit positions of the item
 
@@ -84,7 +98,9 @@ module jq_pack (
 
     // Beats of the item
     // At most 216 bits are held after an item, so an item makes one full
-    // beat and, at a segment end or a status reply, one more beat.
+    // beat and, at a segment end, one more beat. A status reply carries no
+    // code, so the bits held stay below one beat and the reply is its only
+    // beat.
     logic       full;
     logic       clear;
     logic       first_valid;
@@ -92,7 +108,6 @@ module jq_pack (
     logic       first_last;
     logic [3:0] first_bytes;
     logic       second_valid;
-    logic       second_status;
     logic       second_last;
     logic [3:0] second_bytes;
 
@@ -104,7 +119,6 @@ module jq_pack (
             first_valid = end_count != 8'd0;
             first_status = 1'b0;
             second_valid = full && end_count[6:0] != 7'd0;
-            second_status = 1'b0;
             first_last = h_last && !second_valid;
             second_last = h_last;
             first_bytes = full ? 4'd0 : end_count[6:3];
@@ -112,8 +126,7 @@ module jq_pack (
         end else begin
             first_valid = !h_bind && (h_status || full);
             first_status = !full;
-            second_valid = !h_bind && h_status && full;
-            second_status = 1'b1;
+            second_valid = 1'b0;
             first_last = !full;
             second_last = 1'b1;
             first_bytes = 4'd0;
@@ -122,9 +135,11 @@ module jq_pack (
     end
 
     // Queue entries claimed for the item
-    // The claim is the most beats that the item's flags allow, so the bit
-    // positions stay off the path to q_free. Entries that the item leaves
-    // unused return in the next cycle.
+    // A position claims a beat only when its code fills the room left in the
+    // beat, which the lane's issue counts on. A segment end or a status
+    // reply claims the most beats that its flags allow, so the bit positions
+    // stay off the path to q_free. Entries that the item leaves unused return
+    // in the next cycle.
     logic [1:0] claim_count;
 
     always_comb begin
@@ -133,7 +148,7 @@ module jq_pack (
         end else if (h_emit || h_status) begin
             claim_count = 2'd2;
         end else begin
-            claim_count = 2'd1;
+            claim_count = {1'b0, {2'b00, h_code_count} >= h_room};
         end
     end
 
@@ -143,11 +158,17 @@ module jq_pack (
     assign shifted_code = {7'd0, h_code_bits} << start_count[2:0];
 
     // Bits held after the item
+    // The lane's issue bounds its queue use by these counts, so they start
+    // at zero.
     always_ff @(posedge clk) begin
-        if (h_valid) begin
+        if (rst) begin
+            bit_count <= '0;
+        end else if (h_valid) begin
             bit_count[h_ctx] <= clear ? 7'd0 : end_count[6:0];
         end
     end
+
+    assign held_bits = bit_count;
 
     // Cycle 11 to 12 registers
     logic         merge_valid;
@@ -166,12 +187,11 @@ module jq_pack (
     logic         merge_first_last;
     logic [3:0]   merge_first_bytes;
     logic         merge_second_valid;
-    logic         merge_second_status;
     logic         merge_second_last;
     logic [3:0]   merge_second_bytes;
     logic         merge_evicted;
     logic         merge_bind;
-    logic [127:0] merge_payload;
+    logic [79:0]  merge_payload;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -198,7 +218,6 @@ module jq_pack (
             merge_first_last <= first_last;
             merge_first_bytes <= first_bytes;
             merge_second_valid <= second_valid;
-            merge_second_status <= second_status;
             merge_second_last <= second_last;
             merge_second_bytes <= second_bytes;
             merge_evicted <= h_evicted;
@@ -256,8 +275,8 @@ module jq_pack (
     logic [127:0] first_data;
     logic [127:0] second_data;
 
-    assign first_data = merge_first_status ? merge_payload : combined[127:0];
-    assign second_data = merge_second_status ? merge_payload : {40'd0, combined[215:128]};
+    assign first_data = merge_first_status ? {48'd0, merge_payload} : combined[127:0];
+    assign second_data = {40'd0, combined[215:128]};
 
     jq_lane_queue u_queue (
         .clk,
@@ -273,7 +292,7 @@ module jq_pack (
         .second_data,
         .second_bytes (merge_second_bytes),
         .second_last (merge_second_last),
-        .second_type (merge_second_status),
+        .second_type (1'b0),
         .push_ctx (merge_ctx),
         .q_valid,
         .q_ctx (queue_ctx),
@@ -342,6 +361,13 @@ module jq_pack (
             assert (!h_final || h_flush || code_end[2:0] == 3'd0) else $error("jq_pack: final block after an open block");
             assert (!(h_emit && h_last) || end_count != 8'd0) else $error("jq_pack: segment end with no bytes");
             assert (!(h_emit && h_status)) else $error("jq_pack: status reply and segment end in one item");
+            assert (!h_status || !full) else $error("jq_pack: status reply after a full beat");
+        end
+        if (!rst && m_valid && h_valid) begin
+            assert (m_ctx != h_ctx) else $error("jq_pack: items of one context in adjacent cycles");
+        end
+        if (!rst && h_valid && !h_emit && !h_status && !h_bind) begin
+            assert (claim_count == {1'b0, first_valid}) else $error("jq_pack: position claim differs from its beats");
         end
         if (!rst && merge_valid && merge_bind) begin
             assert (!ctx_queued[merge_ctx]) else $error("jq_pack: bind while beats of the context are queued");

@@ -28,7 +28,7 @@ to_ns = "${workload}_end_ns"
 macro_mw.fakeram7_256x256 = 1.81
 
 # Bumps at 50 um pitch, VDD and VSS alternating in both directions
-# Bump centres lie at x = 18.665 + 50 i and y = 28.63 + 50 j (i = 0 to 4,
+# Bump centres lie at x = 15.236 + 50 i and y = 24.175 + 50 j (i = 0 to 4,
 # j = 0 to 5, die coordinates), VDD where i + j is even. Each centre lies
 # midway between the VSS and VDD straps of a pair on M8 and on M9 (2 um straps,
 # pairs at 6.25 um, 3.125 um apart). A bump's 16 um pad feeds its net at the
@@ -39,278 +39,278 @@ macro_mw.fakeram7_256x256 = 1.81
 # (flow/grid.tcl) writes it; make bump_sources compares the two.
 [power.sources]
 VDD = [
-  ["M9", 13.978, 23.942],
-  ["M9", 13.978, 30.192],
-  ["M9", 13.978, 36.442],
-  ["M9", 20.228, 23.942],
-  ["M9", 20.228, 30.192],
-  ["M9", 20.228, 36.442],
-  ["M9", 26.478, 23.942],
-  ["M9", 26.478, 30.192],
-  ["M9", 26.478, 36.442],
-  ["M9", 113.978, 23.942],
-  ["M9", 113.978, 30.192],
-  ["M9", 113.978, 36.442],
-  ["M9", 120.228, 23.942],
-  ["M9", 120.228, 30.192],
-  ["M9", 120.228, 36.442],
-  ["M9", 126.478, 23.942],
-  ["M9", 126.478, 30.192],
-  ["M9", 126.478, 36.442],
-  ["M9", 213.978, 23.942],
-  ["M9", 213.978, 30.192],
-  ["M9", 213.978, 36.442],
-  ["M9", 220.228, 23.942],
-  ["M9", 220.228, 30.192],
-  ["M9", 220.228, 36.442],
-  ["M9", 226.478, 23.942],
-  ["M9", 226.478, 30.192],
-  ["M9", 226.478, 36.442],
-  ["M9", 63.978, 73.943],
-  ["M9", 63.978, 80.193],
-  ["M9", 63.978, 86.443],
-  ["M9", 70.228, 73.943],
-  ["M9", 70.228, 80.193],
-  ["M9", 70.228, 86.443],
-  ["M9", 76.478, 73.943],
-  ["M9", 76.478, 80.193],
-  ["M9", 76.478, 86.443],
-  ["M9", 163.978, 73.943],
-  ["M9", 163.978, 80.193],
-  ["M9", 163.978, 86.443],
-  ["M9", 170.228, 73.943],
-  ["M9", 170.228, 80.193],
-  ["M9", 170.228, 86.443],
-  ["M9", 176.478, 73.943],
-  ["M9", 176.478, 80.193],
-  ["M9", 176.478, 86.443],
-  ["M9", 13.978, 123.943],
-  ["M9", 13.978, 130.193],
-  ["M9", 13.978, 136.443],
-  ["M9", 20.228, 123.943],
-  ["M9", 20.228, 130.193],
-  ["M9", 20.228, 136.443],
-  ["M9", 26.478, 123.943],
-  ["M9", 26.478, 130.193],
-  ["M9", 26.478, 136.443],
-  ["M9", 113.978, 123.943],
-  ["M9", 113.978, 130.193],
-  ["M9", 113.978, 136.443],
-  ["M9", 120.228, 123.943],
-  ["M9", 120.228, 130.193],
-  ["M9", 120.228, 136.443],
-  ["M9", 126.478, 123.943],
-  ["M9", 126.478, 130.193],
-  ["M9", 126.478, 136.443],
-  ["M9", 213.978, 123.943],
-  ["M9", 213.978, 130.193],
-  ["M9", 213.978, 136.443],
-  ["M9", 220.228, 123.943],
-  ["M9", 220.228, 130.193],
-  ["M9", 220.228, 136.443],
-  ["M9", 226.478, 123.943],
-  ["M9", 226.478, 130.193],
-  ["M9", 226.478, 136.443],
-  ["M9", 63.978, 173.943],
-  ["M9", 63.978, 180.193],
-  ["M9", 63.978, 186.443],
-  ["M9", 70.228, 173.943],
-  ["M9", 70.228, 180.193],
-  ["M9", 70.228, 186.443],
-  ["M9", 76.478, 173.943],
-  ["M9", 76.478, 180.193],
-  ["M9", 76.478, 186.443],
-  ["M9", 163.978, 173.943],
-  ["M9", 163.978, 180.193],
-  ["M9", 163.978, 186.443],
-  ["M9", 170.228, 173.943],
-  ["M9", 170.228, 180.193],
-  ["M9", 170.228, 186.443],
-  ["M9", 176.478, 173.943],
-  ["M9", 176.478, 180.193],
-  ["M9", 176.478, 186.443],
-  ["M9", 13.978, 223.943],
-  ["M9", 13.978, 230.193],
-  ["M9", 13.978, 236.443],
-  ["M9", 20.228, 223.943],
-  ["M9", 20.228, 230.193],
-  ["M9", 20.228, 236.443],
-  ["M9", 26.478, 223.943],
-  ["M9", 26.478, 230.193],
-  ["M9", 26.478, 236.443],
-  ["M9", 113.978, 223.943],
-  ["M9", 113.978, 230.193],
-  ["M9", 113.978, 236.443],
-  ["M9", 120.228, 223.943],
-  ["M9", 120.228, 230.193],
-  ["M9", 120.228, 236.443],
-  ["M9", 126.478, 223.943],
-  ["M9", 126.478, 230.193],
-  ["M9", 126.478, 236.443],
-  ["M9", 213.978, 223.943],
-  ["M9", 213.978, 230.193],
-  ["M9", 213.978, 236.443],
-  ["M9", 220.228, 223.943],
-  ["M9", 220.228, 230.193],
-  ["M9", 220.228, 236.443],
-  ["M9", 226.478, 223.943],
-  ["M9", 226.478, 230.193],
-  ["M9", 226.478, 236.443],
-  ["M9", 63.978, 273.943],
-  ["M9", 63.978, 280.193],
-  ["M9", 63.978, 286.443],
-  ["M9", 70.228, 273.943],
-  ["M9", 70.228, 280.193],
-  ["M9", 70.228, 286.443],
-  ["M9", 76.478, 273.943],
-  ["M9", 76.478, 280.193],
-  ["M9", 76.478, 286.443],
-  ["M9", 163.978, 273.943],
-  ["M9", 163.978, 280.193],
-  ["M9", 163.978, 286.443],
-  ["M9", 170.228, 273.943],
-  ["M9", 170.228, 280.193],
-  ["M9", 170.228, 286.443],
-  ["M9", 176.478, 273.943],
-  ["M9", 176.478, 280.193],
-  ["M9", 176.478, 286.443],
+  ["M9", 10.549, 19.488],
+  ["M9", 10.549, 25.738],
+  ["M9", 10.549, 31.988],
+  ["M9", 16.799, 19.488],
+  ["M9", 16.799, 25.738],
+  ["M9", 16.799, 31.988],
+  ["M9", 23.049, 19.488],
+  ["M9", 23.049, 25.738],
+  ["M9", 23.049, 31.988],
+  ["M9", 110.549, 19.488],
+  ["M9", 110.549, 25.738],
+  ["M9", 110.549, 31.988],
+  ["M9", 116.799, 19.488],
+  ["M9", 116.799, 25.738],
+  ["M9", 116.799, 31.988],
+  ["M9", 123.049, 19.488],
+  ["M9", 123.049, 25.738],
+  ["M9", 123.049, 31.988],
+  ["M9", 210.549, 19.488],
+  ["M9", 210.549, 25.738],
+  ["M9", 210.549, 31.988],
+  ["M9", 216.799, 19.488],
+  ["M9", 216.799, 25.738],
+  ["M9", 216.799, 31.988],
+  ["M9", 223.049, 19.488],
+  ["M9", 223.049, 25.738],
+  ["M9", 223.049, 31.988],
+  ["M9", 60.549, 69.488],
+  ["M9", 60.549, 75.738],
+  ["M9", 60.549, 81.988],
+  ["M9", 66.799, 69.488],
+  ["M9", 66.799, 75.738],
+  ["M9", 66.799, 81.988],
+  ["M9", 73.049, 69.488],
+  ["M9", 73.049, 75.738],
+  ["M9", 73.049, 81.988],
+  ["M9", 160.549, 69.488],
+  ["M9", 160.549, 75.738],
+  ["M9", 160.549, 81.988],
+  ["M9", 166.799, 69.488],
+  ["M9", 166.799, 75.738],
+  ["M9", 166.799, 81.988],
+  ["M9", 173.049, 69.488],
+  ["M9", 173.049, 75.738],
+  ["M9", 173.049, 81.988],
+  ["M9", 10.549, 119.488],
+  ["M9", 10.549, 125.738],
+  ["M9", 10.549, 131.988],
+  ["M9", 16.799, 119.488],
+  ["M9", 16.799, 125.738],
+  ["M9", 16.799, 131.988],
+  ["M9", 23.049, 119.488],
+  ["M9", 23.049, 125.738],
+  ["M9", 23.049, 131.988],
+  ["M9", 110.549, 119.488],
+  ["M9", 110.549, 125.738],
+  ["M9", 110.549, 131.988],
+  ["M9", 116.799, 119.488],
+  ["M9", 116.799, 125.738],
+  ["M9", 116.799, 131.988],
+  ["M9", 123.049, 119.488],
+  ["M9", 123.049, 125.738],
+  ["M9", 123.049, 131.988],
+  ["M9", 210.549, 119.488],
+  ["M9", 210.549, 125.738],
+  ["M9", 210.549, 131.988],
+  ["M9", 216.799, 119.488],
+  ["M9", 216.799, 125.738],
+  ["M9", 216.799, 131.988],
+  ["M9", 223.049, 119.488],
+  ["M9", 223.049, 125.738],
+  ["M9", 223.049, 131.988],
+  ["M9", 60.549, 169.488],
+  ["M9", 60.549, 175.738],
+  ["M9", 60.549, 181.988],
+  ["M9", 66.799, 169.488],
+  ["M9", 66.799, 175.738],
+  ["M9", 66.799, 181.988],
+  ["M9", 73.049, 169.488],
+  ["M9", 73.049, 175.738],
+  ["M9", 73.049, 181.988],
+  ["M9", 160.549, 169.488],
+  ["M9", 160.549, 175.738],
+  ["M9", 160.549, 181.988],
+  ["M9", 166.799, 169.488],
+  ["M9", 166.799, 175.738],
+  ["M9", 166.799, 181.988],
+  ["M9", 173.049, 169.488],
+  ["M9", 173.049, 175.738],
+  ["M9", 173.049, 181.988],
+  ["M9", 10.549, 219.488],
+  ["M9", 10.549, 225.738],
+  ["M9", 10.549, 231.988],
+  ["M9", 16.799, 219.488],
+  ["M9", 16.799, 225.738],
+  ["M9", 16.799, 231.988],
+  ["M9", 23.049, 219.488],
+  ["M9", 23.049, 225.738],
+  ["M9", 23.049, 231.988],
+  ["M9", 110.549, 219.488],
+  ["M9", 110.549, 225.738],
+  ["M9", 110.549, 231.988],
+  ["M9", 116.799, 219.488],
+  ["M9", 116.799, 225.738],
+  ["M9", 116.799, 231.988],
+  ["M9", 123.049, 219.488],
+  ["M9", 123.049, 225.738],
+  ["M9", 123.049, 231.988],
+  ["M9", 210.549, 219.488],
+  ["M9", 210.549, 225.738],
+  ["M9", 210.549, 231.988],
+  ["M9", 216.799, 219.488],
+  ["M9", 216.799, 225.738],
+  ["M9", 216.799, 231.988],
+  ["M9", 223.049, 219.488],
+  ["M9", 223.049, 225.738],
+  ["M9", 223.049, 231.988],
+  ["M9", 60.549, 269.488],
+  ["M9", 60.549, 275.738],
+  ["M9", 60.549, 281.988],
+  ["M9", 66.799, 269.488],
+  ["M9", 66.799, 275.738],
+  ["M9", 66.799, 281.988],
+  ["M9", 73.049, 269.488],
+  ["M9", 73.049, 275.738],
+  ["M9", 73.049, 281.988],
+  ["M9", 160.549, 269.488],
+  ["M9", 160.549, 275.738],
+  ["M9", 160.549, 281.988],
+  ["M9", 166.799, 269.488],
+  ["M9", 166.799, 275.738],
+  ["M9", 166.799, 281.988],
+  ["M9", 173.049, 269.488],
+  ["M9", 173.049, 275.738],
+  ["M9", 173.049, 281.988],
 ]
 VSS = [
-  ["M9", 60.853, 20.817],
-  ["M9", 60.853, 27.067],
-  ["M9", 60.853, 33.317],
-  ["M9", 67.103, 20.817],
-  ["M9", 67.103, 27.067],
-  ["M9", 67.103, 33.317],
-  ["M9", 73.353, 20.817],
-  ["M9", 73.353, 27.067],
-  ["M9", 73.353, 33.317],
-  ["M9", 160.853, 20.817],
-  ["M9", 160.853, 27.067],
-  ["M9", 160.853, 33.317],
-  ["M9", 167.103, 20.817],
-  ["M9", 167.103, 27.067],
-  ["M9", 167.103, 33.317],
-  ["M9", 173.353, 20.817],
-  ["M9", 173.353, 27.067],
-  ["M9", 173.353, 33.317],
-  ["M9", 10.853, 70.818],
-  ["M9", 10.853, 77.068],
-  ["M9", 10.853, 83.318],
-  ["M9", 17.103, 70.818],
-  ["M9", 17.103, 77.068],
-  ["M9", 17.103, 83.318],
-  ["M9", 23.353, 70.818],
-  ["M9", 23.353, 77.068],
-  ["M9", 23.353, 83.318],
-  ["M9", 110.853, 70.818],
-  ["M9", 110.853, 77.068],
-  ["M9", 110.853, 83.318],
-  ["M9", 117.103, 70.818],
-  ["M9", 117.103, 77.068],
-  ["M9", 117.103, 83.318],
-  ["M9", 123.353, 70.818],
-  ["M9", 123.353, 77.068],
-  ["M9", 123.353, 83.318],
-  ["M9", 210.853, 70.818],
-  ["M9", 210.853, 77.068],
-  ["M9", 210.853, 83.318],
-  ["M9", 217.103, 70.818],
-  ["M9", 217.103, 77.068],
-  ["M9", 217.103, 83.318],
-  ["M9", 223.353, 70.818],
-  ["M9", 223.353, 77.068],
-  ["M9", 223.353, 83.318],
-  ["M9", 60.853, 120.818],
-  ["M9", 60.853, 127.068],
-  ["M9", 60.853, 133.318],
-  ["M9", 67.103, 120.818],
-  ["M9", 67.103, 127.068],
-  ["M9", 67.103, 133.318],
-  ["M9", 73.353, 120.818],
-  ["M9", 73.353, 127.068],
-  ["M9", 73.353, 133.318],
-  ["M9", 160.853, 120.818],
-  ["M9", 160.853, 127.068],
-  ["M9", 160.853, 133.318],
-  ["M9", 167.103, 120.818],
-  ["M9", 167.103, 127.068],
-  ["M9", 167.103, 133.318],
-  ["M9", 173.353, 120.818],
-  ["M9", 173.353, 127.068],
-  ["M9", 173.353, 133.318],
-  ["M9", 10.853, 170.818],
-  ["M9", 10.853, 177.068],
-  ["M9", 10.853, 183.318],
-  ["M9", 17.103, 170.818],
-  ["M9", 17.103, 177.068],
-  ["M9", 17.103, 183.318],
-  ["M9", 23.353, 170.818],
-  ["M9", 23.353, 177.068],
-  ["M9", 23.353, 183.318],
-  ["M9", 110.853, 170.818],
-  ["M9", 110.853, 177.068],
-  ["M9", 110.853, 183.318],
-  ["M9", 117.103, 170.818],
-  ["M9", 117.103, 177.068],
-  ["M9", 117.103, 183.318],
-  ["M9", 123.353, 170.818],
-  ["M9", 123.353, 177.068],
-  ["M9", 123.353, 183.318],
-  ["M9", 210.853, 170.818],
-  ["M9", 210.853, 177.068],
-  ["M9", 210.853, 183.318],
-  ["M9", 217.103, 170.818],
-  ["M9", 217.103, 177.068],
-  ["M9", 217.103, 183.318],
-  ["M9", 223.353, 170.818],
-  ["M9", 223.353, 177.068],
-  ["M9", 223.353, 183.318],
-  ["M9", 60.853, 220.818],
-  ["M9", 60.853, 227.068],
-  ["M9", 60.853, 233.318],
-  ["M9", 67.103, 220.818],
-  ["M9", 67.103, 227.068],
-  ["M9", 67.103, 233.318],
-  ["M9", 73.353, 220.818],
-  ["M9", 73.353, 227.068],
-  ["M9", 73.353, 233.318],
-  ["M9", 160.853, 220.818],
-  ["M9", 160.853, 227.068],
-  ["M9", 160.853, 233.318],
-  ["M9", 167.103, 220.818],
-  ["M9", 167.103, 227.068],
-  ["M9", 167.103, 233.318],
-  ["M9", 173.353, 220.818],
-  ["M9", 173.353, 227.068],
-  ["M9", 173.353, 233.318],
-  ["M9", 10.853, 270.818],
-  ["M9", 10.853, 277.068],
-  ["M9", 10.853, 283.318],
-  ["M9", 17.103, 270.818],
-  ["M9", 17.103, 277.068],
-  ["M9", 17.103, 283.318],
-  ["M9", 23.353, 270.818],
-  ["M9", 23.353, 277.068],
-  ["M9", 23.353, 283.318],
-  ["M9", 110.853, 270.818],
-  ["M9", 110.853, 277.068],
-  ["M9", 110.853, 283.318],
-  ["M9", 117.103, 270.818],
-  ["M9", 117.103, 277.068],
-  ["M9", 117.103, 283.318],
-  ["M9", 123.353, 270.818],
-  ["M9", 123.353, 277.068],
-  ["M9", 123.353, 283.318],
-  ["M9", 210.853, 270.818],
-  ["M9", 210.853, 277.068],
-  ["M9", 210.853, 283.318],
-  ["M9", 217.103, 270.818],
-  ["M9", 217.103, 277.068],
-  ["M9", 217.103, 283.318],
-  ["M9", 223.353, 270.818],
-  ["M9", 223.353, 277.068],
-  ["M9", 223.353, 283.318],
+  ["M9", 57.424, 16.363],
+  ["M9", 57.424, 22.613],
+  ["M9", 57.424, 28.863],
+  ["M9", 63.674, 16.363],
+  ["M9", 63.674, 22.613],
+  ["M9", 63.674, 28.863],
+  ["M9", 69.924, 16.363],
+  ["M9", 69.924, 22.613],
+  ["M9", 69.924, 28.863],
+  ["M9", 157.424, 16.363],
+  ["M9", 157.424, 22.613],
+  ["M9", 157.424, 28.863],
+  ["M9", 163.674, 16.363],
+  ["M9", 163.674, 22.613],
+  ["M9", 163.674, 28.863],
+  ["M9", 169.924, 16.363],
+  ["M9", 169.924, 22.613],
+  ["M9", 169.924, 28.863],
+  ["M9", 7.424, 66.363],
+  ["M9", 7.424, 72.613],
+  ["M9", 7.424, 78.863],
+  ["M9", 13.674, 66.363],
+  ["M9", 13.674, 72.613],
+  ["M9", 13.674, 78.863],
+  ["M9", 19.924, 66.363],
+  ["M9", 19.924, 72.613],
+  ["M9", 19.924, 78.863],
+  ["M9", 107.424, 66.363],
+  ["M9", 107.424, 72.613],
+  ["M9", 107.424, 78.863],
+  ["M9", 113.674, 66.363],
+  ["M9", 113.674, 72.613],
+  ["M9", 113.674, 78.863],
+  ["M9", 119.924, 66.363],
+  ["M9", 119.924, 72.613],
+  ["M9", 119.924, 78.863],
+  ["M9", 207.424, 66.363],
+  ["M9", 207.424, 72.613],
+  ["M9", 207.424, 78.863],
+  ["M9", 213.674, 66.363],
+  ["M9", 213.674, 72.613],
+  ["M9", 213.674, 78.863],
+  ["M9", 219.924, 66.363],
+  ["M9", 219.924, 72.613],
+  ["M9", 219.924, 78.863],
+  ["M9", 57.424, 116.363],
+  ["M9", 57.424, 122.613],
+  ["M9", 57.424, 128.863],
+  ["M9", 63.674, 116.363],
+  ["M9", 63.674, 122.613],
+  ["M9", 63.674, 128.863],
+  ["M9", 69.924, 116.363],
+  ["M9", 69.924, 122.613],
+  ["M9", 69.924, 128.863],
+  ["M9", 157.424, 116.363],
+  ["M9", 157.424, 122.613],
+  ["M9", 157.424, 128.863],
+  ["M9", 163.674, 116.363],
+  ["M9", 163.674, 122.613],
+  ["M9", 163.674, 128.863],
+  ["M9", 169.924, 116.363],
+  ["M9", 169.924, 122.613],
+  ["M9", 169.924, 128.863],
+  ["M9", 7.424, 166.363],
+  ["M9", 7.424, 172.613],
+  ["M9", 7.424, 178.863],
+  ["M9", 13.674, 166.363],
+  ["M9", 13.674, 172.613],
+  ["M9", 13.674, 178.863],
+  ["M9", 19.924, 166.363],
+  ["M9", 19.924, 172.613],
+  ["M9", 19.924, 178.863],
+  ["M9", 107.424, 166.363],
+  ["M9", 107.424, 172.613],
+  ["M9", 107.424, 178.863],
+  ["M9", 113.674, 166.363],
+  ["M9", 113.674, 172.613],
+  ["M9", 113.674, 178.863],
+  ["M9", 119.924, 166.363],
+  ["M9", 119.924, 172.613],
+  ["M9", 119.924, 178.863],
+  ["M9", 207.424, 166.363],
+  ["M9", 207.424, 172.613],
+  ["M9", 207.424, 178.863],
+  ["M9", 213.674, 166.363],
+  ["M9", 213.674, 172.613],
+  ["M9", 213.674, 178.863],
+  ["M9", 219.924, 166.363],
+  ["M9", 219.924, 172.613],
+  ["M9", 219.924, 178.863],
+  ["M9", 57.424, 216.363],
+  ["M9", 57.424, 222.613],
+  ["M9", 57.424, 228.863],
+  ["M9", 63.674, 216.363],
+  ["M9", 63.674, 222.613],
+  ["M9", 63.674, 228.863],
+  ["M9", 69.924, 216.363],
+  ["M9", 69.924, 222.613],
+  ["M9", 69.924, 228.863],
+  ["M9", 157.424, 216.363],
+  ["M9", 157.424, 222.613],
+  ["M9", 157.424, 228.863],
+  ["M9", 163.674, 216.363],
+  ["M9", 163.674, 222.613],
+  ["M9", 163.674, 228.863],
+  ["M9", 169.924, 216.363],
+  ["M9", 169.924, 222.613],
+  ["M9", 169.924, 228.863],
+  ["M9", 7.424, 266.363],
+  ["M9", 7.424, 272.613],
+  ["M9", 7.424, 278.863],
+  ["M9", 13.674, 266.363],
+  ["M9", 13.674, 272.613],
+  ["M9", 13.674, 278.863],
+  ["M9", 19.924, 266.363],
+  ["M9", 19.924, 272.613],
+  ["M9", 19.924, 278.863],
+  ["M9", 107.424, 266.363],
+  ["M9", 107.424, 272.613],
+  ["M9", 107.424, 278.863],
+  ["M9", 113.674, 266.363],
+  ["M9", 113.674, 272.613],
+  ["M9", 113.674, 278.863],
+  ["M9", 119.924, 266.363],
+  ["M9", 119.924, 272.613],
+  ["M9", 119.924, 278.863],
+  ["M9", 207.424, 266.363],
+  ["M9", 207.424, 272.613],
+  ["M9", 207.424, 278.863],
+  ["M9", 213.674, 266.363],
+  ["M9", 213.674, 272.613],
+  ["M9", 213.674, 278.863],
+  ["M9", 219.924, 266.363],
+  ["M9", 219.924, 272.613],
+  ["M9", 219.924, 278.863],
 ]
 
 [[macro]]
