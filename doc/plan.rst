@@ -34,29 +34,32 @@ Sizes and names
      - 6 x fakeram7_256x256 (windows), 7 x fakeram_256x64 (six hash banks,
        one context store)
    * - Cells
-     - 72,890 after synthesis, 13 of them macros (first estimate about
+     - 68,724 after synthesis, 13 of them macros (first estimate about
        50,000, see below)
 
 Planned size
 ~~~~~~~~~~~~
 
 The first estimate put the block at about 50,000 cells (about 14,000 for each
-of three lanes and 8,000 shared) and 13 SRAMs. The complete RTL synthesises to
-72,890 cells with 23,981 registers (``make synth`` at commit 3e8665a), and
-that is the planned size. The tables below break it down by unit. They come
-from a synthesis that keeps the hierarchy and otherwise uses the cells and
-settings of the flow's synthesis. You rebuild them with ``make size_report``,
-which writes ``runs/size_by_unit.txt``. That run gives 72,844 cells, 0.06%
-fewer than the flat netlist, with the same registers. Logic is still
-optimised across unit borders, so some glue is counted in the top level, in
-each lane's top module and in the merger. The merger's share moves most: it
-builds the lane queues' read multiplexers together with its own choice of
-lane, and its cell count changes from one netlist to the next although its
-RTL does not.
+of three lanes and 8,000 shared) and 13 SRAMs. The RTL of release 1.1
+synthesises to 68,724 cells with 23,396 registers (``make synth`` at the RTL
+freeze, commit 343f00a), and that is the planned size. The tables below break
+it down by unit. They come from a synthesis that keeps the hierarchy and
+otherwise uses the cells and settings of the flow's synthesis. You rebuild
+them with ``make size_report``, which writes ``runs/size_by_unit.txt``. That
+run gives 68,767 cells, 0.06% more than the flat netlist, with the same
+registers. Logic is still optimised across unit borders, so some glue is
+counted in the top level, in each lane's top module and in the merger. The
+merger's share moves most: it builds the lane queues' read multiplexers
+together with its own choice of lane, and its cell count changes from one
+netlist to the next although its RTL does not.
 
-The tables in this section give release 1.0. The storage that release 1.1
-removes so far, and the size it leaves, are in the next section;
-``runs/size_by_unit.txt`` holds the latest run.
+Release 1.0 synthesised to 78,168 cells with 27,785 registers (78,033 cells by
+hierarchy). Each lane had 8,459 flops, and lane 0 had 22,752 cells and
+4,665.5 um2. Its tables are in git history, in the specification and size
+report of release 1.0 (``git show 7f10fec:doc/plan.rst`` and ``git show
+7f10fec:runs/size_by_unit.txt``). The next section compares the units that
+release 1.1 changes.
 
 Cells include the macros. Clock gates are counted apart from the flops and
 from the other logic. The area is the outline of the standard cells, with
@@ -79,70 +82,70 @@ column gives the cells of the same unit with ``NUM_LANES`` = 2.
      - 42
      - 307
      - 142.0
-     - 640
+     - 643
    * - Dispatcher
-     - 3,405
+     - 3,433
      - 1,436
      - 203
-     - 1,766
-     - 754.4
-     - 2,493
+     - 1,794
+     - 755.8
+     - 2,522
    * - Context store
-     - 263
+     - 267
      - 125
      - 18
-     - 120
-     - 65.3
-     - 252
+     - 124
+     - 65.4
+     - 259
    * - Context store SRAM wrapper, with its macro
-     - 254
+     - 253
      - 3
      - 0
-     - 250
-     - 23.2
+     - 249
+     - 22.8
      - 254
    * - Merge
-     - 2,187
+     - 2,906
      - 443
      - 42
-     - 1,702
-     - 398.8
-     - 1,877
+     - 2,421
+     - 508.9
+     - 2,293
    * - MBIST
-     - 107
+     - 116
      - 23
      - 4
-     - 80
-     - 17.2
-     - 109
+     - 89
+     - 17.8
+     - 115
    * - TAP
-     - 256
+     - 242
      - 67
      - 0
-     - 189
-     - 41.2
-     - 237
+     - 175
+     - 40.3
+     - 244
    * - Reset and BIST request synchronisers
-     - 9
+     - 8
      - 5
      - 0
-     - 4
+     - 3
      - 2.0
      - 9
    * - Top level
-     - 892
+     - 932
      - 15
      - 0
-     - 877
-     - 92.1
-     - 755
+     - 917
+     - 95.6
+     - 769
    * - Shared total
-     - 8,013
+     - 8,797
      - 2,408
      - 309
-     - 5,295
-     - 1,536.2
-     - 6,626
+     - 6,079
+     - 1,650.6
+     - 7,108
 
 .. list-table:: Units of lane 0, three lanes
    :header-rows: 1
@@ -155,89 +158,89 @@ column gives the cells of the same unit with ``NUM_LANES`` = 2.
      - Area (um2)
      - Cells, two lanes
    * - Input queues (four)
-     - 4,237
-     - 1,668
-     - 244
-     - 2,325
-     - 864.6
-     - 4,127
+     - 2,501
+     - 1,120
+     - 164
+     - 1,217
+     - 553.6
+     - 2,488
    * - Issue
-     - 2,621
+     - 2,617
      - 392
      - 34
-     - 2,195
-     - 397.5
-     - 2,630
+     - 2,191
+     - 396.6
+     - 2,645
    * - Hash
-     - 2,105
+     - 2,101
      - 809
      - 119
-     - 1,177
-     - 406.1
-     - 2,090
+     - 1,173
+     - 405.6
+     - 2,098
    * - Window
-     - 3,691
+     - 3,693
      - 1,628
      - 344
-     - 1,719
-     - 874.1
-     - 3,696
+     - 1,721
+     - 873.9
+     - 3,697
    * - Align
-     - 1,192
+     - 1,191
      - 306
      - 45
-     - 841
+     - 840
      - 206.2
-     - 1,168
+     - 1,183
    * - Compare
-     - 612
-     - 183
-     - 27
-     - 402
-     - 110.4
-     - 609
+     - 511
+     - 135
+     - 20
+     - 356
+     - 89.3
+     - 504
    * - Match
-     - 901
-     - 381
-     - 57
-     - 463
-     - 192.4
-     - 896
+     - 802
+     - 333
+     - 50
+     - 419
+     - 170.3
+     - 798
    * - Huffman coder
-     - 624
-     - 175
-     - 26
-     - 423
-     - 104.6
-     - 613
+     - 512
+     - 127
+     - 19
+     - 366
+     - 82.9
+     - 516
    * - Packer
-     - 2,461
-     - 785
-     - 116
-     - 1,560
-     - 466.0
-     - 2,381
+     - 2,359
+     - 736
+     - 109
+     - 1,514
+     - 444.9
+     - 2,355
    * - Lane queue
-     - 1,756
-     - 852
-     - 120
-     - 784
-     - 424.2
-     - 1,723
+     - 2,265
+     - 1,398
+     - 200
+     - 667
+     - 628.1
+     - 2,262
    * - SRAM wrappers (four), with their macros
-     - 1,128
+     - 1,127
      - 12
      - 0
-     - 1,112
-     - 101.3
-     - 1,124
+     - 1,111
+     - 99.9
+     - 1,116
    * - Lane top module
-     - 283
+     - 285
      - 0
      - 0
-     - 283
-     - 17.3
-     - 293
+     - 285
+     - 17.4
+     - 305
    * - Lane clock gate
      - 3
      - 0
@@ -246,29 +249,25 @@ column gives the cells of the same unit with ``NUM_LANES`` = 2.
      - 0.4
      - 3
    * - Lane total
-     - 21,614
-     - 7,191
-     - 1,133
-     - 13,286
-     - 4,165.1
-     - 21,353
+     - 19,967
+     - 6,996
+     - 1,105
+     - 11,862
+     - 3,969.2
+     - 19,970
 
-Every lane has the same 7,191 flops. Lanes 1 and 2 come to 21,594 and
-21,623 cells with three lanes, and lane 1 to 21,303 with two, because each
-lane's logic is optimised in its own place. Release 1.0 had 8,459 flops a
-lane, 2,214 of them in a 16-beat lane queue, 78,168 cells in the flat
-synthesis and 15,778.0 um2 of standard cells by the tables (now 14,021.6
-um2). The bound of the lane queue and issue section cut the queue to 6
-entries (852 flops) and added 86 flops to the issue and 8 to the packer.
+Every lane has the same 6,996 flops. Lanes 1 and 2 come to 19,991 and
+20,012 cells with three lanes, and lane 1 to 19,996 with two, because each
+lane's logic is optimised in its own place.
 
-The table below, from release 1.0, compares the first estimate with two and
-three lanes. It set ``NUM_LANES`` and the outline, which stays until the RTL
-of release 1.1 is frozen. The
+The table below compares the first estimate with two and three lanes of
+release 1.1. The three-lane column gives the outline of the floorplan. The
 macro area is the outline that the kit's LEF gives, 33.25 x 84.0 um
 (2,793.0 um2) for a fakeram7_256x256 and 16.72 x 42.0 um (702.24 um2) for a
 fakeram_256x64. The core holds the cells and macros at 53% utilisation with a
 height of 1.3 times the width. For the estimate, the standard-cell area takes
-the mean cell of the three-lane netlist (0.2022 um2).
+the mean cell of release 1.0's three-lane netlist (0.2022 um2; release 1.1's
+is 0.1972 um2).
 
 .. list-table:: Size against the first estimate
    :header-rows: 1
@@ -283,62 +282,63 @@ the mean cell of the three-lane netlist (0.2022 um2).
      - 12
    * - Cells of each lane, macros included
      - about 14,000
-     - 22,658 and 22,698
-     - 22,694 to 22,752
+     - 19,970 and 19,996
+     - 19,967 to 20,012
    * - Shared cells, macro included
      - about 8,000
-     - 8,066
-     - 9,874
+     - 7,108
+     - 8,797
    * - Standard cells
      - about 50,000
-     - 53,413
-     - 78,020
+     - 47,065
+     - 68,754
    * - SRAM macros
      - 13
      - 9
      - 13
    * - Cells in the flat synthesis, macros included
      - none
-     - 53,207
-     - 78,168
+     - not run
+     - 68,724
    * - Standard-cell area (um2)
      - 10,112
-     - 10,700.8
-     - 15,778.0
+     - 9,210.8
+     - 13,558.9
    * - Macro area (um2)
      - 21,673.7
      - 14,683.2
      - 21,673.7
    * - Core at 53% (um2)
      - 59,956
-     - 47,879
-     - 70,621
+     - 45,107
+     - 66,496
    * - Core width x height (um)
      - 214.8 x 279.2
-     - 191.9 x 249.5
-     - 233.1 x 302.9
+     - 186.2 x 242.2
+     - 226.2 x 294.0
    * - Throughput with every context busy (bytes/cycle)
      - at least 2.85 (required)
-     - about 1.93
-     - 2.886 (full-load bench)
+     - about 1.92
+     - 2.870 (full-load bench)
 
-Three lanes need 56% more standard cells than the estimate, but the macros
-take 21,674 um2 of the 37,452 um2 that is placed, so the core is only 18%
-larger than the estimate's. The flat netlist gives the flow's core of
-233.0 x 302.9 um. A lane exceeds its estimate mainly by the storage that this
-specification fixes. Of its 8,459 flops in release 1.0, the four three-beat
-input queues held 1,668, the window stage with its four 32-byte word
-accumulators 1,628 and the 16-beat lane queue 2,214. Two lanes would need a
-core 20% smaller than the estimate's, but they hold eight contexts, not
-twelve, and at about 0.964 bytes per cycle a lane they carry about 1.93 bytes
-per cycle. Three lanes carry 2.886 bytes per cycle in the full-load bench
-against the required 2.85, so ``NUM_LANES`` stays 3. No logic is added or
-left out to approach the estimate.
+Three lanes need 38% more standard cells than the estimate, but the macros
+take 21,674 um2 of the 35,233 um2 that is placed, so the core is only 11%
+larger than the estimate's. The flat netlist gives the same core of
+226.2 x 294.0 um (see Floorplan). A lane exceeds its estimate mainly by the
+storage that this specification fixes. Of its 6,996 flops, the four two-beat
+input queues hold 1,120, the window stage with its four 32-byte word
+accumulators 1,628 and the ten-beat lane queue 1,398. Two lanes would need a
+core 25% smaller than the estimate's, but they hold eight contexts, not
+twelve, and at about 0.961 bytes per cycle a lane they carry about 1.92 bytes
+per cycle. Three lanes carry 2.870 bytes per cycle in the full-load bench
+against the required 2.85 (see Lane queue and issue bound), so
+``NUM_LANES`` stays 3. No logic is added or left out to approach the
+estimate.
 
 Storage removed for release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 recovers area. Three changes are in so far:
+Release 1.1 recovers area by four changes to the RTL:
 
 - Each context's input queue holds two beats, not three (``INPUT_DEPTH`` in
   ``jq_lane``; see Pipeline).
@@ -351,18 +351,20 @@ Release 1.1 recovers area. Three changes are in so far:
   of a context, so the item never fills a beat and its reply is always its
   only beat. The packer has no path for a status reply as an item's second
   beat, and ``jq_pack`` asserts that a status item never fills a beat.
+- The issue bounds the lane queue's use in bits for each context, and the
+  lane queue holds ten beats, not 16 (see Lane queue and issue bound).
 
-The table compares lane 0 and the block with release 1.0. Both columns come
-from ``make synth`` and ``make size_report``, at commit 7f10fec (release 1.0)
-and at commit 94bbc0b (all three changes). Areas are cell outlines in um2,
-every flop at its scan twin's size. The lane queue is unchanged but loses
-18 to 21 um2 a lane, because bytes 10 to 15 of a status beat are now
-constant at its input and its second beat is never a status beat. The
-glue of the lane's SRAM wrappers moves by up to 23 um2 from run to run; no
-other unit moved by more than 5 um2 in any lane. Lanes 1 and 2 come to
-4,227.5 and 4,229.7 um2 (4,649.0 and 4,648.3 in release 1.0).
+The layout also keeps the double-height clock gates out (see Clock tree and
+power grid). That changes the layout, not the synthesis, so the figures
+below do not show it.
 
-.. list-table:: Size of the changed units, release 1.0 and 1.1 so far
+The table compares the changed units of lane 0 and the block with release
+1.0. Both columns come from ``make synth`` and ``make size_report``, at
+commit 7f10fec (release 1.0) and at the RTL freeze of release 1.1 (commit
+343f00a, whose RTL differs from commit d59c8af's only by assertions in the
+issue). Areas are cell outlines in um2, every flop at its scan twin's size.
+
+.. list-table:: Size of the changed units, release 1.0 and release 1.1
    :header-rows: 1
 
    * - Unit
@@ -374,50 +376,66 @@ other unit moved by more than 5 um2 in any lane. Lanes 1 and 2 come to
      - 1,668
      - 1,120
      - 863.5
-     - 547.2
+     - 553.6
+   * - Issue
+     - 306
+     - 392
+     - 336.4
+     - 396.6
    * - Compare
      - 183
      - 135
      - 110.4
-     - 89.1
+     - 89.3
    * - Match
      - 381
      - 333
      - 192.0
-     - 170.9
+     - 170.3
    * - Huffman coder
      - 175
      - 127
      - 105.2
-     - 83.6
+     - 82.9
    * - Packer
      - 777
-     - 728
+     - 736
      - 455.8
-     - 433.4
+     - 444.9
    * - Lane queue
      - 2,214
-     - 2,214
+     - 1,398
      - 978.5
-     - 960.8
+     - 628.1
    * - Lane 0 total
      - 8,459
-     - 7,718
+     - 6,996
      - 4,665.5
-     - 4,231.4
+     - 3,969.2
    * - Block, standard cells
      - 27,785
-     - 25,562
+     - 23,396
      - 15,778.0
-     - 14,507.3
+     - 13,558.9
 
-The flat synthesis gives 71,391 cells against 78,168, and the standard-cell
-area falls by 1,271 um2 (8.1%). The cell area of a layout also holds hold
-and repair buffers and the clock tree, which these figures leave out, so
-only a layout shows the share of the routed 18,721 um2 that is recovered.
-The payload and packer changes leave the figures and completion cycles of
-every bench run as they were with two entries (``--only bench,coverage``
-at commits a39dd49 and 94bbc0b).
+In each lane the input queues lose 548 flops and the lane queue 816. The
+shorter payload takes 48 flops from each of the compare, match and Huffman
+stages, and together with the dropped status path 49 from the packer. The
+bound in bits adds 86 flops to the issue and 8 to the packer. Lanes 1 and 2
+come to 3,968.8 and 3,970.4 um2 (4,649.0 and 4,648.3 in release 1.0). The
+merger's RTL is unchanged, but its area falls from 668.3 to 508.9 um2, because
+it builds the lane queues' read multiplexers. The glue of the lane's SRAM
+wrappers moves by 6 to 21 um2. No other unit moves by more than 5 um2 in any
+lane or in the shared units.
+
+The block's registers fall by 4,389 (15.8%), its standard-cell area by
+2,219.1 um2 (14.1%), and the flat synthesis gives 68,724 cells against 78,168.
+The cell area of a layout also holds hold and repair buffers and the clock
+tree, which these figures leave out, so only a layout shows the share of
+release 1.0's routed 18,721 um2 that is recovered. The payload and packer
+changes leave the figures and completion cycles of every bench run as they
+were with two entries (``--only bench,coverage`` at commits a39dd49 and
+94bbc0b).
 
 Two input-queue entries were measured before they were taken. The table
 gives the bench's figures with ``signoff run signoff/joaquinite.toml --only
@@ -458,10 +476,10 @@ dispatcher holds one beat and takes beats in arrival order, so no other
 refill order is possible without more storage. Giving the pair's slots to
 the context that the dispatcher waits for would shorten the block, but it
 needs a signal from the dispatcher into every lane's slot choice, the worst
-placed path of release 1.0; it is not needed while the bars hold. These
-figures leave out the other levers of release 1.1. Measure ``full_load``
-again with every change of release 1.1 in place, and set ``INPUT_DEPTH``
-back to 3 if it then falls below the bars.
+placed path of release 1.0; it is not needed while the bars hold. The
+two-entry column has none of the other changes of release 1.1. With all four
+in place, ``full_load`` gives 2.870 bytes per cycle, lanes 0.961, 0.961 and
+0.959 (see Lane queue and issue bound), so two entries stay.
 
 The other large stores stay. The window macros have no write mask, so a
 window write replaces all 32 bytes of a word, and each context needs its
