@@ -1,6 +1,10 @@
 # Tool commands for each step
 # The Makefile at the root names the steps; this file names the programs that run them.
 
+# Installed flow with the ASAP7 platform, for a shell that does not set it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 # Synthesis: the script reads the sources and writes the netlist and reports.
 SYNTHESIS = gatesyn tools/synth.tcl
 
