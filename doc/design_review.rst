@@ -204,8 +204,9 @@ A1c in bench runs of the bound with the packer's earlier claim.
      - Two entries are taken only because ``full_load`` with every change of
        release 1.1 in place still gives at least 2.85 and 0.95 a lane:
        2.870, lanes 0.961, 0.961 and 0.959, a margin of 0.020 and 0.009.
-     - ``full_load`` (``signoff run --only bench,coverage`` at d59c8af);
-       ``starved`` and ``whole_messages`` recorded in plan.rst.
+     - ``full_load`` (``signoff run --only bench,coverage`` at d59c8af),
+       where ``whole_messages`` gives 0.485 bytes per cycle and ``starved``
+       passes; plan.rst gives both with two entries alone.
    * - A3
      - A further lead of the SRAM clock pins to save hold buffers adds skew
        one for one. Release 1.0 already led the SRAM pins by 15 to 35 ps

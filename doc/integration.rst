@@ -98,7 +98,7 @@ with the sign-off run.
        The SRAMs are references to the kit's macros.
    * - LEF
      - ``joaquinite.lef``
-     - Outline 237.33 x 307.26 um, the 318 signal pins with their shapes,
+     - Outline 230.47 x 298.35 um, the 318 signal pins with their shapes,
        VDD and VSS as pins on their M8 and M9 straps, and obstructions over
        M1 to M7 with a window of two track pitches around each pin.
    * - Liberty
@@ -277,23 +277,23 @@ classifier against the mean, and budget the spread.
      - Skew (ps)
      - SRAM clock pins, minimum to maximum (ps)
    * - SS
-     - 273.0
-     - 308.5
-     - 323.3
-     - 50.3
-     - 273.0 to 289.3
+     - 267.8
+     - 314.6
+     - 336.9
+     - 69.1
+     - 267.8 to 327.1
    * - TT
-     - 211.7
-     - 238.0
-     - 252.4
-     - 40.7
-     - 211.7 to 224.5
+     - 206.1
+     - 243.4
+     - 258.8
+     - 52.7
+     - 206.1 to 251.9
    * - FF
-     - 176.5
-     - 199.1
-     - 214.5
-     - 38.0
-     - 176.5 to 189.2
+     - 172.3
+     - 203.9
+     - 218.0
+     - 45.7
+     - 172.3 to 210.1
 
 The port budgets count from the mean arrival at the block's registers, so
 the chip's registers on the other side of ``in_*`` and ``out_*`` should be
@@ -313,18 +313,18 @@ Pins and keep-outs
      - M4
      - The 146 ``in_*`` ports in dictionary order from south to north,
        ``in_bytes[0]`` first and ``in_valid`` last, at 0.384 um pitch
-     - y = 125.9 to 181.6
+     - y = 121.3 to 177.0
    * - East
      - M4
      - The 146 ``out_*`` ports in the same order, ``out_bytes[0]`` first and
        ``out_valid`` last
-     - y = 125.9 to 181.6
+     - y = 121.3 to 177.0
    * - South
      - M5
      - From west to east: ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``,
        ``test_mode``, ``rst_n``, ``clk``, ``tck``, ``trst_n``, ``tms``,
        ``tdi``, ``tdo``, ``tdo_oe``, ``scan_out[0]`` to ``scan_out[7]``
-     - x = 114.0 to 123.6
+     - x = 110.6 to 120.2
 
 The north edge has no pins. Keep your routing off M1 to M7 over the outline;
 the LEF obstructs them. M8 and M9 carry only the block's supply straps (2 um
@@ -336,7 +336,7 @@ Supply and bumps
 ----------------
 
 The block is fed from the bump array over it: 5 x 6 bumps at 50 um pitch,
-the first centre at (18.665, 28.63) um in the block's coordinates, VDD where
+the first centre at (15.236, 24.175) um in the block's coordinates, VDD where
 i + j is even and VSS elsewhere. Each bump centre lies midway inside a VSS
 and VDD pair of M8 and M9 straps. The drop analysis assumes a 16 um bump pad
 that feeds its net at the nine crossings of that net's straps under it. A

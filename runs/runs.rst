@@ -91,3 +91,53 @@ violations, and cells leave out taps and fill.
      - 0
      - 88,803
      - closure.rst
+   * - Clock gates kept to single height (trial 1)
+     - 2916a14 (flow 021f0c4)
+     - 6_final
+     - +92.0
+     - 0
+     - +1.1
+     - 1
+     - 0
+     - 88,349
+     - area_recovery.rst
+   * - Clock gates ICGx4 and ICGx5 only (trial 2)
+     - 2916a14 (flow trial)
+     - 6_final
+     - +82.5
+     - 0
+     - +0.8
+     - 4
+     - 0
+     - 88,269
+     - area_recovery.rst
+   * - Two input-queue entries, ten-byte payloads
+     - a10cd90
+     - 6_final
+     - +81.8
+     - 0
+     - +4.9
+     - not kept
+     - not kept
+     - 81,236
+     - area_recovery.rst
+   * - Lane queue of 6 entries
+     - 3b9ed3e
+     - 6_final
+     - +66.1
+     - 0
+     - +4.9
+     - not kept
+     - not kept
+     - 74,691
+     - area_recovery.rst
+   * - Lane queue of 10 entries, RTL freeze of 1.1
+     - d59c8af (flow a89622f)
+     - 6_final, views
+     - +57.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 77,250
+     - area_recovery.rst
