@@ -7,10 +7,36 @@ set block [ord::get_db_block]
 set report $report_dir/eco.txt
 file delete $report
 
+# Lift or set again the case analysis of every mode
+# Every mode holds scan_en and test_mode by case analysis, so timing gives the
+# nets behind them no slew, and a limit check or repair_design passes over the
+# scan enable and test mode trees, which the sign-off judges in every mode.
+# Limits are therefore counted and repaired with the case analysis lifted; the
+# mode's own SDC lines set it again.
+proc case_analysis {action} {
+  global timing_modes
+  foreach mode $timing_modes {
+    set_mode $mode
+    set sdc [open constraints/$mode.sdc]
+    foreach line [split [read $sdc] "\n"] {
+      set line [string trim $line]
+      if {![string match set_case_analysis* $line]} {
+        continue
+      }
+      if {$action eq "lift"} {
+        regsub {^set_case_analysis\s+\S+\s+} $line {unset_case_analysis } line
+      }
+      eval $line
+    }
+    close $sdc
+  }
+}
+
 # Count the ends that miss setup or hold, and the slew and load limits broken
 proc misses {} {
   set setup [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001]]
   set hold [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001]]
+  case_analysis lift
   set limits 0
   foreach scene [get_scenes] {
     foreach kind {max_slew max_capacitance} {
@@ -18,6 +44,7 @@ proc misses {} {
       incr limits [regexp -all {VIOLATED} $text]
     }
   }
+  case_analysis set
   return [list $setup $hold $limits]
 }
 
@@ -41,7 +68,9 @@ for {set round 1} {$round <= $eco_rounds && $setup + $hold + $limits > 0} {incr 
   # Edit the netlist
   global_route -start_incremental
   if {$limits} {
+    case_analysis lift
     repair_design -case_ports
+    case_analysis set
   }
   if {$setup} {
     repair_timing -setup -setup_margin 0
