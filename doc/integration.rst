@@ -172,8 +172,10 @@ one lumped pin capacitance, pins that switch together). On the release 1.1
 layout the margins are 5.75 to 7.15 ps and no row differs by more than
 0.77 ps. On the release 1.0 layout no row differed by more than 2.88 ps.
 
-The table was made by ``make abstract_timing`` on the release 1.1 layout
-(``6_final.def`` with sha256 beginning 0929fc0b2c09). The mbist rows equal
+The table was made by ``make abstract_timing`` in ``make signoff`` of commit
+63886c1, on the release 1.1 layout (``6_final.def`` with sha256 beginning
+7e1578853b4b); the layout before the ECO fix of that commit (0929fc0b2c09)
+gave the same table. The mbist rows equal
 the func rows, since the constraints at these ports are the same.
 
 ======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
@@ -341,12 +343,13 @@ i + j is even and VSS elsewhere. Each bump centre lies midway inside a VSS
 and VDD pair of M8 and M9 straps. The drop analysis assumes a 16 um bump pad
 that feeds its net at the nine crossings of that net's straps under it. A
 smaller pad or another bump pitch changes the drop, and the analysis must be
-run again (with one feed point per bump the estimate rises to 1.46%).
+run again (on the release 1.0 layout, one feed point per bump raised the
+estimate from 0.99% to 1.46%).
 
 Static drops add between the levels. The specification allows 3% per rail at
 1.25 times full-load power for the whole supply path. At full load the block
-drops 0.99% on VDD and 0.92% on VSS (6.9 mV on VDD at 0.7 V), so 1.24% and
-1.15% at 1.25 times full load. That leaves about 1.76% of the 3% for the
+drops 0.74% on VDD and 0.71% on VSS (5.2 mV on VDD at 0.7 V), so 0.93% and
+0.89% at 1.25 times full load. That leaves about 2.07% of the 3% for the
 package, the bumps and the chip's grid above the block.
 
 Power
@@ -364,22 +367,22 @@ activity of the testbench's workload on the final netlist.
      - SRAMs (mW)
      - Leakage (mW)
    * - Full load (three lanes)
-     - 117.06
-     - 65.25
-     - 51.82
-     - 1.84
+     - 98.80
+     - 47.09
+     - 51.71
+     - 1.80
    * - One lane
-     - 51.31
-     - 23.71
-     - 27.60
-     - 1.85
+     - 44.64
+     - 17.03
+     - 27.61
+     - 1.81
    * - Idle
-     - 18.75
-     - 3.26
+     - 17.81
+     - 2.31
      - 15.49
-     - 1.86
+     - 1.82
 
-Idle draws 5.0% and one lane 36.3% of the full-load standard-cell power
+Idle draws 4.9% and one lane 36.2% of the full-load standard-cell power
 (``make power_ratios``).
 
 Scan and TAP
@@ -395,11 +398,11 @@ passes the pattern inverted or not by the parity of its inversions:
    * - Chains
      - Flops
      - Pattern at ``scan_out``
-   * - 0 and 4
-     - 3,464
+   * - 0 to 6
+     - 2,916
      - as shifted in
-   * - 1, 2, 3, 5, 6 and 7
-     - 3,465
+   * - 7
+     - 2,917
      - inverted
 
 ``make scan_chains CHECK_STAGE=6_final`` traces every chain in the final
@@ -417,8 +420,9 @@ The kit's SRAM macros have a typical-only timing view and no layout. So the
 following are estimates rather than sign-off figures:
 
 - every path to or from an SRAM at the slow and fast corners, including the
-  thinnest hold check of the block (+1.8 ps at an SRAM write-data pin at FF,
-  with the 10 ps hold uncertainty inside);
+  thinnest hold check of the block (+4.3 ps at a hash bank's write-data pin
+  at FF in the sign-off's ``slack``, with the 10 ps hold uncertainty
+  inside);
 - SRAM power, which is what the Liberty gives plus the specification's figure
   for the 256x256 macros, and with it the drop analysis;
 - DRC and LVS inside the macros, which are black boxes taken as their LEF
@@ -434,10 +438,11 @@ views, each view must meet the figures below at its corner for the block to
 close as laid out. They are estimates from the typical-only views, not
 sign-off figures.
 
-``make sram_budget`` made them from the release 1.1 layout (``6_final.def``,
-sha256 prefix ``0929fc0b2c09``) with the slow and fast SPEF files of
-``build/views/``, in the functional and memory BIST modes, which give the
-same figures. It writes ``build/sram_budget/budget.txt``, with each
+``make sram_budget`` made them in ``make signoff`` of commit 63886c1, from the
+release 1.1 layout (``6_final.def``, sha256 prefix ``7e1578853b4b``) with the
+slow and fast SPEF files of ``build/views/``, in the functional and memory
+BIST modes, which give the same figures; the layout before the ECO fix of
+that commit (``0929fc0b2c09``) gave the same budget. It writes ``build/sram_budget/budget.txt``, with each
 instance's slack and the worst pin of each group.
 
 .. list-table::

@@ -2,10 +2,10 @@ Joaquinite-CMP releases
 =======================
 
 ``joaquinite`` is the hard block that the chip places between the flow
-classifier (west) and the crypto pipeline (east). It is 237.33 x 307.26 um on
-ASAP7, runs at 909 ps (1.1 GHz) and compresses at least 2.85 input bytes per
-cycle with twelve contexts active. A checkout carries no tags, so each release
-is named by its commit as well.
+classifier (west) and the crypto pipeline (east). Release 1.0.1 is
+237.33 x 307.26 um on ASAP7; it runs at 909 ps (1.1 GHz) and compresses at
+least 2.85 input bytes per cycle with twelve contexts active. A checkout
+carries no tags, so each release is named by its commit as well.
 
 .. list-table::
    :header-rows: 1
@@ -14,6 +14,11 @@ is named by its commit as well.
      - Tag
      - Commit
      - Layout
+   * - 1.1 (not released)
+     - none
+     - 63886c1
+     - ``6_final.def`` with sha256 beginning 7e1578853b4b,
+       230.47 x 298.35 um
    * - 1.0.1 (current)
      - ``v1.0.1``
      - 26af591
@@ -22,6 +27,27 @@ is named by its commit as well.
      - ``v1.0``
      - 4c33108
      - ``6_final.def`` with sha256 beginning 6b013e284793
+
+Release 1.1 (not released)
+--------------------------
+
+Release 1.1 recovers standard-cell area for the chip's eight engines. Its RTL
+is frozen at commit 343f00a; its layout is that of commit 63886c1, a
+core of 226.152 x 294.030 um (66,495 um2) and a die of 230.472 x 298.350 um
+(68,761 um2), against 233.010 x 302.940 um and 237.330 x 307.260 um
+(72,922 um2) in release 1.0. The sign-off's ``cell_area_um2`` is
+14,477.3 um2, 22.7% below release 1.0's 18,721.4 um2.
+
+It is not released. ``make signoff`` on a clean checkout of 63886c1 ended
+in SIGNOFF OPEN (``make signoff`` itself ends with exit 0, since the miss is
+a row of ``signoff/pending``): every check passed but ``mutants``, which
+caught 24 of 30
+mutants against the bar of 26. Two survivors miscount the lane queue's issue
+bound where the locked testbench never fills a queue, and the bench cannot
+change for this release (``doc/review.rst``). The interface is that of 1.0.1:
+the same ports, pins in the same order, the same supply straps and bump pitch;
+the outline, the pin spans and the bump origin change
+(``doc/integration.rst``).
 
 Release 1.0.1
 -------------

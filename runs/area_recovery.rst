@@ -100,7 +100,7 @@ both ways).
      - 320.1
      - 48.6
      - 3,365
-   * - And lane queue of 10 entries, RTL freeze (a89622f)
+   * - And lane queue of 10 entries, RTL freeze 343f00a (flow a89622f)
      - 14,477.3
      - +57.4
      - +5.5
@@ -135,6 +135,17 @@ Outline
 The floorplan stage sizes the core at 53% of the netlist's area with every
 flop at its scan twin's size. At the RTL freeze that is 13,565 um2 of cells
 and 21,674 um2 of macros, so the core is 226.152 x 294.030 um and the die
-230.472 x 298.350 um (68,762 um2), against 233.010 x 302.940 um and
+230.472 x 298.350 um (68,761 um2), against 233.010 x 302.940 um and
 237.330 x 307.260 um (72,922 um2) in release 1.0. The bump array stays 5 x 6
 at 50 um, now from (15.236, 24.175) um.
+
+Sign-off of the layout
+----------------------
+
+``make signoff`` on a clean checkout of commit 63886c1 (``runs/release.rst``)
+gave ``cell_area_um2`` 14,477.3 um2, 22.7% below release 1.0, with every
+check passed but ``mutants`` (24 of 30 caught, bar 26). The first clean run,
+of commit d4b9777, had also failed ``electrical`` on the scan enable tree;
+the ECO stage of 63886c1 resized one inverter for it, which left the cell
+area, the clock figures, the hold buffers, the timing abstract and the SRAM
+budget as they were.

@@ -4,6 +4,199 @@ Release runs
 Each release is built from a clean checkout with ``make signoff
 SIGNOFF_FLAGS=--release``. The newest run comes first.
 
+Release 1.1 candidate runs
+--------------------------
+
+Release 1.1 is not released: in both runs below every check passed but
+``mutants`` (and, in the first, ``electrical``), so the verdict is not
+SIGNOFF PASS and no ``--release`` run was made. ``make signoff`` ended with
+exit 1 at d4b9777 (the ``electrical`` failure) and with exit 0 at 63886c1,
+where the sign-off takes the open ``mutants`` item as a row of
+``signoff/pending``. Each run is ``make signoff`` (the whole sign-off with ``--record``,
+``-j 8``, beside the ``one_lane`` and ``idle`` power runs, then the project's
+own checks) on a clean checkout beside the folder of locked limits, with
+``build/`` pointing at an empty folder.
+
+Run of 63886c1
+~~~~~~~~~~~~~~
+
+``make signoff`` ran from 15:39 to 18:07, with four ``--only drc --seed N``
+runs on the same build beside it (below). The layout stages up to
+``5_2_route`` wrote the same DEF as the run of d4b9777; the ECO stage
+resized one inverter of the scan enable tree and routed two nets again
+(``6_final`` 7e1578853b4b). The verdict, check lines only, with the
+mutants' failing item::
+
+   signoff 1.6d: joaquinite (block, asap7); logs in build/signoff/joaquinite
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  size         2 of 2 items passed, 77 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  structure    6 of 6 items passed, 102 s
+   PASS  bench        16 of 16 items passed, 113 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     5 of 5 items passed, 196 s
+   PASS  crossings    10 of 10 items passed, 424 s
+   PASS  equiv        6 of 6 items passed, 458 s
+   PASS  rtl          6 of 6 items passed, 718 s
+   PASS  placement    4 of 4 items passed, 1122 s
+   PASS  lvs          7 of 7 items passed, 2880 s
+   PASS  grid         7 of 7 items passed, 3551 s
+   PASS  electrical   19 of 19 items passed, 3648 s
+   PASS  parasitics   3 of 3 items passed, 3651 s
+   PASS  corners      14 of 14 items passed, 3665 s
+   PASS  slack        63 of 63 items passed, 3671 s
+   PASS  power        4 of 4 items passed, 4164 s
+   PASS  gatesim      24 of 24 items passed, 4682 s
+   PASS  macros       11 of 11 items passed, 5688 s
+   PASS  drc          3 of 3 items passed, 6023 s
+   OPEN  mutants      1 of 2 items passed, 6045 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent); see build/signoff/joaquinite/mutants/mutants.csv [open: the row of signoff/pending]
+           note: survivor 7 (all): rtl/jq_dispatch.sv:471: bit 22 of the value after 'end else if (close_issue & held_target[i]) begin' stuck at 0 in 'if (bind_issue & ...
+           note: survivor 11 (all): rtl/jq_ctx_store.sv:47: bit 3 of the value after 'if (init_active) begin' inverted, in the logic of u_ctx_store.ram_addr (Yosys's $m...
+           note: survivor 22 (all): rtl/jq_icg.sv:10: g_lane[0].u_icg.test_enable stuck at 1 at pin SE of g_lane[1].u_icg.u_cell
+           note: survivor 26 (all): rtl/jq_issue.sv:361: bit 0 of a constant inverted in 'item_use[ctx] == USE_BITS', in the logic of g_lane[1].u_lane.u_issue.bit_items
+           note: survivor 27 (all): rtl/jq_issue.sv:361: bit 2 of 'bit_items_kept[ctx] + 3'd1' inverted in '(chosen[ctx] && item_use[ctx] == USE_BITS) ? bit_items_kept[...
+           note: survivor 29 (all): rtl/jq_lane_stage.sv:64: 'COUNT_BITS'(index + 1) < count' stuck at 1 in 'pop && COUNT_BITS'(index + 1) < count', in the logic of g_l...
+   PASS  exceptions   3 of 3 items passed, 6087 s
+   PASS  clocks       24 of 24 items passed, 6093 s
+   PASS  constrained  26 of 26 items passed, 6094 s
+   PASS  sdc          30 of 30 items passed, 6095 s
+   PASS  ir           2 of 2 items passed, 6690 s
+   PASS  routing      6 of 6 items passed, 7501 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 208 s
+   N/A   record       28 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN joaquinite (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+
+``make signoff`` ended with exit 0: the sign-off's own exit status takes the
+open item as a listed pending row. ``record`` wrote ``runs/signoff.csv``,
+which is committed. The figures: ``cell_area_um2`` 14,477.3 um2, die
+68,761.3 um2 (core 66,495.5 um2), setup +59.4 ps at SS and hold +4.3 ps at
+FF (every mode), 2.870 bytes per cycle in ``full_load`` (lanes 0.961, 0.961,
+0.959), power 98.80 mW at full load, static drop 0.745% VDD and 0.709% VSS.
+The power runs gave 44.64 mW (``one_lane``) and 17.81 mW (``idle``).
+
+The project's own checks, from the same ``make signoff``::
+
+   PASS clock tree at slow: max insertion delay 336.9 ps (limit 350), skew 69.1 ps (limit 80)
+   PASS clock tree at typical: max insertion delay 258.8 ps (limit 350), skew 52.7 ps (limit 80)
+   PASS clock tree at fast: max insertion delay 218.0 ps (limit 350), skew 45.7 ps (limit 80)
+   equivalence PASS: 6_final equals the RTL (51 s)
+   scan_chains PASS: 8 chains of 2916 to 2917 flops shift the pattern through, 23329 scan flops in all
+   four_state PASS: all 8 control outputs known at every edge after reset, through traffic and a TAP walk
+   gated_flops PASS: 98.4% of 23396 flops are behind clock gates (target at least 90%)
+   vt_mix PASS: SLVT on 0.0% of 77250 standard cells (target at most 35%)
+   idle_srams PASS: no macro of an idle lane was enabled after initialisation in the RTL (lanes 1 and 2 in one_lane, all in idle)
+   idle_srams PASS: no macro of an idle lane was enabled after initialisation in build/checks/6_final.v (lanes 1 and 2 in one_lane, all in idle)
+   power_ratios PASS: standard-cell power idle 4.9% (at most 15%), one lane 36.2% (at most 45%) of full load
+   bump_sources PASS: VDD 135 points agree; VSS 135 points agree
+   PASS: all 72 rows have the abstract slack within the margin of the flat slack
+   PASS: all 318 signal pins of build/views/joaquinite.lef reached, no violation
+
+``make hold_buffers`` counted 3,249 hold buffers (215.3 um2): register data
+1,604, logic inputs 765, macro inputs 548, scan inputs 277, mixed 55.
+``make abstract_timing`` and ``make sram_budget`` gave the tables of
+``doc/integration.rst``.
+
+DRC draws
+^^^^^^^^^
+
+Each draw ran ``signoff run signoff/joaquinite.toml --only drc --seed N
+--out build/drc_seedN -j 2`` on the final layout of this run (``6_final``
+7e1578853b4b), from 15:50, beside the whole run. Each deck ran on 144 of the
+die's 720 windows; the run says how many windows it drew, not which.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result
+     - Markers in the 16 rules not judged
+     - Run time (s)
+   * - Default (the whole run)
+     - PASS, 3 of 3 items, 0 violations
+     - 162,776
+     - (in the whole run)
+   * - Seed 1
+     - PASS, 3 of 3 items, 0 violations
+     - 161,696
+     - 7,513
+   * - Seed 2
+     - PASS, 3 of 3 items, 0 violations
+     - 156,746
+     - 7,345
+   * - Seed 3
+     - PASS, 3 of 3 items, 0 violations
+     - 163,867
+     - 7,626
+   * - Seed 4
+     - PASS, 3 of 3 items, 0 violations
+     - 160,014
+     - 7,355
+
+The three items of each are the GDS against the database (no wire, via, pin
+or cell missing or different) and the deck (258 rules).
+
+Run of d4b9777
+~~~~~~~~~~~~~~
+
+``make signoff`` ran from 13:25 to 15:47. Every layout stage wrote the DEF of
+the release 1.1 layout in ``runs/area_recovery.rst`` (``6_final``
+0929fc0b2c09). The verdict, check lines only::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  size         2 of 2 items passed, 100 s
+   PASS  structure    6 of 6 items passed, 136 s
+   PASS  bench        16 of 16 items passed, 152 s
+   PASS  coverage     5 of 5 items passed, 220 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    10 of 10 items passed, 472 s
+   PASS  equiv        6 of 6 items passed, 494 s
+   PASS  rtl          6 of 6 items passed, 920 s
+   PASS  placement    4 of 4 items passed, 1782 s
+   PASS  grid         7 of 7 items passed, 2177 s
+   PASS  lvs          7 of 7 items passed, 2428 s
+   PASS  macros       11 of 11 items passed, 3614 s
+   FAIL  electrical   16 of 19 items passed, 3741 s
+           fail slew/func/SS: 8 pins over; worst rebuffer7130/A 0.3227 ns (at most 0.32), rebuffer770/A 0.3226 ns (at most 0.32)
+           fail slew/shift/SS: 8 pins over; worst rebuffer7130/A 0.3227 ns (at most 0.32), rebuffer770/A 0.3226 ns (at most 0.32)
+           fail slew/mbist/SS: 8 pins over; worst rebuffer7130/A 0.3227 ns (at most 0.32), rebuffer770/A 0.3226 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 3744 s
+   PASS  corners      14 of 14 items passed, 3753 s
+   PASS  slack        63 of 63 items passed, 3760 s
+   PASS  power        4 of 4 items passed, 4440 s
+   PASS  gatesim      24 of 24 items passed, 5342 s
+   OPEN  mutants      1 of 2 items passed, 5853 s
+   PASS  drc          3 of 3 items passed, 5914 s
+   PASS  exceptions   3 of 3 items passed, 5962 s
+   PASS  clocks       24 of 24 items passed, 5963 s
+   PASS  constrained  26 of 26 items passed, 5963 s
+   PASS  sdc          30 of 30 items passed, 5964 s
+   PASS  ir           2 of 2 items passed, 6434 s
+   PASS  routing      6 of 6 items passed, 7130 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 150 s
+   N/A   record       28 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL joaquinite (not signed off): 27 passed; failed: electrical; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+
+All 8 pins lie on one net of the scan enable tree, driven by an INVx1
+(``rebuffer774``) with 21 to 26 fF of load. Every mode holds ``scan_en`` by
+case analysis, so the flow's timing gave that net no slew, and neither the
+repair stages nor the ECO stage saw it: with the case analysis lifted, the
+flow's extraction gives 0.330 ns at the same pin. Commit 63886c1 has the ECO
+stage count and repair slew and load limits with the case analysis lifted; it
+resizes that inverter and routes two nets again. ``signoff run --only
+electrical,slack`` on that ECO's layout (``6_final`` 7e1578853b4b) passed both
+(19 of 19 and 63 of 63 items). Every own check of the run passed with the
+figures of ``runs/area_recovery.rst``.
+
 Release 1.0.1 run
 -----------------
 

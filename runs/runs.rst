@@ -141,3 +141,13 @@ violations, and cells leave out taps and fill.
      - 0
      - 77,250
      - area_recovery.rst
+   * - ECO counts limits with the case analysis lifted
+     - d59c8af (flow 63886c1)
+     - 6_final, views
+     - +57.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 77,250
+     - release.rst
