@@ -44,8 +44,8 @@ bump feed points are derived from that netlist at 53% utilisation.
 ## Targets of release 1.1
 
 Figures come from `make signoff` on a clean checkout of commit
-63886c1 (15:39 to 18:07, `runs/release.rst`, "Release 1.1 candidate
-run"); `runs/signoff.csv` is the figures file that run wrote. A row that
+63886c1 on 2026-12-21, 15:39 to 18:07 (`runs/release.rst`, "Release 1.1
+candidate runs"); `runs/signoff.csv` is the figures file that run wrote. A row that
 names another run says so.
 
 | Target | Specification | Measured | Run (see `runs/`) | State |
