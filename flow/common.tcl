@@ -33,6 +33,8 @@ proc open_stage {name {mode func}} {
   read_views
   read_db $layout_dir/$name.odb
   read_mode $mode
+  set ::loaded_modes [list $mode]
+  set ::mode_scenes 0
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
@@ -77,11 +79,167 @@ proc open_stage_scenes {name modes corners} {
     }
     read_sdc -mode $mode constraints/$mode.sdc
   }
+  set ::loaded_modes $modes
+  set ::mode_scenes 1
   source $platform/setRC.tcl
   set_dont_use $dont_use_cells
   set_dont_use $layout_dont_use_cells
   set_dont_use $slvt_cells
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Lift or set again the case analysis of every loaded mode
+# Every mode holds scan_en and test_mode by case analysis, so timing gives the
+# nets behind them no slew, and a limit check or repair_design passes over the
+# scan enable and test mode trees, which sign-off judges in every mode. Limits
+# are therefore repaired and counted with the case analysis lifted; the mode's
+# own SDC lines set it again.
+proc case_analysis {action} {
+  foreach mode $::loaded_modes {
+    if {$::mode_scenes} {
+      set_mode $mode
+    }
+    set sdc [open constraints/$mode.sdc]
+    foreach line [split [read $sdc] "\n"] {
+      set line [string trim $line]
+      if {![string match set_case_analysis* $line]} {
+        continue
+      }
+      if {$action eq "lift"} {
+        regsub {^set_case_analysis\s+\S+\s+} $line {unset_case_analysis } line
+      }
+      eval $line
+    }
+    close $sdc
+  }
+}
+
+# Repair slew, load and fanout, the test and reset trees included
+proc repair_limits {} {
+  case_analysis lift
+  repair_design -case_ports
+  case_analysis set
+}
+
+# Collect the nets of a tree of buffers and inverters below a net
+proc buffer_tree {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend nets {*}[buffer_tree $output]
+    }
+  }
+  return $nets
+}
+
+# Find the test and reset trees
+# The test and reset ports each drive a tree of buffers. test_mode selects
+# the core resets (rst and rst_early of the reset synchroniser), so the
+# outputs of the logic that test_mode reaches are the roots of the core reset
+# trees.
+proc control_trees {} {
+  set block [ord::get_db_block]
+  set trees {}
+  foreach port {scan_en test_mode rst_n trst_n} {
+    dict set trees $port [buffer_tree [[$block findBTerm $port] getNet]]
+  }
+  set roots {}
+  foreach net [dict get $trees test_mode] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend roots [$output getNet]
+        }
+      }
+    }
+  }
+  set core_reset {}
+  foreach root [lsort -unique $roots] {
+    lappend core_reset {*}[buffer_tree $root]
+  }
+  dict set trees core_reset $core_reset
+  return $trees
+}
+
+# Report the worst slew, load and fanout of the test and reset trees
+# Limits are read with the case analysis lifted. A tree's misses are the pins
+# of its nets in the timer's list of slew and load violators. The lines also
+# go to a report file when one is named.
+proc report_control_trees {title {file ""}} {
+  case_analysis lift
+  set violators {}
+  set scenes [expr {$::mode_scenes ? [lmap scene [get_scenes] { get_name $scene }] : [list ""]}]
+  foreach scene $scenes {
+    foreach kind {max_slew max_capacitance max_fanout} {
+      set command [list report_check_types -$kind -violators]
+      if {$scene ne ""} {
+        lappend command -scenes $scene
+      }
+      with_output_to_variable text $command
+      foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin]} {
+          dict lappend violators $pin $kind
+        }
+      }
+    }
+  }
+  set lines [list $title [format "%-12s %6s %6s %10s %8s %8s" tree nets pins "slew ps" fanout misses]]
+  set total 0
+  dict for {tree nets} [control_trees] {
+    set worst 0.0
+    set pins 0
+    set fanout 0
+    set misses 0
+    foreach net [lsort -unique $nets] {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+          continue
+        }
+        incr pins
+        if {[$iterm getIoType] eq "INPUT"} {
+          incr loads
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+        }
+        if {[dict exists $violators $name]} {
+          incr misses
+        }
+      }
+      if {$loads > $fanout} {
+        set fanout $loads
+      }
+    }
+    incr total $misses
+    lappend lines [format "%-12s %6d %6d %10.1f %8d %8d" $tree [llength [lsort -unique $nets]] $pins $worst $fanout $misses]
+  }
+  case_analysis set
+  foreach line $lines {
+    puts $line
+  }
+  if {$file ne ""} {
+    set out [open $file a]
+    puts $out [join $lines \n]
+    puts $out ""
+    close $out
+  }
+  return $total
 }
 
 # Print the worst setup slack, its total and the worst hold slack of each scene

@@ -534,6 +534,9 @@ puts "Stitched $reordered scan flops again in $chain_count chains, in the order 
 # Legalise the tree
 detailed_placement
 check_placement
+estimate_parasitics -placement
+file delete $report_dir/trees_cts.txt
+report_control_trees "Test and reset trees after the clock tree" $report_dir/trees_cts.txt
 
 global_connect
 save_stage 4_1_cts

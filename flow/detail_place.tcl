@@ -7,11 +7,14 @@ open_stage 3_2_scan_stitch
 # A port under case analysis keeps all its loads unless the repair is told
 # otherwise, and scan_en reaches every scan flop and clock gate.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits
 
 # Legalise
 detailed_placement
 check_placement
+estimate_parasitics -placement
+file delete $report_dir/trees_place.txt
+report_control_trees "Test and reset trees after placement" $report_dir/trees_place.txt
 
 global_connect
 save_stage 3_3_place

@@ -7,31 +7,6 @@ set block [ord::get_db_block]
 set report $report_dir/eco.txt
 file delete $report
 
-# Lift or set again the case analysis of every mode
-# Every mode holds scan_en and test_mode by case analysis, so timing gives the
-# nets behind them no slew, and a limit check or repair_design passes over the
-# scan enable and test mode trees, which the sign-off judges in every mode.
-# Limits are therefore counted and repaired with the case analysis lifted; the
-# mode's own SDC lines set it again.
-proc case_analysis {action} {
-  global timing_modes
-  foreach mode $timing_modes {
-    set_mode $mode
-    set sdc [open constraints/$mode.sdc]
-    foreach line [split [read $sdc] "\n"] {
-      set line [string trim $line]
-      if {![string match set_case_analysis* $line]} {
-        continue
-      }
-      if {$action eq "lift"} {
-        regsub {^set_case_analysis\s+\S+\s+} $line {unset_case_analysis } line
-      }
-      eval $line
-    }
-    close $sdc
-  }
-}
-
 # Count the ends that miss setup or hold, and the slew and load limits broken
 proc misses {} {
   set setup [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001]]
@@ -49,8 +24,13 @@ proc misses {} {
 }
 
 # Time the routed block on extracted wires
+# The test and reset trees were repaired by the stages before, so none of
+# their pins may break a limit here.
 extract_for_timing 5_3_eco
 report_scenes "Routed and extracted" $report
+file delete $report_dir/trees_route.txt $report_dir/trees_eco.txt
+set tree_misses [report_control_trees "Test and reset trees after detailed routing" $report_dir/trees_route.txt]
+puts "Test and reset tree pins that break a limit after detailed routing: $tree_misses"
 lassign [misses] setup hold limits
 puts "Ends missing setup: $setup, hold: $hold; slew and load limits broken: $limits"
 
@@ -68,9 +48,7 @@ for {set round 1} {$round <= $eco_rounds && $setup + $hold + $limits > 0} {incr 
   # Edit the netlist
   global_route -start_incremental
   if {$limits} {
-    case_analysis lift
-    repair_design -case_ports
-    case_analysis set
+    repair_limits
   }
   if {$setup} {
     repair_timing -setup -setup_margin 0
@@ -124,6 +102,7 @@ for {set round 1} {$round <= $eco_rounds && $setup + $hold + $limits > 0} {incr 
   lassign [misses] setup hold limits
   puts "Ends missing setup: $setup, hold: $hold; slew and load limits broken: $limits"
 }
+report_control_trees "Test and reset trees after the ECO" $report_dir/trees_eco.txt
 report_design_area
 
 global_connect

@@ -17,7 +17,7 @@ report_scenes "After global routing" $report
 # Setup and hold are repaired again on the wires that the router chose; the
 # cells that move are then routed again.
 global_route -start_incremental
-repair_design -case_ports
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 if {[worst_slack -max] < 0} {
   unset_dont_use $slvt_cells
@@ -32,6 +32,8 @@ check_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_scenes "After repair on the global routes" $report
+file delete $report_dir/trees_global_route.txt
+report_control_trees "Test and reset trees after global routing" $report_dir/trees_global_route.txt
 report_design_area
 
 global_connect

@@ -13,7 +13,7 @@ estimate_parasitics -placement
 report_scenes "After the clock tree" $report
 
 # Repair slew, load and fanout of the new nets
-repair_design -case_ports
+repair_limits
 
 # Repair setup with LVT cells
 repair_timing -setup -setup_margin $setup_margin
@@ -45,6 +45,8 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_scenes "After legalisation" $report
+file delete $report_dir/trees_repair.txt
+report_control_trees "Test and reset trees after repair" $report_dir/trees_repair.txt
 report_design_area
 
 global_connect
