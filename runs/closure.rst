@@ -166,9 +166,9 @@ Findings of the review of the first full pass
      - Shown by
    * - Program names outside ``tools/``
      - Command lines moved to ``tools/tools.mk``; the GDS script is
-       ``tools/stream_gds.py``; ``make eqcheck`` became ``make equivalence``
-       (``tools/equivalence.mk``); comments and records name the step
-       (77d0917)
+       ``tools/stream_gds.py``; the equivalence target, once named after
+       its program, became ``make equivalence`` (``tools/equivalence.mk``);
+       comments and records name the step (77d0917)
      - A search of the repository for the program names outside ``tools/``
        finds only quoted report lines of the sign-off, the README's list of
        needed programs and the platform's folder name ``openRoad``
