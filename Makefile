@@ -133,7 +133,7 @@ signoff_whole:
 signoff_power_%:
 	$(SIGNOFF) run signoff/joaquinite.toml --only power -D workload=$* -j 2 --out $(POWER_REPORT_DIR)/$* > $(BUILD_DIR)/signoff_power_$*.log 2>&1; \
 	  status=$$?; grep -v '^ *$$' $(BUILD_DIR)/signoff_power_$*.log | tail -2; exit $$status
-signoff_scripts: clock_report timing_classes hold_buffers equivalence scan_chains four_state gated_flops vt_mix idle_srams idle_srams_netlist power_ratios bump_sources abstract_timing abstract_route sram_budget
+signoff_scripts: clock_report control_trees timing_classes hold_buffers equivalence scan_chains four_state gated_flops vt_mix idle_srams idle_srams_netlist power_ratios bump_sources abstract_timing abstract_route sram_budget
 
 # Constraints and taps on the placed design
 early: $(LAYOUT_DIR)/3_3_place.odb

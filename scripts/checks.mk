@@ -9,7 +9,7 @@ VT_DESIGN ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
 POWER_REPORT_DIR ?= $(BUILD_DIR)/signoff/power
 POWER_FULL_LOAD ?= $(POWER_REPORT_DIR)/full_load/report.json
 
-.PHONY: checks scan_chains four_state gated_flops vt_mix idle_srams power_ratios bump_sources
+.PHONY: checks scan_chains four_state gated_flops vt_mix idle_srams power_ratios bump_sources control_trees
 checks: scan_chains four_state gated_flops vt_mix idle_srams idle_srams_netlist power_ratios bump_sources
 
 # Write the netlist of the checked stage
@@ -52,6 +52,10 @@ power_ratios:
 # Feed points of the IR drop analysis against those of the grid stage
 bump_sources: $(LAYOUT_DIR)/2_2_grid.odb
 	python3 scripts/bump_sources.py signoff/joaquinite.toml $(LAYOUT_DIR)/reports/bump_sources.toml
+
+# Test and reset trees within their limits before the ECO stage
+control_trees: $(LAYOUT_DIR)/5_3_eco.odb
+	python3 scripts/control_trees.py $(LAYOUT_DIR)/reports
 
 # Layout picture of a stage, reduced for runs/
 PICTURE_STAGE ?= 3_3_place
