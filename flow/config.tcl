@@ -92,9 +92,11 @@ set chain_band 5.4
 # mid-size and large buffers. Leaf clusters of up to 40 sinks within 60 um take
 # a level out of each lane tree. An inferred gate whose registers span more
 # than gated_net_span um (half perimeter) is copied beside each group of them.
-# Each SRAM clock pin (25 fF) gets a buffer of its own, fed so that the macro
-# is clocked about macro_clock_lead ps ahead of its tree's registers, which
-# eases hold at its inputs.
+# A branch that ends early gets delay buffers at its root; where a whole
+# branch_delay_cell overshoots, the last one is tried in each of the
+# branch_trim_cells. Each SRAM clock pin (25 fF) gets a buffer of its own, of
+# the size and source that clock the macro nearest to macro_clock_lead ps
+# ahead of its tree's registers, which eases hold at its inputs.
 set trunk_buffer_cell BUFx16f_ASAP7_75t_L
 set lane_gate_cell ICGx4_ASAP7_75t_L
 set clock_root_cell BUFx16f_ASAP7_75t_L
@@ -105,10 +107,11 @@ set clock_tree_options {-sink_clustering_size 40 -sink_clustering_max_diameter 6
 set gated_net_span 20
 set branch_delay_cell BUFx12_ASAP7_75t_L
 set branch_overshoot 5
-set macro_clock_cell BUFx12f_ASAP7_75t_L
+set branch_trim_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set macro_clock_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 set macro_clock_delay 35
 set macro_clock_lead 10
-set macro_clock_reach 60
+set macro_clock_reach 80
 
 # Timing repair after the tree
 # Every mode is timed at the slow and fast corners. Setup repair aims a little

@@ -306,7 +306,9 @@ proc mean_arrival {net} {
 # Each lane tree and the shared tree was balanced on its own. Buffers at the
 # root of the earlier ones bring their mean arrivals towards the latest. A
 # buffer that would take a branch more than branch_overshoot ps past the
-# latest is taken out again, since that would add to the insertion delay.
+# latest is tried in each smaller step of branch_trim_cells, and the size
+# that ends nearest the latest within the overshoot is kept. With none, the
+# buffer is taken out again, since it would add to the insertion delay.
 set branches [list shared $shared_net]
 dict for {lane gate} $lane_gates {
   lappend branches lane$lane [[$gate findITerm GCLK] getNet]
@@ -327,9 +329,28 @@ foreach {branch net} $branches {
     estimate_parasitics -placement
     dict set means $branch [mean_arrival $net]
     if {[dict get $means $branch] > $latest + $branch_overshoot} {
-      remove_buffers $buffer
+      set best ""
+      set best_miss [expr {$latest - $before}]
+      foreach cell $branch_trim_cells {
+        $buffer swapMaster [$db findMaster $cell]
+        estimate_parasitics -placement
+        set mean [mean_arrival $net]
+        if {$mean <= $latest + $branch_overshoot && abs($mean - $latest) < $best_miss} {
+          set best $cell
+          set best_miss [expr {abs($mean - $latest)}]
+        }
+      }
+      if {$best eq ""} {
+        remove_buffers $buffer
+        estimate_parasitics -placement
+        dict set means $branch $before
+        break
+      }
+      $buffer swapMaster [$db findMaster $best]
       estimate_parasitics -placement
-      dict set means $branch $before
+      dict set means $branch [mean_arrival $net]
+      puts [format "Branch %s: last delay buffer trimmed to %s" $branch $best]
+      incr added
       break
     }
     incr added
@@ -340,8 +361,9 @@ foreach {branch net} $branches {
 # Hang each SRAM clock pin on the register tree
 # A buffer beside the pin takes the clock from the buffer of the macro's own
 # tree whose arrival, plus the new buffer's delay, comes nearest to a little
-# before the tree's registers. Two rounds are made: the first measures the
-# new buffer's delay, the second picks the source again with it.
+# before the tree's registers. For each size in macro_clock_cells two rounds
+# are made: the first measures the new buffer's delay, the second picks the
+# source again with it. The size and source nearest the target are kept.
 dict for {macro root} $macro_clocks {
   if {$root eq $clock_net} {
     set root $shared_net
@@ -372,25 +394,38 @@ dict for {macro root} $macro_clocks {
     error "No buffer of [$root getName] lies within $macro_clock_reach um of [$macro getName]"
   }
   set name [regsub -all {[^A-Za-z0-9_]+} [$macro getName] _]
-  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_cell] ${name}_clock_buffer]
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $macro_clock_cells 0]] ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$macro findITerm clk] connect $net
   place_near $buffer [expr {$pin_x + $side * [dbu [expr {$macro_halo + 1.0}]]}] $pin_y
-  set delay $macro_clock_delay
-  foreach round {1 2} {
-    set best [lindex [lsort -real -index 0 [lmap entry $candidates {
-      list [expr {abs([lindex $entry 2] + $delay - $target)}] {*}$entry
-    }]] 0]
-    lassign $best miss source distance source_arrival
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$source findITerm Y] getNet]
-    estimate_parasitics -placement
-    set delay [expr {[arrival [$macro findITerm clk]] - $source_arrival}]
+  set choice ""
+  foreach cell $macro_clock_cells {
+    $buffer swapMaster [$db findMaster $cell]
+    set delay $macro_clock_delay
+    foreach round {1 2} {
+      set best [lindex [lsort -real -index 0 [lmap entry $candidates {
+        list [expr {abs([lindex $entry 2] + $delay - $target)}] {*}$entry
+      }]] 0]
+      lassign $best miss source distance source_arrival
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [[$source findITerm Y] getNet]
+      estimate_parasitics -placement
+      set delay [expr {[arrival [$macro findITerm clk]] - $source_arrival}]
+    }
+    set miss [expr {abs([arrival [$macro findITerm clk]] - $target)}]
+    if {$choice eq "" || $miss < [lindex $choice 0]} {
+      set choice [list $miss $cell $source $distance]
+    }
   }
-  puts [format "%s hangs on %s, %.1f um away: arrival %.1f ps, registers' mean %.1f ps" \
-    [$macro getName] [$source getName] $distance [arrival [$macro findITerm clk]] [expr {$target + $macro_clock_lead}]]
+  lassign $choice miss cell source distance
+  $buffer swapMaster [$db findMaster $cell]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [[$source findITerm Y] getNet]
+  estimate_parasitics -placement
+  puts [format "%s hangs on %s, %.1f um away, by %s: arrival %.1f ps, registers' mean %.1f ps" \
+    [$macro getName] [$source getName] $distance $cell [arrival [$macro findITerm clk]] [expr {$target + $macro_clock_lead}]]
 }
 
 # Walk down the clock tree and list its registers in the order met
