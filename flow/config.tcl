@@ -128,8 +128,11 @@ set routing_adjustment 0.25
 # ECO on the routed block
 # Rounds of repair on extracted wires, each followed by routing the changed
 # nets again. Hold is aimed a little past zero, as extraction is final here.
+# Ends under eco_hold_floor ps also get a round, since the flow's extraction
+# has read hold up to 1.2 ps better than the sign-off's.
 set eco_rounds 3
 set eco_hold_margin 3
+set eco_hold_floor 1.5
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -7,10 +7,12 @@ set block [ord::get_db_block]
 set report $report_dir/eco.txt
 file delete $report
 
-# Count the ends that miss setup or hold, and the slew and load limits broken
+# Count the ends that miss setup or come within the floor of hold, and the
+# slew and load limits broken
 proc misses {} {
+  global eco_hold_floor
   set setup [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001]]
-  set hold [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001]]
+  set hold [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$eco_hold_floor - 0.001}]]]
   case_analysis lift
   set limits 0
   foreach scene [get_scenes] {
@@ -32,7 +34,7 @@ file delete $report_dir/trees_route.txt $report_dir/trees_eco.txt
 set tree_misses [report_control_trees "Test and reset trees after detailed routing" $report_dir/trees_route.txt]
 puts "Test and reset tree pins that break a limit after detailed routing: $tree_misses"
 lassign [misses] setup hold limits
-puts "Ends missing setup: $setup, hold: $hold; slew and load limits broken: $limits"
+puts "Ends missing setup: $setup, hold or its floor of $eco_hold_floor ps: $hold; slew and load limits broken: $limits"
 
 # Repair in rounds until nothing is left
 # Each round edits the netlist, places only what changed, routes again the
@@ -100,7 +102,7 @@ for {set round 1} {$round <= $eco_rounds && $setup + $hold + $limits > 0} {incr 
   extract_for_timing 5_3_eco
   report_scenes "After ECO round $round" $report
   lassign [misses] setup hold limits
-  puts "Ends missing setup: $setup, hold: $hold; slew and load limits broken: $limits"
+  puts "Ends missing setup: $setup, hold or its floor of $eco_hold_floor ps: $hold; slew and load limits broken: $limits"
 }
 report_control_trees "Test and reset trees after the ECO" $report_dir/trees_eco.txt
 report_design_area
