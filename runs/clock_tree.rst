@@ -150,3 +150,79 @@ same repair then inserted 1,979 hold buffers.
    * - Along the clock tree
      - 1,979
      - 40,620
+
+Release 1.1: lane branch and SRAM clock lead
+--------------------------------------------
+
+At the 1.1 candidate (63886c1) the SS skew was 69.1 ps against 1.0's 50.3.
+Lane 0's branch ended 20 ps early (``Branch lane0: mean arrival 313.8 ps
+after 1 delay buffers``; a second BUFx12 overshot the latest branch by more
+than 5 ps), and its window macros were clocked 35 ps ahead of their
+registers (278.9 ps against a mean of 313.9 ps), because the one SRAM clock
+buffer size could reach no source nearer the target within 60 um.
+
+The tree stage now tries a whole delay buffer that overshoots in six smaller
+sizes and keeps the one that ends nearest the latest branch within the
+5 ps, and chooses each SRAM clock buffer among seven sizes (BUFx24 to BUFx3)
+and every buffer of the macro's own tree within 80 um, keeping the pair that
+clocks the macro nearest to 10 ps ahead of its registers' mean (178906c).
+
+The fix of ``runs/test_trees.rst`` moved one buffer and two sizes at
+placement, and the tree builder's lane trees then came out about 337 ps
+late at the estimate, with no early branch: lane 0 took two whole delay
+buffers and no trim was needed. The comparison below is therefore made on
+that placement (6a6dd20) with and without the change. The tree stage is
+read with ``scripts/clock_tree.tcl`` on ``4_1_cts`` (placement estimates),
+the final layout on ``6_final`` (extracted).
+
+.. list-table:: Insertion and skew (ps), SRAM clock pins included
+   :header-rows: 1
+
+   * - Layout
+     - SS
+     - TT
+     - FF
+     - Hold buffers
+   * - Tree stage, without the change (6a6dd20)
+     - 357.9 / 54.3
+     - 278.7 / 44.3
+     - 235.0 / 38.9
+     -
+   * - Tree stage, with the change (178906c)
+     - 356.4 / 37.2
+     - 276.4 / 29.1
+     - 233.6 / 29.4
+     -
+   * - Final, 63886c1 (release 1.1 candidate)
+     - 336.9 / 69.1
+     - 258.8 / 52.7
+     - 218.0 / 45.7
+     - 3,249 (215.3 um2)
+   * - Final, without the change (6a6dd20)
+     - 344.5 / 57.7
+     - 268.0 / 47.8
+     - 225.6 / 42.1
+     - 3,954 (260.3 um2)
+   * - Final, with the change and the ECO hold floor (2fbd396)
+     - 342.5 / 42.3
+     - 267.7 / 36.6
+     - 227.0 / 35.1
+     - 4,816 (318.2 um2)
+
+At the tree stage the SS skew fell by 17.1 ps and the insertion fell at
+every corner, so the change is kept. On the final layout the FF insertion
+is 1.4 ps above the run without it, and the SS insertion (342.5 ps) is
+5.6 ps above the candidate's, because of the later lane trees, not of this
+change.
+
+The SRAMs now lead their registers by about 10 ps, as ``macro_clock_lead``
+asks, where before most led by 20 to 35 ps. That costs hold buffers at the
+macro inputs (1,184 against 694 without the change, ``make hold_buffers``).
+The ECO stage of the same run also gave 476 hold buffers: sign-off read
+hold at +0.29 ps in shift mode at FF on the layout of 178906c (flow 0.2 ps),
+so ends under 1.5 ps now get an ECO round with the 3 ps margin (2fbd396).
+
+A lead of 20 ps (same flow, ``macro_clock_lead 20``) was also run. It gave
+4,273 hold buffers (277.0 um2) and a final 340.6 / 42.7, 263.8 / 33.2 and
+223.8 / 35.7 ps, but at the tree stage an SS insertion of 358.5 ps, 0.6 ps
+above the run without the change, so it was not kept.
