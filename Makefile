@@ -152,6 +152,7 @@ clean:
 # Checks of the targets that the sign-off command does not measure
 include scripts/checks.mk
 include tools/equivalence.mk
+include tools/mutant_proofs.mk
 include tools/hierarchy.mk
 include scripts/abstract.mk
 include scripts/sram_budget.mk
