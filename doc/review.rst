@@ -315,7 +315,10 @@ Release 1.1
 The default draw on the release 1.1 RTL (``signoff run
 signoff/joaquinite.toml --only mutants`` at commit 343f00a) caught 24 of 30
 mutants over all modules, below the bar of 26. Mutants 7, 11 and 22 are
-those of release 1.0 above. Three are new:
+those of release 1.0 above, and three are new. The table gives the answer of
+this release for each survivor. Mutants 7, 11 and 29 change more than the
+check's one-line description says, as its mutated netlist shows, and
+``runs/mutant_proofs.rst`` records the proofs and runs behind each answer.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +328,38 @@ those of release 1.0 above. Three are new:
      - Mutant
      - Change
      - Answer
+   * - Default
+     - 7
+     - ``jq_dispatch.sv:471``: bit 22 of context 7's byte count held at 0
+       in every cycle without a bind.
+     - Not equivalent, so no proof exists. A flow on context 7 that has
+       counted 2^22 bytes reads bit 22 of its count as 0 in a STATUS reply.
+       The run that shows it (bind seven flows, send 262,144 full beats of
+       an eighth flow, then its STATUS, whose count must read 4,194,304)
+       needs at least 8,650,752 cycles, about 2.5 to 4 minutes of RTL
+       simulation, and cannot fit the bench's 40 seconds. It stays outside
+       the bench.
+   * - Default
+     - 11
+     - ``jq_ctx_store.sv:47``: bit 3 of the context store's address
+       inverted at every functional access and initialisation write.
+     - Equivalent with a fault-free macro, but neither provable nor
+       testable. Each flow's word moves to row ``flow ^ 8`` for reads and
+       writes alike, initialisation clears every row, and BIST uses its own
+       address bus and is followed by initialisation. The equivalence
+       checker compares the macro at its pins and refutes the proof at its
+       address (``make mutant_proof_11``). Only a faulty macro could show the
+       mutant, and the interface specifies no result for one.
+   * - Default
+     - 22
+     - ``jq_icg.sv:10``: test enable of lane 1's clock gate held at 1.
+     - Not equivalent in timing, so no proof exists, and no run can catch it
+       within the interface. Lane 1's beats can leave one cycle earlier or
+       later, with the same content and order. Neither the interface nor the
+       plan fixes a flow's latency. The plan gives each pair of contexts the
+       even or odd cycles of its lane without saying from which edge they
+       count, and the lane clock stops while the lane is idle. Only the idle
+       power would show the mutant.
    * - Default
      - 26
      - ``jq_issue.sv:361``: a context's position count increments for items
@@ -344,11 +379,18 @@ those of release 1.0 above. Three are new:
        made by hand.
    * - Default
      - 29
-     - ``jq_lane_stage.sv:64``: an input-queue entry shifts forward on every
-       pop, also from beyond the count.
-     - Equivalent by reasoning, not proved within the tool's time: the
-       entry beyond the count is empty, and a stale copy in an empty slot is
-       never read, since the count gates every read.
+     - ``jq_lane_stage.sv:64``: entry 1 of context 1's input queue in lane 2
+       takes the command bus on every pop, also when it stays empty.
+     - Not proved, and no run can catch it if it is equivalent. The
+       equivalence checker gave no answer for the whole block in three
+       attempts, the last with a search of 2,030 s (``make
+       mutant_proof_29``, exit 2). It found the empty entry's registers
+       different, as they are, and no difference at a port. The lane alone
+       is not equivalent (``make mutant_proof_29_lane``, exit 1, with a
+       witness that pushes into context 1 while its room bit is low). The
+       empty entry is also read for the lookahead bytes and length, so only
+       the later use of those values keeps it from the ports, not the count.
+       The mutant stays undecided.
 
 The bench is locked for release 1.1, so no run can be added for mutants 26
 and 27, and ``signoff/pending`` lists the miss.
