@@ -363,6 +363,29 @@ def mbist(material):
     return beats[:first] + [KIND_BIST] + beats[first:second] + [KIND_RESET_IN_BIST] + beats[second:]
 
 
+def queue_bound(material):
+    # Four flows a lane, bound to contexts 0 to 11 in order of their first beats
+    flows = list(range(0xC0, 0xCC))
+    messages = {flow: [] for flow in flows}
+    for _ in range(4):
+        # Every flow gets messages of the same sizes, so that the rotation lines up their ends
+        phrase_size = material.random.randint(50, 100)
+        repeat_size = material.random.randint(260, 420)
+        short_sizes = [material.random.randint(1, 4) for _ in range(6)]
+        noise_size = material.random.randint(60, 140)
+        for flow in flows:
+            # A phrase and its repeats give matches up to 258 bytes at the phrase's distance
+            phrase = material.text(phrase_size)
+            messages[flow].append((phrase * 6)[:repeat_size])
+
+            # Short messages put message ends of all four contexts of a lane in flight together
+            messages[flow] += [material.text(size) for size in short_sizes]
+
+            # Random bytes leave as literals, about half with 9-bit codes, and fill beats fastest
+            messages[flow].append(material.piece(material.noise, noise_size))
+    return rotate([flow_beats(flow, messages[flow]) for flow in flows])
+
+
 RUNS = {
     "full_load": full_load,
     "one_lane": one_lane,
@@ -376,6 +399,7 @@ RUNS = {
     "reset_tap": reset_tap,
     "mbist": mbist,
     "tap": lambda material: [],
+    "queue_bound": queue_bound,
 }
 
 
