@@ -151,3 +151,8 @@ violations, and cells leave out taps and fill.
      - 0
      - 77,250
      - release.rst
+
+Bench runs that decided something have records of their own beside the
+table: ``lane_queue.rst`` sizes the lane queue from the issue bound, and
+``queue_bound.rst`` adds the bench run that fills every lane queue with the
+bound at its depth, which catches mutants 26 and 27 of release 1.1.
