@@ -141,7 +141,8 @@ Area recovery, release 1.1
 The plan's area recovery was reviewed the same way before its RTL. Row A1a
 is that review's finding on the lane queue. Rows A1b and A1c were shown while
 the fix was worked out, A1b by working a message end through the packer and
-A1c in bench runs of the bound with the packer's earlier claim.
+A1c in bench runs of the bound with the packer's earlier claim. Row A4
+comes from the mutants check on the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +220,19 @@ A1c in bench runs of the bound with the packer's earlier claim.
        gates' size instead (plan.rst, clock tree).
      - ``make hold_buffers`` and ``make clock_report`` on the final layouts
        of release 1.0 and 1.1 (runs/area_recovery.rst).
+   * - A4
+     - A lane queue sized at the measured peak of the bound hides a wrong
+       count in it. Mutants 26 and 27 of the sign-off's default draw change
+       a context's position count in the bound (``rtl/jq_issue.sv``, line
+       361). With ten entries, the peak of the bound in ``full_load``, no
+       run fills a queue far enough for the error to reach the ports, so
+       both survive (24 of 30 against the bar of 26). The assertion on the
+       count fires in 9 and 6 of the 12 runs with the two changes, but the
+       mutants check leaves assertions out.
+     - Medium
+     - The bench gains a run that withholds credits while the four contexts
+       of every lane carry long matches and message ends, so that the bound
+       reaches the queue's depth. The design is not changed.
+     - ``queue_bound`` run: it passes on the design with the bound at 10 in
+       every lane, and fails at the ports with either mutant made by hand
+       and assertions left out (runs/queue_bound.rst).

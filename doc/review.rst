@@ -364,19 +364,20 @@ check's one-line description says, as its mutated netlist shows, and
      - 26
      - ``jq_issue.sv:361``: a context's position count increments for items
        that use no queue entry instead of positions.
-     - Not visible at the ports. With ten lane queue entries, the measured
-       peak of the bound, no run fills a queue to where the wrong bound lets
-       a beat overflow it. With six entries (commit 3e8665a) ``swaps`` caught
-       it. The
-       assertion that each count equals the items in the flight line fails
-       in eleven of the twelve runs with this change made by hand, but the
-       mutants run without assertions.
+     - Caught by ``queue_bound``, which withholds credits while every
+       lane carries long matches and message ends, so that the bound meets
+       the queue's ten entries. The wrong count lets lane 1 issue into a full
+       queue, and the first beats after credits return mismatch
+       (runs/queue_bound.rst). No earlier run fills a queue that far, and
+       the mutants check leaves out the assertion on the count, which fails
+       in 9 of those 12 runs with the change made in lane 1 alone.
    * - Default
      - 27
      - ``jq_issue.sv:361``: bit 2 of a context's incremented position count
        inverted.
-     - As mutant 26. The same assertion fails in eleven runs with the change
-       made by hand.
+     - Caught by ``queue_bound``, as mutant 26, in lane 2. The assertion on
+       the count fails in 6 of the 12 earlier runs with the change made in
+       lane 2 alone.
    * - Default
      - 29
      - ``jq_lane_stage.sv:64``: entry 1 of context 1's input queue in lane 2
@@ -392,5 +393,11 @@ check's one-line description says, as its mutated netlist shows, and
        the later use of those values keeps it from the ports, not the count.
        The mutant stays undecided.
 
-The bench is locked for release 1.1, so no run can be added for mutants 26
-and 27, and ``signoff/pending`` lists the miss.
+The bench's ``queue_bound`` run catches mutants 26 and 27. The sign-off
+takes at most twelve runs in ``design.json``, so the run stands in
+``signoff/joaquinite.toml`` as an extra run of the bench, which counts for
+mutants and coverage but not at a release. With it, ``signoff run
+signoff/joaquinite.toml --only mutants`` at commit 0bdf761 catches 26 of 30
+over all modules (survivors 7, 11, 22 and 29) and 20 of 20 in control logic.
+The design's own bench alone still catches 24 of 30, the figure that binds at
+a release.
