@@ -151,6 +151,36 @@ violations, and cells leave out taps and fill.
      - 0
      - 77,250
      - release.rst
+   * - Test and reset trees repaired with the case analysis lifted
+     - 343f00a (flow 6a6dd20)
+     - 6_final
+     - +84.7
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 77,977
+     - test_trees.rst
+   * - SRAM clock buffers chosen by size and source, lead 10 ps; ECO hold floor 1.5 ps
+     - 343f00a (flow 2fbd396)
+     - 6_final, views
+     - +91.9
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 78,857
+     - clock_tree.rst
+   * - As above with an SRAM clock lead of 20 ps (not kept)
+     - 343f00a (flow trial)
+     - 6_final
+     - +77.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 78,294
+     - clock_tree.rst
 
 Bench runs that decided something have records of their own beside the
 table: ``lane_queue.rst`` sizes the lane queue from the issue bound, and
