@@ -43,7 +43,7 @@
       "+test=one_lane",
       "+test=idle",
       "+test=swaps",
-      "+test=starved",
+      "+test=starved +then=queue_bound",
       "+test=config",
       "+test=short_message",
       "+test=whole_messages",

@@ -399,12 +399,3 @@ fails = "bench:run/test=mbist"
 [[fault]]
 patch = "tests/faults/mbist_context_store.patch"
 fails = "bench:run/test=mbist"
-
-# Lane queue bound run
-# design.json holds the twelve runs that the sign-off allows there, so this
-# run of the same bench stands here. It counts for coverage and mutants, but
-# not at a release.
-[[extra_bench]]
-top = "jq_tb"
-files = ["tb/jq_tb.sv"]
-plusargs = ["+test=queue_bound"]
