@@ -233,6 +233,7 @@ comes from the mutants check on the RTL freeze.
      - The bench gains a run that withholds credits while the four contexts
        of every lane carry long matches and message ends, so that the bound
        reaches the queue's depth. The design is not changed.
-     - ``queue_bound`` run: it passes on the design with the bound at 10 in
-       every lane, and fails at the ports with either mutant made by hand
-       and assertions left out (runs/queue_bound.rst).
+     - ``queue_bound``, run after ``starved`` in one run since the sign-off
+       takes twelve runs: it passes on the design with the bound at 10 in
+       every lane, and fails at the ports with either mutant, made by hand
+       and in the mutants check, assertions left out (runs/queue_bound.rst).
