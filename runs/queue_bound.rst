@@ -137,8 +137,8 @@ acf3347 and at 0bdf761 compare the same way, with an empty result::
     for f in base/bench/run.*.log; do diff <(grep -v '^- ' $f) <(grep -v '^- ' new/bench/$(basename $f)); done
 
 The bench's changes against 343f00a (``git diff 343f00a -- tb/jq_tb.sv``,
-10 insertions and 1 deletion) only add code. The one deleted line comes back
-with a comma:
+100 insertions and 1 deletion, with the second part of the next section)
+only add code. The one deleted line comes back with a comma:
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +152,17 @@ with a comma:
        values of the others stay.
    * - ``@@ -527,6 +530,7 @@``
      - Case item ``CREDIT_SCHEDULE`` in ``credit_allowed``.
-   * - ``@@ -1760,6 +1764,11 @@``
-     - Case item ``queue_bound`` in ``configure_run``.
+   * - ``@@ -107,10 +109,12 @@``, second part
+     - String ``then_name`` beside ``test_name``.
+   * - ``@@ -1668,6 +1673,65 @@``
+     - Task ``clear_bench_state``, the same statements as the clearing at
+       the start of the bench, and the phase queues emptied.
+   * - ``@@ -1760,18 +1824,50 @@``
+     - Case item ``queue_bound`` in ``configure_run``; task
+       ``run_second_part``; the ``+then`` plusarg read.
+   * - ``@@ -1911,6 +2007,9 @@``
+     - The call of ``run_second_part`` when ``+then`` names a test, after
+       the first test's checks and before ``BENCH PASS``.
 
 Sign-off
 --------
@@ -164,13 +173,50 @@ The sign-off allows at most twelve runs in ``design.json``. With
     FAIL  design       13 of 14 items passed, 82 s
             fail bench/runs: 13 runs (at most 12)
 
-``design.json`` therefore keeps its twelve runs, and ``queue_bound`` stands
-in ``signoff/joaquinite.toml`` as an extra run of the same bench. It counts
-for coverage and mutants there, but the bench and gatesim checks do not run
-it, and a ``--release`` run does not count it.
+As an extra run of the same bench in ``signoff/joaquinite.toml``
+(0bdf761), ``queue_bound`` counted for coverage and mutants (26 of 30), but
+the bench and gatesim checks did not run it, and a ``--release`` run does
+not count it: the check noted that the design's own bench alone caught 24
+of 30, which is what binds at a release.
 
-The runs of ``signoff run signoff/joaquinite.toml`` below were made at
-0bdf761, each with its own ``--out`` folder and ``-j 4``:
+The run therefore follows ``starved`` in one run of ``design.json``
+(``+test=starved +then=queue_bound``, 679c172). When ``+then`` names a
+test, the bench runs it as a second part after the first test's checks and
+lines: it holds the core reset for 6 cycles, as at the start, clears its own state,
+loads the second test's vectors and settings, and checks every byte of them
+as in a run of its own. ``design.json`` keeps twelve runs.
+
+The twelve runs
+~~~~~~~~~~~~~~~
+
+The sign-off's bench check was run on the bench of 343f00a (``--only bench``
+at 2979980, whose bench and ``design.json`` are those of 343f00a) and on the
+bench of 679c172 (``--only lock,design,bench``), and each run's log was
+compared without the simulator's closing report::
+
+    for f in base/bench/run.*.log; do diff <(grep -v '^- ' $f) <(grep -v '^- ' new/bench/...); done
+
+Eleven logs are equal. The log of ``starved`` is equal up to its last check
+(``phase 0 complete at cycle 15804: 881 beats and 13847 bytes checked``) and
+then gains the second part, before ``BENCH PASS``::
+
+    test starved: done at cycle 15804, core reset before test queue_bound
+    test queue_bound: 1728 beats in 1 phases, 12317 bytes expected in phase 0
+    test queue_bound: from cycle 15805, watchdog at 166397 cycles
+    core reset over at cycle 16072: in_ready rose 260 cycles after rst_n
+    first beat after the reset taken at cycle 16072, the first edge with in_ready high
+    all 1728 beats offered at cycle 28060
+    all expected output received at cycle 28146
+    phase 0 complete at cycle 28346: 940 beats and 12317 bytes checked
+
+The sign-off's probe lines after ``BENCH PASS`` count the whole run (clk
+15,803 cycles before, 28,345 now). No ``FIGURE`` line changes.
+
+Checks at 679c172
+~~~~~~~~~~~~~~~~~
+
+Each ``signoff run signoff/joaquinite.toml --only ...`` had its own
+``--out`` folder.
 
 .. list-table::
    :header-rows: 1
@@ -180,38 +226,24 @@ The runs of ``signoff run signoff/joaquinite.toml`` below were made at
      - Items
    * - ``lock,design,bench``
      - PASS, PASS, PASS
-     - 3 of 3, 14 of 14, 16 of 16 (105 s); ``full_load`` 2.870 bytes per
-       cycle as before
+     - 3 of 3, 14 of 14, 16 of 16; ``full_load`` 2.870 bytes per cycle as
+       before
+   * - ``mutants``
+     - 26 of 30 over all modules (bar 26), 20 of 20 in control logic (4
+       others proved equivalent)
+     - the item ``pending/all`` fails until ``signoff/pending`` loses the
+       ``mutants`` row, which the next commit removes
    * - ``coverage``
      - PASS
-     - lines 100% (1,487 of 1,487), branches 99.853% (681 of 682; not
-       ``rtl/jq_dispatch.sv:627``, else)
-   * - ``mutants``
-     - FAIL
-     - all 26 of 30 (at least 26), control 20 of 20 (4 others proved
-       equivalent); only the item ``pending/all`` fails
-   * - ``gatesim``
-     - PASS
-     - 24 of 24 (3,338 s): the twelve runs of ``design.json`` on the
-       synthesised and the final netlist of ``build/``, from three random
-       starts and from all ones; ``queue_bound`` is not among them
+     - 5 of 5
 
-The mutants check catches 26 and 27 with ``jq_tb.test=queue_bound``::
+The mutants check catches 26 and 27 with ``test=starved,then=queue_bound``,
+in the second part::
 
-    26  BENCH FAIL mismatch: flow 197 type 0 byte 16 of phase 0 is 0x54, expected 0xcf (test queue_bound, cycle 971)
-    27  BENCH FAIL mismatch: flow 202 type 0 byte 0 of phase 0 is 0x2d, expected 0xca (test queue_bound, cycle 972)
+    26  BENCH FAIL mismatch: flow 197 type 0 byte 16 of phase 0 is 0x54, expected 0xcf (test queue_bound, cycle 16776)
+    27  BENCH FAIL mismatch: flow 202 type 0 byte 0 of phase 0 is 0x2d, expected 0xca (test queue_bound, cycle 16777)
 
-Its runs start from random register values, so the flows differ from the
-runs of the hand-made copies above, but the cycle is the same. Mutants 7, 11,
-22 and 29 survive as before (review.rst). The check fails only because
-``signoff/pending`` still lists the ``mutants`` miss, and a row under which
-nothing fails must be removed::
-
-    fail pending/all: nothing fails under the pending row joaquinite:mutants:all: remove the row
-
-The check also notes that the design's own bench alone catches 80% of the
-draw (24 of 30), which is what binds at a release. Until ``queue_bound`` is
-one of the runs in ``design.json``, a ``--release`` run still misses the bar.
-
-The run takes 0.45 s of simulation in the mutants check's build, against the
-40 s that all runs may take together, and the twelve other runs take 3.8 s.
+These are the lines of the extra run at cycles 971 and 972, 15,805 cycles
+later. Mutants 7, 11, 22 and 29 survive (review.rst, mutant_proofs.rst).
+The run with both parts takes 1.4 s of simulation in the bench check's
+build, against the 40 s that all runs may take together.
