@@ -14,16 +14,16 @@ joaquinite,bench_short_message_latency_cycles,40
 joaquinite,bench_whole_messages_bytes_per_cycle,0.485
 joaquinite,bench_whole_messages_end_ns,56504.8
 joaquinite,bench_whole_messages_start_ns,242.476
-joaquinite,cell_area_um2,14477.3
+joaquinite,cell_area_um2,14589.4
 joaquinite,core_area_um2,66495.5
 joaquinite,die_area_um2,68761.3
 joaquinite,excepted_endpoints,2352
 joaquinite,exceptions,34
-joaquinite,hold_slack_ns,0.004263
+joaquinite,hold_slack_ns,0.004552
 joaquinite,max_delays_ns,16.909
 joaquinite,period_ns,0.909
-joaquinite,power_mw,98.8049
-joaquinite,setup_slack_ns,0.059379
+joaquinite,power_mw,98.9045
+joaquinite,setup_slack_ns,0.101221
 joaquinite,synth_cells,68711
 joaquinite,timed_endpoints,158119
 joaquinite,wire_length_um,714497
