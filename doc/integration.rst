@@ -169,90 +169,89 @@ than its margin.
 The margin is the interpolation error of the group's tables, estimated from
 the view itself, plus 5 ps for what one cell cannot hold (one arc per pin,
 one lumped pin capacitance, pins that switch together). On the release 1.1
-layout the margins are 5.75 to 7.15 ps and no row differs by more than
-0.77 ps. On the release 1.0 layout no row differed by more than 2.88 ps.
+layout the margins are 5.69 to 7.15 ps and no row differs by more than
+0.76 ps. On the release 1.0 layout no row differed by more than 2.88 ps.
 
-The table was made by ``make abstract_timing`` in ``make signoff`` of commit
-63886c1, on the release 1.1 layout (``6_final.def`` with sha256 beginning
-7e1578853b4b); the layout before the ECO fix of that commit (0929fc0b2c09)
-gave the same table. The mbist rows equal
-the func rows, since the constraints at these ports are the same.
+The table was made by ``make abstract_timing`` on the release 1.1 layout
+(commit 2714496, ``6_final.def`` with sha256 beginning bb9af8b3ab68), and
+the release run made it again. The mbist rows equal the func rows, since
+the constraints at these ports are the same.
 
 ======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
 Corner   Mode    Port group       Check   Flat (ps)   Model (ps)   Difference (ps)   Margin (ps)   Result
 ======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
-SS       func    ingress inputs   setup      111.56       111.86              0.29          6.26   PASS
-SS       func    ingress inputs   hold        42.52        42.49             -0.03          6.26   PASS
-SS       func    in_ready         setup      309.06       308.75             -0.32          6.12   PASS
-SS       func    in_ready         hold       111.95       111.95             -0.00          6.12   PASS
-SS       func    egress outputs   setup      133.36       133.14             -0.21          7.15   PASS
-SS       func    egress outputs   hold        57.86        58.10              0.24          7.15   PASS
-SS       func    out_credit       setup       57.37        56.84             -0.53          6.17   PASS
-SS       func    out_credit       hold        50.80        51.54              0.73          6.17   PASS
-SS       func    TAP inputs       setup    11607.20     11607.50              0.30          6.52   PASS
-SS       func    TAP inputs       hold       106.21       106.21             -0.01          6.52   PASS
-SS       func    TAP outputs      setup     1686.64      1686.73              0.08          6.51   PASS
-SS       func    TAP outputs      hold     10199.19     10199.30              0.11          6.51   PASS
-SS       mbist   ingress inputs   setup      111.56       111.86              0.29          6.26   PASS
-SS       mbist   ingress inputs   hold        42.52        42.49             -0.03          6.26   PASS
-SS       mbist   in_ready         setup      309.06       308.75             -0.32          6.12   PASS
-SS       mbist   in_ready         hold       111.95       111.95             -0.00          6.12   PASS
-SS       mbist   egress outputs   setup      133.36       133.14             -0.21          7.15   PASS
-SS       mbist   egress outputs   hold        57.86        58.10              0.24          7.15   PASS
-SS       mbist   out_credit       setup       57.37        56.84             -0.53          6.17   PASS
-SS       mbist   out_credit       hold        50.80        51.54              0.73          6.17   PASS
-SS       mbist   TAP inputs       setup    11607.20     11607.50              0.30          6.52   PASS
-SS       mbist   TAP inputs       hold       106.21       106.21             -0.01          6.52   PASS
-SS       mbist   TAP outputs      setup     1686.64      1686.73              0.08          6.51   PASS
-SS       mbist   TAP outputs      hold     10199.19     10199.30              0.11          6.51   PASS
-TT       func    ingress inputs   setup      249.84       250.07              0.23          6.19   PASS
-TT       func    ingress inputs   hold        23.45        23.42             -0.03          6.19   PASS
-TT       func    in_ready         setup      383.99       383.92             -0.07          5.94   PASS
-TT       func    in_ready         hold        74.56        74.66              0.09          5.94   PASS
-TT       func    egress outputs   setup      223.55       223.38             -0.17          6.34   PASS
-TT       func    egress outputs   hold        33.71        33.93              0.22          6.34   PASS
-TT       func    out_credit       setup      168.34       167.68             -0.66          6.10   PASS
-TT       func    out_credit       hold        27.53        28.30              0.77          6.10   PASS
-TT       func    TAP inputs       setup    11728.92     11729.15              0.23          6.33   PASS
-TT       func    TAP inputs       hold        63.40        63.39             -0.01          6.33   PASS
-TT       func    TAP outputs      setup     1768.59      1768.53             -0.05          5.94   PASS
-TT       func    TAP outputs      hold     10143.22     10143.45              0.23          5.94   PASS
-TT       mbist   ingress inputs   setup      249.84       250.07              0.23          6.19   PASS
-TT       mbist   ingress inputs   hold        23.45        23.42             -0.03          6.19   PASS
-TT       mbist   in_ready         setup      383.99       383.92             -0.07          5.94   PASS
-TT       mbist   in_ready         hold        74.56        74.66              0.09          5.94   PASS
-TT       mbist   egress outputs   setup      223.55       223.38             -0.17          6.34   PASS
-TT       mbist   egress outputs   hold        33.71        33.93              0.22          6.34   PASS
-TT       mbist   out_credit       setup      168.34       167.68             -0.66          6.10   PASS
-TT       mbist   out_credit       hold        27.53        28.30              0.77          6.10   PASS
-TT       mbist   TAP inputs       setup    11728.92     11729.15              0.23          6.33   PASS
-TT       mbist   TAP inputs       hold        63.40        63.39             -0.01          6.33   PASS
-TT       mbist   TAP outputs      setup     1768.59      1768.53             -0.05          5.94   PASS
-TT       mbist   TAP outputs      hold     10143.22     10143.45              0.23          5.94   PASS
-FF       func    ingress inputs   setup      320.13       320.31              0.18          6.41   PASS
-FF       func    ingress inputs   hold        15.07        15.05             -0.02          6.41   PASS
-FF       func    in_ready         setup      430.32       430.03             -0.28          5.93   PASS
-FF       func    in_ready         hold        47.63        47.43             -0.20          5.93   PASS
-FF       func    egress outputs   setup      279.51       279.39             -0.12          6.13   PASS
-FF       func    egress outputs   hold        15.46        15.63              0.16          6.13   PASS
-FF       func    out_credit       setup      221.59       220.98             -0.61          6.23   PASS
-FF       func    out_credit       hold        17.76        18.43              0.67          6.23   PASS
-FF       func    TAP inputs       setup    11795.74     11795.92              0.18          6.04   PASS
-FF       func    TAP inputs       hold        38.61        38.60             -0.01          6.04   PASS
-FF       func    TAP outputs      setup     1813.56      1813.46             -0.10          5.75   PASS
-FF       func    TAP outputs      hold     10112.22     10112.42              0.20          5.75   PASS
-FF       mbist   ingress inputs   setup      320.13       320.31              0.18          6.41   PASS
-FF       mbist   ingress inputs   hold        15.07        15.05             -0.02          6.41   PASS
-FF       mbist   in_ready         setup      430.32       430.03             -0.28          5.93   PASS
-FF       mbist   in_ready         hold        47.63        47.43             -0.20          5.93   PASS
-FF       mbist   egress outputs   setup      279.51       279.39             -0.12          6.13   PASS
-FF       mbist   egress outputs   hold        15.46        15.63              0.16          6.13   PASS
-FF       mbist   out_credit       setup      221.59       220.98             -0.61          6.23   PASS
-FF       mbist   out_credit       hold        17.76        18.43              0.67          6.23   PASS
-FF       mbist   TAP inputs       setup    11795.74     11795.92              0.18          6.04   PASS
-FF       mbist   TAP inputs       hold        38.61        38.60             -0.01          6.04   PASS
-FF       mbist   TAP outputs      setup     1813.56      1813.46             -0.10          5.75   PASS
-FF       mbist   TAP outputs      hold     10112.22     10112.42              0.20          5.75   PASS
+SS       func    ingress inputs   setup      158.97       159.27              0.29          6.25   PASS
+SS       func    ingress inputs   hold        50.12        50.14              0.02          6.25   PASS
+SS       func    in_ready         setup      317.46       317.05             -0.41          7.14   PASS
+SS       func    in_ready         hold       110.74       110.73             -0.00          7.14   PASS
+SS       func    egress outputs   setup      152.72       152.25             -0.48          7.15   PASS
+SS       func    egress outputs   hold        64.71        64.97              0.26          7.15   PASS
+SS       func    out_credit       setup      135.33       134.77             -0.55          6.18   PASS
+SS       func    out_credit       hold        49.36        50.12              0.76          6.18   PASS
+SS       func    TAP inputs       setup    11580.88     11581.18              0.30          6.52   PASS
+SS       func    TAP inputs       hold       120.59       120.58             -0.01          6.52   PASS
+SS       func    TAP outputs      setup     1688.48      1688.52              0.04          6.51   PASS
+SS       func    TAP outputs      hold     10200.47     10200.58              0.11          6.51   PASS
+SS       mbist   ingress inputs   setup      158.97       159.27              0.29          6.25   PASS
+SS       mbist   ingress inputs   hold        50.12        50.14              0.02          6.25   PASS
+SS       mbist   in_ready         setup      317.46       317.05             -0.41          7.14   PASS
+SS       mbist   in_ready         hold       110.74       110.73             -0.00          7.14   PASS
+SS       mbist   egress outputs   setup      152.72       152.25             -0.48          7.15   PASS
+SS       mbist   egress outputs   hold        64.71        64.97              0.26          7.15   PASS
+SS       mbist   out_credit       setup      135.33       134.77             -0.55          6.18   PASS
+SS       mbist   out_credit       hold        49.36        50.12              0.76          6.18   PASS
+SS       mbist   TAP inputs       setup    11580.88     11581.18              0.30          6.52   PASS
+SS       mbist   TAP inputs       hold       120.59       120.58             -0.01          6.52   PASS
+SS       mbist   TAP outputs      setup     1688.48      1688.52              0.04          6.51   PASS
+SS       mbist   TAP outputs      hold     10200.47     10200.58              0.11          6.51   PASS
+TT       func    ingress inputs   setup      278.00       278.22              0.22          5.99   PASS
+TT       func    ingress inputs   hold        28.68        28.65             -0.02          5.99   PASS
+TT       func    in_ready         setup      392.03       391.96             -0.07          5.93   PASS
+TT       func    in_ready         hold        67.74        67.83              0.09          5.93   PASS
+TT       func    egress outputs   setup      239.07       238.71             -0.36          6.40   PASS
+TT       func    egress outputs   hold        33.72        33.73              0.00          6.40   PASS
+TT       func    out_credit       setup      215.96       215.32             -0.64          6.13   PASS
+TT       func    out_credit       hold        29.56        30.32              0.76          6.13   PASS
+TT       func    TAP inputs       setup    11706.57     11706.79              0.23          6.33   PASS
+TT       func    TAP inputs       hold        75.65        75.64             -0.01          6.33   PASS
+TT       func    TAP outputs      setup     1769.99      1769.92             -0.07          5.94   PASS
+TT       func    TAP outputs      hold     10144.10     10144.29              0.20          5.94   PASS
+TT       mbist   ingress inputs   setup      278.00       278.22              0.22          5.99   PASS
+TT       mbist   ingress inputs   hold        28.68        28.65             -0.02          5.99   PASS
+TT       mbist   in_ready         setup      392.03       391.96             -0.07          5.93   PASS
+TT       mbist   in_ready         hold        67.74        67.83              0.09          5.93   PASS
+TT       mbist   egress outputs   setup      239.07       238.71             -0.36          6.40   PASS
+TT       mbist   egress outputs   hold        33.72        33.73              0.00          6.40   PASS
+TT       mbist   out_credit       setup      215.96       215.32             -0.64          6.13   PASS
+TT       mbist   out_credit       hold        29.56        30.32              0.76          6.13   PASS
+TT       mbist   TAP inputs       setup    11706.57     11706.79              0.23          6.33   PASS
+TT       mbist   TAP inputs       hold        75.65        75.64             -0.01          6.33   PASS
+TT       mbist   TAP outputs      setup     1769.99      1769.92             -0.07          5.94   PASS
+TT       mbist   TAP outputs      hold     10144.10     10144.29              0.20          5.94   PASS
+FF       func    ingress inputs   setup      343.79       343.96              0.17          6.45   PASS
+FF       func    ingress inputs   hold        14.28        14.33              0.05          6.45   PASS
+FF       func    in_ready         setup      434.22       433.93             -0.29          5.93   PASS
+FF       func    in_ready         hold        44.19        43.99             -0.20          5.93   PASS
+FF       func    egress outputs   setup      288.71       288.39             -0.32          6.11   PASS
+FF       func    egress outputs   hold        18.24        18.29              0.05          6.11   PASS
+FF       func    out_credit       setup      259.62       259.05             -0.58          5.85   PASS
+FF       func    out_credit       hold        17.13        17.79              0.66          5.85   PASS
+FF       func    TAP inputs       setup    11778.83     11779.00              0.17          6.08   PASS
+FF       func    TAP inputs       hold        47.48        47.47             -0.01          6.08   PASS
+FF       func    TAP outputs      setup     1814.83      1814.79             -0.03          5.69   PASS
+FF       func    TAP outputs      hold     10112.81     10113.00              0.19          5.69   PASS
+FF       mbist   ingress inputs   setup      343.79       343.96              0.17          6.45   PASS
+FF       mbist   ingress inputs   hold        14.28        14.33              0.05          6.45   PASS
+FF       mbist   in_ready         setup      434.22       433.93             -0.29          5.93   PASS
+FF       mbist   in_ready         hold        44.19        43.99             -0.20          5.93   PASS
+FF       mbist   egress outputs   setup      288.71       288.39             -0.32          6.11   PASS
+FF       mbist   egress outputs   hold        18.24        18.29              0.05          6.11   PASS
+FF       mbist   out_credit       setup      259.62       259.05             -0.58          5.85   PASS
+FF       mbist   out_credit       hold        17.13        17.79              0.66          5.85   PASS
+FF       mbist   TAP inputs       setup    11778.83     11779.00              0.17          6.08   PASS
+FF       mbist   TAP inputs       hold        47.48        47.47             -0.01          6.08   PASS
+FF       mbist   TAP outputs      setup     1814.83      1814.79             -0.03          5.69   PASS
+FF       mbist   TAP outputs      hold     10112.81     10113.00              0.19          5.69   PASS
 ======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
 
 ``make abstract_timing ABSTRACT_CORNERS=fast`` runs one corner, and
@@ -279,23 +278,23 @@ classifier against the mean, and budget the spread.
      - Skew (ps)
      - SRAM clock pins, minimum to maximum (ps)
    * - SS
-     - 267.8
-     - 314.6
-     - 336.9
-     - 69.1
-     - 267.8 to 327.1
+     - 300.2
+     - 323.3
+     - 342.5
+     - 42.3
+     - 306.8 to 335.0
    * - TT
-     - 206.1
-     - 243.4
-     - 258.8
-     - 52.7
-     - 206.1 to 251.9
+     - 231.1
+     - 249.8
+     - 267.7
+     - 36.6
+     - 235.7 to 260.1
    * - FF
-     - 172.3
-     - 203.9
-     - 218.0
-     - 45.7
-     - 172.3 to 210.1
+     - 192.0
+     - 209.0
+     - 227.0
+     - 35.1
+     - 192.0 to 218.3
 
 The port budgets count from the mean arrival at the block's registers, so
 the chip's registers on the other side of ``in_*`` and ``out_*`` should be
@@ -347,16 +346,17 @@ run again (on the release 1.0 layout, one feed point per bump raised the
 estimate from 0.99% to 1.46%).
 
 Static drops add between the levels. The specification allows 3% per rail at
-1.25 times full-load power for the whole supply path. At full load the block
-drops 0.74% on VDD and 0.71% on VSS (5.2 mV on VDD at 0.7 V), so 0.93% and
-0.89% at 1.25 times full load. That leaves about 2.07% of the 3% for the
+1.25 times full-load power for the whole supply path. In the release run of
+commit 2714496 the block drops 0.76% on VDD and 0.71% on VSS at full load
+(5.3 mV on VDD at 0.7 V), so 0.95% and 0.88% at 1.25 times full load. That leaves about 2.05% of the 3% for the
 package, the bumps and the chip's grid above the block.
 
 Power
 -----
 
 Power comes from the sign-off's power runs at the typical corner, with the
-activity of the testbench's workload on the final netlist.
+activity of the testbench's workload on the final netlist, in the release
+run of commit 2714496.
 
 .. list-table::
    :header-rows: 1
@@ -367,13 +367,13 @@ activity of the testbench's workload on the final netlist.
      - SRAMs (mW)
      - Leakage (mW)
    * - Full load (three lanes)
-     - 98.80
-     - 47.09
+     - 98.90
+     - 47.19
      - 51.71
      - 1.80
    * - One lane
-     - 44.64
-     - 17.03
+     - 44.71
+     - 17.10
      - 27.61
      - 1.81
    * - Idle
@@ -438,12 +438,12 @@ views, each view must meet the figures below at its corner for the block to
 close as laid out. They are estimates from the typical-only views, not
 sign-off figures.
 
-``make sram_budget`` made them in ``make signoff`` of commit 63886c1, from the
-release 1.1 layout (``6_final.def``, sha256 prefix ``7e1578853b4b``) with the
-slow and fast SPEF files of ``build/views/``, in the functional and memory
-BIST modes, which give the same figures; the layout before the ECO fix of
-that commit (``0929fc0b2c09``) gave the same budget. It writes ``build/sram_budget/budget.txt``, with each
-instance's slack and the worst pin of each group.
+``make sram_budget`` made them on the release 1.1 layout (commit 2714496,
+``6_final.def``, sha256 prefix ``bb9af8b3ab68``), and the release run made
+them again, with the slow and fast SPEF files of ``build/views/``, in the
+functional and memory BIST modes, which give the same figures. It writes
+``build/sram_budget/budget.txt``, with each instance's slack and the worst
+pin of each group.
 
 .. list-table::
    :header-rows: 1
@@ -457,32 +457,32 @@ instance's slack and the worst pin of each group.
      - Clock pin arrival (ps)
    * - ``fakeram7_256x256`` (6 window macros)
      - SS
-     - 449.8 (408.9)
-     - 55.2 (61.4)
-     - 189.6
-     - 117.4
-     - 247.4 to 327.9
+     - 397.3 (361.2)
+     - 35.3 (39.3)
+     - 197.4
+     - 112.6
+     - 289.0 to 339.5
    * - ``fakeram7_256x256``
      - FF
-     - 667.0 (606.4)
-     - 43.2 (48.0)
-     - 500.2
-     - 58.3
-     - 159.0 to 216.3
+     - 631.5 (574.1)
+     - 29.6 (32.9)
+     - 499.4
+     - 58.9
+     - 182.2 to 223.7
    * - ``fakeram_256x64`` (6 hash banks, context store)
      - SS
-     - 444.5 (404.1)
-     - 57.8 (64.2)
-     - 160.7
-     - 116.3
-     - 264.7 to 353.1
+     - 468.9 (426.3)
+     - 49.5 (55.0)
+     - 208.8
+     - 114.6
+     - 283.8 to 359.6
    * - ``fakeram_256x64``
      - FF
-     - 647.3 (588.4)
-     - 40.1 (44.5)
-     - 485.2
-     - 57.4
-     - 172.4 to 226.9
+     - 663.1 (602.8)
+     - 37.1 (41.2)
+     - 508.0
+     - 61.0
+     - 178.0 to 234.4
 
 How to read the table:
 
@@ -502,12 +502,12 @@ How to read the table:
   with the block's 5% derates on the clock cells. The budget assumes it.
 
 The binding figures are the SS clock to output and setup, and the FF hold.
-Hold at the inputs has 7.4 ps to spare at FF at a hash bank (write data of
-lane 0's bank B) and 8.3 ps at a window macro (lane 1's odd macro), so a
-compiled FF view whose hold check is above 57.4 ps (256x64) or 58.3 ps
-(256x256) needs hold repair. The worst read paths at SS end at the memory
-BIST compare registers (``fail``), so BIST at speed sets the access time
-budget.
+Hold at the inputs has 8.9 ps to spare at FF at a window macro (write data
+of lane 2's odd macro) and 11.0 ps at a hash bank (write data of lane 0's
+bank A), so a compiled FF view whose hold check is above 58.9 ps (256x256)
+or 61.0 ps (256x64) needs hold repair. The worst read paths at SS end at the
+memory BIST compare registers (``fail``), so BIST at speed sets the access
+time budget.
 
 The figures hold only for the same macro outlines and pin positions, the same
 input pin capacitance (5 fF) and clock pin capacitance (25 fF), and the same

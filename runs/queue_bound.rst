@@ -244,6 +244,9 @@ in the second part::
     27  BENCH FAIL mismatch: flow 202 type 0 byte 0 of phase 0 is 0x2d, expected 0xca (test queue_bound, cycle 16777)
 
 These are the lines of the extra run at cycles 971 and 972, 15,805 cycles
-later. Mutants 7, 11, 22 and 29 survive (review.rst, mutant_proofs.rst).
+later. In the release run of 2714496 (``runs/release.rst``) ``gatesim``
+passed 24 of 24, with ``starved`` and its ``queue_bound`` part on the
+synthesised and the final netlist from three random starts and from all
+ones, and ``mutants`` passed with 26 of 30. Mutants 7, 11, 22 and 29 survive (review.rst, mutant_proofs.rst).
 The run with both parts takes 1.4 s of simulation in the bench check's
 build, against the 40 s that all runs may take together.

@@ -4,11 +4,169 @@ Release runs
 Each release is built from a clean checkout with ``make signoff
 SIGNOFF_FLAGS=--release``. The newest run comes first.
 
+Release 1.1 run
+---------------
+
+Commit 2714496 was cloned beside the folder of locked limits, with
+``build/`` pointing at an empty folder, and ``make signoff
+SIGNOFF_FLAGS=--release`` ran there from 21:43 to 23:14 on 2026-12-21 and
+ended with exit 0. Four DRC draws and a CI run shared the machine. Every
+layout stage wrote the same DEF as the build of the same flow on which the
+figures of ``runs/signoff.csv`` were recorded (``6_final`` bb9af8b3ab68).
+
+Verdict
+~~~~~~~
+
+signoff run signoff/joaquinite.toml --release -j 8, signoff 1.6d, the check
+lines only::
+
+   signoff 1.6d: joaquinite (block, asap7); logs in build/signoff/joaquinite
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 50 s
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  structure    6 of 6 items passed, 81 s
+   PASS  bench        16 of 16 items passed, 86 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     5 of 5 items passed, 158 s
+   PASS  crossings    10 of 10 items passed, 307 s
+   PASS  equiv        6 of 6 items passed, 356 s
+   PASS  rtl          6 of 6 items passed, 490 s
+   PASS  placement    4 of 4 items passed, 1428 s
+   PASS  lvs          7 of 7 items passed, 1509 s
+   PASS  electrical   19 of 19 items passed, 1985 s
+   PASS  parasitics   3 of 3 items passed, 1987 s
+   PASS  corners      14 of 14 items passed, 1992 s
+   PASS  slack        63 of 63 items passed, 1994 s
+   PASS  grid         7 of 7 items passed, 2137 s
+   PASS  gatesim      24 of 24 items passed, 2566 s
+   PASS  power        4 of 4 items passed, 2718 s
+   PASS  macros       11 of 11 items passed, 2966 s
+   PASS  drc          3 of 3 items passed, 3213 s
+   PASS  mutants      2 of 2 items passed, 3247 s
+   PASS  exceptions   3 of 3 items passed, 3562 s
+   PASS  clocks       24 of 24 items passed, 3564 s
+   PASS  constrained  26 of 26 items passed, 3564 s
+   PASS  sdc          30 of 30 items passed, 3564 s
+   PASS  ir           2 of 2 items passed, 3652 s
+   PASS  routing      6 of 6 items passed, 4328 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 140 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS joaquinite: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``record`` compared the run's figures with ``runs/signoff.csv`` of the same
+commit. Its setup, hold, area and power rows were written by ``signoff run
+... --only slack,placement,size,power,constrained,exceptions --record`` on
+the same layout before the release run; that run's ``constrained`` and
+``exceptions`` checks were stopped before their end, so their rows stayed
+those of 63886c1's run, and the release run found every row within 2%.
+
+Figures of the run
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``cell_area_um2``; placed cells
+     - 14,589.4 um2; 78,844
+   * - Setup at SS; hold at FF (every mode)
+     - +101.2 ps; +4.6 ps
+   * - Static drop at full load, VDD / VSS
+     - 0.759% (5.32 mV) / 0.707% (4.95 mV)
+   * - Power, full load / one lane / idle
+     - 98.90 / 44.71 / 17.81 mW; standard cells 47.19 / 17.10 / 2.31 mW
+   * - Mutants
+     - 26 of 30 over all modules, 20 of 20 in control logic
+   * - Coverage
+     - 100% of lines, 99.85% of branches
+   * - DRC, the run's own draw
+     - 0 violations, 163,176 markers in the 16 rules not judged
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of ``signoff_scripts`` passed::
+
+   PASS clock tree at slow: max insertion delay 342.5 ps (limit 350), skew 42.3 ps (limit 80)
+   PASS clock tree at typical: max insertion delay 267.7 ps (limit 350), skew 36.6 ps (limit 80)
+   PASS clock tree at fast: max insertion delay 227.0 ps (limit 350), skew 35.1 ps (limit 80)
+   control_trees PASS: no test or reset tree pin over a limit at the ECO stage's entry (worst slew 296.2 ps)
+   equivalence PASS: 6_final equals the RTL (63 s)
+   scan_chains PASS: 8 chains of 2916 to 2917 flops shift the pattern through, 23329 scan flops in all
+   four_state PASS: all 8 control outputs known at every edge after reset, through traffic and a TAP walk
+   gated_flops PASS: 98.4% of 23396 flops are behind clock gates (target at least 90%)
+   vt_mix PASS: SLVT on 0.0% of 78844 standard cells (target at most 35%)
+   idle_srams PASS: no macro of an idle lane was enabled after initialisation in the RTL (lanes 1 and 2 in one_lane, all in idle)
+   idle_srams PASS: no macro of an idle lane was enabled after initialisation in build/checks/6_final.v (lanes 1 and 2 in one_lane, all in idle)
+   power_ratios PASS: standard-cell power idle 4.9% (at most 15%), one lane 36.2% (at most 45%) of full load
+   bump_sources PASS: VDD 135 points agree; VSS 135 points agree
+   PASS: all 72 rows have the abstract slack within the margin of the flat slack
+   PASS: all 318 signal pins of build/views/joaquinite.lef reached, no violation
+
+``make hold_buffers`` counted 4,816 buffers (318.2 um2): register data
+2,549, macro inputs 1,184, logic inputs 639, scan inputs 299, mixed 100,
+output ports 45. ``make abstract_timing`` and ``make sram_budget`` gave the
+tables of ``doc/integration.rst`` (abstract rows within 0.76 ps, margins
+5.69 to 7.15 ps; FF hold at the SRAM inputs 8.9 ps to spare at a window
+macro). The report files equal those made on the development build of the
+same layout.
+
+DRC draws
+~~~~~~~~~
+
+Each draw ran ``signoff run signoff/joaquinite.toml --only drc --seed N
+--out build/drc_seedN -j 2`` on the final layout (``6_final``
+bb9af8b3ab68), two from 20:45 and two from 21:12, beside the other runs.
+Each deck ran on 144 of the die's 720 windows; the run says how many windows
+it drew, not which.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result
+     - Markers in the 16 rules not judged
+     - Run time (s)
+   * - Default (the release run)
+     - PASS, 3 of 3 items, 0 violations
+     - 163,176
+     - (in the whole run)
+   * - Seed 1
+     - PASS, 3 of 3 items, 0 violations
+     - 162,025
+     - 3,952
+   * - Seed 2
+     - PASS, 3 of 3 items, 0 violations
+     - 156,504
+     - 3,801
+   * - Seed 3
+     - PASS, 3 of 3 items, 0 violations
+     - 164,159
+     - 4,199
+   * - Seed 4
+     - PASS, 3 of 3 items, 0 violations
+     - 160,586
+     - 4,069
+
+CI
+~~
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 2714496 beside the
+folder of locked limits ended with exit 0 (model tests 61 passed; ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` passed; placed WNS
+-14.5 ps; the floorplan and scan checks, the early sign-off and the
+equivalence of the placed netlist passed).
+
 Release 1.1 candidate runs
 --------------------------
 
-Release 1.1 is not released: in both runs below every check passed but
-``mutants`` (and, in the first, ``electrical``), so the verdict is not
+These runs came before the release. In both, every check passed but
+``mutants`` (and, in the first, ``electrical``), so the verdict was not
 SIGNOFF PASS and no ``--release`` run was made. ``make signoff`` ended with
 exit 1 at d4b9777 (the ``electrical`` failure) and with exit 0 at 63886c1,
 where the sign-off takes the open ``mutants`` item as a row of

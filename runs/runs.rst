@@ -159,7 +159,7 @@ violations, and cells leave out taps and fill.
      - +3.8
      - 0
      - 0
-     - 77,977
+     - 77,964
      - test_trees.rst
    * - SRAM clock buffers chosen by size and source, lead 10 ps; ECO hold floor 1.5 ps
      - 343f00a (flow 2fbd396)
@@ -169,9 +169,19 @@ violations, and cells leave out taps and fill.
      - +7.6
      - 0
      - 0
-     - 78,857
+     - 78,844
      - clock_tree.rst
-   * - As above with an SRAM clock lead of 20 ps (not kept)
+   * - Release 1.1, clean checkout, ``--release``
+     - 343f00a (2714496)
+     - 6_final, views, sign-off
+     - +91.9
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 78,844
+     - release.rst
+   * - Flow of 2fbd396 with an SRAM clock lead of 20 ps (not kept)
      - 343f00a (flow trial)
      - 6_final
      - +77.4
@@ -179,7 +189,7 @@ violations, and cells leave out taps and fill.
      - +7.5
      - 0
      - 0
-     - 78,294
+     - 78,281
      - clock_tree.rst
 
 Bench runs that decided something have records of their own beside the
