@@ -30,8 +30,8 @@ and M9 grid is hidden. The placed block is in `runs/layout_placed.png`.
 
 The RTL of release 1.1 is frozen at commit **343f00a**: 68,724 cells and
 23,396 registers at synthesis (`make synth`), against 78,168 and 27,785 in
-release 1.0. The RTL of release 1.1 is that RTL. The outline, the power grid
-and the bump feed points are derived from its netlist at 53% utilisation.
+release 1.0. The outline, the power grid and the bump feed points are
+derived from its netlist at 53% utilisation.
 
 ## Targets of release 1.1
 
