@@ -10,7 +10,7 @@ LAYOUT_DIR := $(BUILD_DIR)/layout
 LOG_DIR := $(LAYOUT_DIR)/logs
 NETLIST := $(SYNTH_DIR)/joaquinite.v
 MODES := func shift mbist
-FLOW_COMMON := flow/config.tcl flow/common.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc)
+FLOW_COMMON := flow/config.tcl flow/common.tcl constraints/core_clock.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc)
 
 .PHONY: all synth floorplan grid scan global_place stitch place place_report early check versions clean
 .PHONY: cts global_route route eco final gds clock_report views signoff
@@ -18,7 +18,7 @@ all: place_report check
 
 # Synthesis
 synth: $(NETLIST)
-$(NETLIST): $(RTL_FILES) tools/synth.tcl flow/config.tcl constraints/func.sdc
+$(NETLIST): $(RTL_FILES) tools/synth.tcl flow/config.tcl constraints/core_clock.tcl constraints/func.sdc
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIS) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
@@ -167,4 +167,4 @@ function:
 	$(SIGNOFF) run signoff/joaquinite.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
 # Continuous integration: the README's test command
-ci: model_tests function place_report check early equivalence four_state gated_flops vt_mix scan_chains bump_sources
+ci: model_tests period_check function place_report placed_timing check early equivalence four_state gated_flops vt_mix scan_chains bump_sources

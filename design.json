@@ -27,7 +27,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk", "period_ns": 0.769, "target_ns": 0.769},
     {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

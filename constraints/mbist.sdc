@@ -1,8 +1,10 @@
 # Memory BIST mode constraints
 
 # Core clock
-# Times are in ps and loads in fF, the units of the kit's Liberty.
-create_clock -name clk -period 909 [get_ports clk]
+# Times are in ps and loads in fF, the units of the kit's Liberty. The period
+# is set once, in core_clock.tcl.
+source constraints/core_clock.tcl
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -70,7 +72,7 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Core reset
 # rst_n is asynchronous and reaches only the first stage of the reset
 # synchroniser. Bound it to one core period so that it settles within a cycle.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchroniser resolves a change at any time, so no hold check applies.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -85,12 +87,12 @@ set_false_path -hold -from [get_ports trst_n]
 # Crossings between the core and TAP clocks
 # TAP to core: the BIST request enters a two-flop synchroniser. Bound the path
 # to one core period so that the first stage sees each change within a cycle.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # The clocks are asynchronous, so the hold check between them has no meaning.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # Core to TAP: busy and done enter two-flop synchronisers and the fail bits are
 # held until done is seen. Bound the paths to one core period, well inside the
 # two TCK cycles by which the synchronised done trails the fail bits.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # The clocks are asynchronous, so the hold check between them has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

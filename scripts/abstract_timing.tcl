@@ -296,7 +296,7 @@ puts "Model: wrote $netlist with $launch_count launch and $capture_count capture
 read_verilog $netlist
 link_design $top
 
-# Take the clocks, their uncertainty, the case analysis and the derates
+# Take the period setting, the clocks, their uncertainty, the case analysis and the derates
 # The model's checks hold the block's derates, while its delays are nominal
 # and take those of the top. The cell derates apply to the block and the input
 # drivers. The launch registers and clock drivers take none, because their
@@ -307,7 +307,7 @@ set clock_sdc $out_dir/clocks.sdc
 set in [open $mode_sdc]
 set out [open $clock_sdc w]
 foreach line [split [read $in] \n] {
-  if {[regexp {^(create_clock|set_clock_uncertainty|set_case_analysis) } $line]
+  if {[regexp {^((create_clock|set_clock_uncertainty|set_case_analysis) |source constraints/core_clock\.tcl$)} $line]
       || [regexp {^set_timing_derate -(early|late) \S+ -net_delay$} $line]} {
     puts $out $line
   } elseif {[regexp {^set_timing_derate -(early|late) \S+ -cell_delay$} $line]} {

@@ -9,8 +9,16 @@ VT_DESIGN ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
 POWER_REPORT_DIR ?= $(BUILD_DIR)/signoff/power
 POWER_FULL_LOAD ?= $(POWER_REPORT_DIR)/full_load/report.json
 
-.PHONY: checks scan_chains four_state gated_flops vt_mix idle_srams power_ratios bump_sources control_trees
+.PHONY: period_check placed_timing checks scan_chains four_state gated_flops vt_mix idle_srams power_ratios bump_sources control_trees
 checks: scan_chains four_state gated_flops vt_mix idle_srams idle_srams_netlist power_ratios bump_sources
+
+# One core period in the constraints, design.json and the limits
+period_check:
+	python3 scripts/period_check.py
+
+# Placed setup slack of func and mbist against -5% of the core period
+placed_timing: $(LAYOUT_DIR)/reports/place_func.txt $(LAYOUT_DIR)/reports/place_mbist.txt
+	python3 scripts/placed_timing.py $^
 
 # Write the netlist of the checked stage
 $(CHECK_NETLIST): $(CHECK_DATABASE) scripts/write_netlist.tcl

@@ -6,7 +6,7 @@
 # flat synthesis of the flow; no flat run stands beside the two-lane one.
 SIZE_DIR := $(BUILD_DIR)/size
 SIZE_REPORT := runs/size_by_unit.txt
-SIZE_INPUTS := $(RTL_FILES) tools/hierarchy.tcl flow/config.tcl constraints/func.sdc
+SIZE_INPUTS := $(RTL_FILES) tools/hierarchy.tcl flow/config.tcl constraints/core_clock.tcl constraints/func.sdc
 
 # Programs
 HIERARCHY_SYNTHESIS = gatesyn tools/hierarchy.tcl
