@@ -272,9 +272,35 @@ proc extract_for_timing {name} {
   read_spef $layout_dir/$name.spef
 }
 
+# Count the SLVT share of the logic cells
+# Macros, taps and fill carry no logic and are left out, as in make vt_mix.
+# The line goes to the stage's log and to reports/vt_share.txt, so that the
+# share is seen at every stage.
+proc report_vt_share {name} {
+  global report_dir slvt_cells
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    incr cells
+    if {[string match $slvt_cells [$master getName]]} {
+      incr slvt
+    }
+  }
+  set line [format "%-18s %7d logic cells, %6d SLVT (%.2f%%)" $name $cells $slvt [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]]
+  puts "SLVT share: $line"
+  set out [open $report_dir/vt_share.txt a]
+  puts $out $line
+  close $out
+}
+
 # Save the database and a DEF for sign-off and pictures
 proc save_stage {name} {
   global layout_dir
+  report_vt_share $name
   write_db $layout_dir/$name.odb
   write_def $layout_dir/$name.def
   puts "Saved $layout_dir/$name.odb and $layout_dir/$name.def"

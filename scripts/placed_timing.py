@@ -5,14 +5,15 @@ The placed design is timed with estimated wires and ideal-tree clocks, so its
 worst setup slack may lie below zero while the routed block closes. The bar is
 -5% of the core period, read from constraints/core_clock.tcl, so that it
 follows the period. A miss passes as OPEN only while signoff/pending holds
-the row 'joaquinite:placed_timing'; that row fails the check once the bar is
-met, as a row under which nothing fails must go. Exit 0 on PASS or OPEN.
+the row 'ci:placed_timing', a key of the project's own that the sign-off
+command leaves alone; that row fails the check once the bar is met, as a row
+under which nothing fails must go. Exit 0 on PASS or OPEN.
 """
 import argparse
 import re
 import sys
 
-ROW = "joaquinite:placed_timing"
+ROW = "ci:placed_timing"
 
 
 def worst_setup(path):
