@@ -88,6 +88,17 @@ $(LAYOUT_DIR)/reports/classes_%.txt: $(LAYOUT_DIR)/6_final.odb scripts/timing_cl
 	BUILD_DIR=$(BUILD_DIR) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_REPORT=$@.new $(LAYOUT) scripts/timing_classes.tcl > $(LOG_DIR)/classes_$*.log 2>&1; status=$$?; \
 	tail -1 $(LOG_DIR)/classes_$*.log; if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
 
+# Setup and hold slack by class of path in every mode at the slow and fast
+# corners, with one worst path of each class
+SPEED_REPORTS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(LAYOUT_DIR)/reports/speed_$(mode)_$(corner).txt))
+.PHONY: speed_classes
+speed_classes: $(SPEED_REPORTS)
+	for report in $(SPEED_REPORTS); do sed -n '1,/^Worst setup path/p' $$report; done
+$(LAYOUT_DIR)/reports/speed_%.txt: $(LAYOUT_DIR)/6_final.odb scripts/speed_classes.tcl $(BUILD_DIR)/views/joaquinite_slow.lib $(BUILD_DIR)/views/joaquinite_fast.lib
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	BUILD_DIR=$(BUILD_DIR) SPEED_MODE=$$mode SPEED_CORNER=$$corner SPEED_REPORT=$@.new $(LAYOUT) scripts/speed_classes.tcl > $(LOG_DIR)/speed_$*.log 2>&1; status=$$?; \
+	tail -1 $(LOG_DIR)/speed_$*.log; if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
+
 # Hold buffers by the class of the pins they serve, on the final layout
 HOLD_REPORT := $(LAYOUT_DIR)/reports/hold_buffers.txt
 .PHONY: hold_buffers
@@ -133,7 +144,7 @@ signoff_whole:
 signoff_power_%:
 	$(SIGNOFF) run signoff/joaquinite.toml --only power -D workload=$* -j 2 --out $(POWER_REPORT_DIR)/$* > $(BUILD_DIR)/signoff_power_$*.log 2>&1; \
 	  status=$$?; grep -v '^ *$$' $(BUILD_DIR)/signoff_power_$*.log | tail -2; exit $$status
-signoff_scripts: clock_report control_trees timing_classes hold_buffers equivalence scan_chains four_state gated_flops vt_mix idle_srams idle_srams_netlist power_ratios bump_sources abstract_timing abstract_route sram_budget
+signoff_scripts: clock_report control_trees timing_classes speed_classes hold_buffers equivalence scan_chains four_state gated_flops vt_mix idle_srams idle_srams_netlist power_ratios bump_sources abstract_timing abstract_route sram_budget
 
 # Constraints and taps on the placed design
 early: $(LAYOUT_DIR)/3_3_place.odb

@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any RTL by reading only, in two rounds, and its
-area recovery for release 1.1 once more before that RTL changed. Each
+The plan was reviewed before any RTL by reading only, in two rounds, its
+area recovery for release 1.1 once more before that RTL changed, and its
+speed grade for release 1.2 twice before the 1.2 work began. Each
 entry gives the failing case that the review showed, its severity, the fix
 now in the specification (plan.rst and interface.rst), and the test or run
 that covers it. The state of each test is in the verification review
@@ -237,3 +238,92 @@ comes from the mutants check on the RTL freeze.
        takes twelve runs: it passes on the design with the bound at 10 in
        every lane, and fails at the ports with either mutant, made by hand
        and in the mutants check, assertions left out (runs/queue_bound.rst).
+
+Speed grade, release 1.2
+------------------------
+
+Two readings of the speed grade (plan.rst, Timing targets) against the whole
+plan and the requirements raised six faults; the first reading stopped after
+its first. Each row gives the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A fixed outline misses 53% utilisation at the new freeze: synthesis
+       reads the functional constraints, so at 769 ps the netlist grows
+       with the RTL unchanged (one register at each lane's window outputs
+       alone would add 1,536 flops, about one point of utilisation).
+     - Medium
+     - The outline is derived at 53% of the 1.2 freeze netlist, with the
+       same 1.3:1 shape, pin edges, pin order and bump pitch; the die
+       ceiling stays at release 1.0's outline.
+     - The floorplan stage sizes the core from the netlist it reads, and
+       ``make check`` in ``make ci`` checks the 53%; the README gives the
+       die against 1.1's with the cause of the growth (runs/speed_grade.rst,
+       "Outline").
+   * - G2
+     - The lever order spends the three attempts before the RTL is tried:
+       SLVT, sizing and floorplan are three attempts, and a class that only
+       moving logic can close would be recorded at a longer period.
+     - High
+     - RTL changes are decided from the measured class table before the
+       freeze, and attempts are counted for each class of path, the RTL
+       among them where the class allows.
+     - The class table on release 1.1's layout at 769 ps, then after each
+       run (runs/speed_grade.rst): the ``out_credit`` input, left at +3 to
+       +25 ps by three physical runs, took the RTL lever before the freeze.
+   * - G3
+     - The fallback loses the chip's reason for the grade: seven engines
+       need at most 798 ps (1.253 GHz), and 1.1's layout already meets
+       about 808 ps.
+     - Medium
+     - 798 ps is stated as the seven-engine limit, and a missed grade
+       records whether its best period is within it.
+     - The signed-off period in the README and ``doc/integration.rst``
+       against 798 ps.
+   * - G4
+     - The port budgets left out the uncertainty: at 769 ps, 320 ps outside
+       on the ingress leaves 422 ps, not 449, and 455 ps outside on the
+       egress leaves 287 ps, not 314, less up to about 17 ps of derate on
+       the clock path to the port register; ``out_credit`` has the same
+       287 ps.
+     - High
+     - The budgets are restated (plan.rst, Timing targets); the egress
+       output registers and the first register of ``out_credit`` sit at
+       the east pins, in a fence (plan.rst, Floorplan), and ``out_credit``
+       enters a register of its own (interface.rst, Credits).
+     - The port classes at 769 ps at SS before and after
+       (runs/speed_grade.rst): on 1.1's layout egress outputs +19.6 ps and
+       ``out_credit`` -17.0 ps.
+   * - G5
+     - Balancing the bucket read-modify-write by moving its macro accesses
+       collides on the bank: the two contexts of a bank issue on alternate
+       cycles, so a read moved to the third cycle meets the other context's
+       read in one cycle, and a moved write collides a cycle earlier.
+     - High
+     - The read stays in the cycle after issue and the write in the fifth
+       cycle; only the logic between them may move. Release 1.2 moves none:
+       the class closes by synthesis at 769 ps and repair.
+     - ``full_load`` and ``starved`` with the bank wrapper's access
+       assertion silent, in the release run's bench check.
+   * - G6
+     - Figures of the plan were stale for the new period: the clock of
+       func and mbist and the placed-slack budget were given at 909 ps,
+       hold was named only at FF where the requirements time it at SS too,
+       and the SRAM loads for IR were powers at one access per cycle at
+       1.1 GHz.
+     - Medium
+     - The specification names the period of each release, hold at SS and
+       FF, the placed bar as -5% of the period, and the SRAM loads at
+       5.9 mW and 1.8 mW at 769 ps (plan.rst, Timing targets and Clock tree
+       and power grid).
+     - The IR run's macro loads (``power.macro_mw`` in
+       ``signoff/joaquinite.toml``), and hold at SS and FF in every mode in
+       the release run's ``slack`` check.

@@ -20,7 +20,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Core clock, 909 ps.
+     - Core clock, 769 ps from release 1.2 (909 ps up to release 1.1).
    * - ``rst_n``
      - in
      - 1
@@ -81,7 +81,8 @@ Ports
    * - ``out_credit``
      - in
      - 1
-     - Each cycle high returns one beat of credit.
+     - Each cycle high returns one beat of credit, counted one cycle
+       later (from release 1.2).
    * - ``tck``, ``trst_n``, ``tms``, ``tdi``
      - in
      - 1
@@ -174,10 +175,17 @@ The counts include every data beat accepted before the STATUS beat.
 
 Credits. The engine holds a credit counter that starts at ``OUT_CREDITS``
 (8) after every core reset. A beat is sent only when the counter is above
-zero and takes one credit; each cycle with ``out_credit`` high returns one. A
-credit and a beat in the same cycle leave the count unchanged. The counter
-never exceeds ``OUT_CREDITS``; a credit that would raise it further is lost.
-The receiver's credit return must be reset by the same ``rst_n``.
+zero and takes one credit; each cycle with ``out_credit`` high returns one.
+From release 1.2 ``out_credit`` enters a register at the east pins first, so
+a credit returned at rising edge k is counted at edge k+1: a beat can use it
+from edge k+2 on, one cycle later than in releases 1.0 to 1.1. A credit
+counted and a beat sent in the same cycle leave the count unchanged. The
+counter never exceeds ``OUT_CREDITS``; a credit that would raise it further
+is lost. A credit returned on an edge at which the core reset acts is
+dropped; the receiver's credit return must be reset by the same ``rst_n``.
+The extra cycle of the credit loop needs no more receiver depth at the rated
+throughput: the engine sends at most about 0.18 beats a cycle at 2.85 input bytes a
+cycle, and eight credits cover a loop of over 40 cycles.
 
 Ordering
 --------

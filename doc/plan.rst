@@ -1,8 +1,8 @@
 Joaquinite-CMP design plan
 ==========================
 
-Joaquinite-CMP is an inline Deflate compression engine for ASAP7 at 1.1 GHz
-(909 ps). Flows arrive as 128-bit beats tagged with an 8-bit flow ID. The
+Joaquinite-CMP is an inline Deflate compression engine for ASAP7 at 1.3 GHz
+(769 ps) from release 1.2; releases 1.0 to 1.1 run at 1.1 GHz (909 ps). Flows arrive as 128-bit beats tagged with an 8-bit flow ID. The
 engine binds each flow to one of twelve resident contexts, finds matches in a
 4 KB history per context, and sends raw Deflate (fixed-Huffman blocks) back out
 under credits. Three match lanes of four contexts each issue one input position
@@ -27,15 +27,17 @@ Sizes and names
    * - ``OUT_CREDITS``
      - 8 (depth of the egress receiver)
    * - Clocks
-     - ``clk`` 909 ps in func and mbist, 10 ns in shift; ``tck`` 20 ns
+     - ``clk`` in func and mbist 769 ps from release 1.2 (909 ps in
+       releases 1.0 to 1.1), 10 ns in shift; ``tck`` 20 ns
    * - Resets
      - ``rst_n`` (core), ``trst_n`` (TAP), both active low
    * - SRAMs
      - 6 x fakeram7_256x256 (windows), 7 x fakeram_256x64 (six hash banks,
        one context store)
    * - Cells
-     - 68,724 after synthesis, 13 of them macros (first estimate about
-       50,000, see below)
+     - 69,017 after synthesis at 769 ps (RTL freeze of release 1.2), 13 of
+       them macros (first estimate about 50,000, see below); 68,724 at
+       909 ps in release 1.1
 
 Planned size
 ~~~~~~~~~~~~
@@ -513,7 +515,8 @@ Units
        ``jq_huff``, ``jq_pack``, ``jq_lane_queue``.
    * - ``jq_merge``
      - Round-robin over the lane queues and the reply queue, per-context beat
-       counts, egress credit counter, ``out_*`` registers.
+       counts, the register of ``out_credit`` (from release 1.2) and the
+       egress credit counter behind it, ``out_*`` registers.
    * - ``jq_tap``
      - IEEE 1149.1 TAP controller, IR, BYPASS, IDCODE, BIST registers.
    * - ``jq_mbist``
@@ -969,18 +972,38 @@ even window macro (mirrored, pins east), a channel holding ``jq_align`` and
 east edge. The TAP, BIST controller, reset synchroniser, clock and scan pins sit
 at the centre of the south edge.
 
-The sizes follow from the netlist at the RTL freeze of release 1.1 (68,724
-cells and 35,239 um2, of which 21,674 um2 are macros and 13,565 um2 standard
-cells with every flop counted at its scan twin's size). At 53% the core is
-226.2 um wide and 294.0 um high, so each stripe is 98.0 um high around the
-84 um window macros. Release 1.0's netlist (78,168 cells, 15,742 um2 of
-standard cells) gave a core of 233.0 x 302.9 um. Every macro has a 2 um
+The sizes follow from the netlist at the RTL freeze of release 1.2,
+synthesised at 769 ps (69,017 cells and 35,371 um2, of which 21,674 um2 are
+macros and 13,697 um2 standard cells with every flop counted at its scan
+twin's size). At 53% the core is 226.6 um wide and 294.6 um high, so each
+stripe is 98.2 um high around the 84 um window macros. Release 1.1's netlist
+(68,724 cells at 909 ps, 13,565 um2 of standard cells) gave a core of
+226.2 x 294.0 um, and release 1.0's (78,168 cells, 15,742 um2) one of
+233.0 x 302.9 um. Every macro has a 2 um
 halo; the channel between the two windows is 20 um wide, which leaves room
 for the alignment and compare logic and for hold buffers at the macro pins,
 and the hash logic between the banks and the even window gets 20 um. The
 east column, at least 40 um wide, holds the coders and the merger. Rows
 between macros stay at least 14 um long, so that each row piece gets a tap.
-The flow's settings are in ``flow/config.tcl``.
+At 769 ps the egress has 287 ps inside the block, so the registers that
+drive the ``out_*`` pins, the register of ``out_credit`` and the egress port
+buffers are placed in a fence 4.32 um wide along the east edge, over the
+egress pins; no other cell enters it. The flow's settings are in
+``flow/config.tcl``.
+
+Timing targets
+--------------
+
+Every mode meets setup at SS and hold at SS and at FF, at the period of the
+release (``clk`` 769 ps in func and mbist from release 1.2, 909 ps before),
+with 27 ps of setup and 10 ps of hold uncertainty. The port budgets are the
+neighbours' delays and stay in ps at any period: 320 ps outside on the
+ingress leaves 422 ps inside at 769 ps, and 455 ps outside on the egress and
+on ``out_credit`` leaves 287 ps, both with the uncertainty counted and less
+up to about 17 ps of derate on the clock path to the port register. The
+placed design, timed with estimated wires and ideal clocks, is held to -5%
+of the period in ``make ci`` (-38.5 ps at 769 ps). The period is set once,
+in ``constraints/core_clock.tcl``.
 
 Clock tree and power grid
 -------------------------
@@ -988,7 +1011,7 @@ Clock tree and power grid
 ``clk`` enters at the south centre; a trunk on M7 runs north along the channel
 line to the middle stripe, where the lane gates and the shared gates sit; each
 lane's tree branches from there. Insertion delay is at most 350 ps and skew at
-most 80 ps, SRAM clock pins included, at the slow corner.
+most 80 ps, SRAM clock pins included, at SS, TT and FF.
 
 The inferred clock gates drive their registers directly, at most seven each,
 and the tree sizes them by load. The double-height gates (ICGx2p67DC to
@@ -1002,8 +1025,9 @@ pins), and M7, M8 and M9 straps. Bumps at 50 um pitch over the block,
 alternating VDD and VSS, feed M9. Signals use M1 to M7. The static drop
 budget is 2.4% of the supply per rail at full-load power.
 
-The bump centres lie on a 50 um grid whose origin is at (15.236, 24.175) um
-from the lower left corner of the die, in five columns and six rows; the grid
+The bump centres lie on a 50 um grid whose origin is at (15.452, 24.445) um
+from the lower left corner of the die in release 1.2 ((15.236, 24.175) um in
+release 1.1), in five columns and six rows; the grid
 stage centres the array on the die. A bump carries VDD where its column and
 row numbers, counted from 0 at the origin, add up to an even number, and VSS
 elsewhere. The M8 and M9 straps are 2 um wide and come in VSS and VDD pairs
@@ -1018,17 +1042,19 @@ configuration's ``[power.sources]``. M5 straps tap the rails every 3.6 um of
 each net, M6 straps (0.288 um) stand at 5.4 um and M7 straps (0.544 um) at
 10.8 um.
 
-For power and IR drop the specification estimates an SRAM at 5 mW for a
-256x256 and 1.5 mW for a 256x64 at one access per cycle. The sign-off adds a
-fixed figure for each macro type to the power that the macro's Liberty gives
-at the workload's activity. That Liberty charges 1.345 pJ for
-every clock edge of either macro, which is 2.96 mW at 1.1 GHz, and 0.129 mW of
-leakage. In the full-load run on the routed database (sign-off folder
-``build/signoff/power/full_load``) a 256x256 draws 3.174 to 3.202 mW by its
-Liberty, 3.187 mW on average, so 1.81 mW is added to each. A 256x64 already
-draws 3.107 to 3.142 mW there, twice the estimate, and nothing is added to it,
-so the drop is computed with about 11 mW more than the estimate over the seven
-256x64 macros. The added figures apply in every run, and a stopped macro
+For power and IR drop the specification estimates an SRAM at one access per
+cycle: at 1.1 GHz 5 mW for a 256x256 and 1.5 mW for a 256x64, and at 769 ps
+(release 1.2) 5.9 mW and 1.8 mW, 5% of that when disabled. The sign-off adds
+a fixed figure for each macro type to the power that the macro's Liberty
+gives at the workload's activity. That Liberty charges 1.345 pJ for every
+clock edge of either macro, which is 2.96 mW at 1.1 GHz and 3.50 mW at
+769 ps, and 0.129 mW of leakage. In release 1.1's full-load run a 256x256
+drew 3.174 to 3.202 mW by its Liberty, 3.187 mW on average, so 1.81 mW was
+added to each; at 769 ps its Liberty gives about 3.74 mW, so 2.16 mW is added
+(the release run's power record gives the measured figure). A 256x64 already
+draws more than its estimate by its Liberty (3.1 mW at 1.1 GHz, about 3.7 mW
+at 769 ps), and nothing is added to it, so the drop is computed with more
+than the estimate over the seven 256x64 macros. The added figures apply in every run, and a stopped macro
 draws only its leakage by Liberty, so the macro power of the one-lane and idle
 runs is not a measurement. Those runs are judged by their standard-cell power
 alone.

@@ -262,13 +262,32 @@ proc report_scenes {title {file ""}} {
   }
 }
 
+# Read the constraints of every loaded mode again
+# The port budgets count from the mean clock arrival at the registers, which
+# each SDC takes from the arrivals as timed when it is read. Read before the
+# stage's wires, it missed that mean by 13 ps on the routed block, so each
+# stage reads its SDCs again once its wires are in. The SDCs also set the
+# output loads, so the caller times the wires again after this.
+proc reread_constraints {} {
+  foreach mode $::loaded_modes {
+    if {$::mode_scenes} {
+      set_mode $mode
+      read_sdc -mode $mode constraints/$mode.sdc
+    } else {
+      read_sdc constraints/$mode.sdc
+    }
+  }
+}
+
 # Extract the routed wires and time with them
 # The extraction reaches the timer through a SPEF file, which is kept beside
-# the stage's database.
+# the stage's database. The constraints are read again on the extracted wires.
 proc extract_for_timing {name} {
   global platform layout_dir
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $layout_dir/$name.spef
+  read_spef $layout_dir/$name.spef
+  reread_constraints
   read_spef $layout_dir/$name.spef
 }
 

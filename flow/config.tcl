@@ -83,6 +83,13 @@ set clock_layers M5-M7
 # Global placement
 set place_density 0.62
 
+# Egress fence
+# The egress registers and the egress port buffers are placed in a fence this
+# wide along the east edge, over the egress pins and egress_fence_overhang um
+# beyond them at each end.
+set egress_fence_width 4.32
+set egress_fence_overhang 2.0
+
 # Scan
 set chain_count 8
 set chain_band 5.4
@@ -129,10 +136,11 @@ set routing_adjustment 0.25
 # Rounds of repair on extracted wires, each followed by routing the changed
 # nets again. Hold is aimed a little past zero, as extraction is final here.
 # Ends under eco_hold_floor ps also get a round, since the flow's extraction
-# has read hold up to 1.2 ps better than the sign-off's.
+# has read hold up to 2.6 ps better than the sign-off's (an SRAM data input at
+# FF on a layout of the 769 ps flow: +1.9 ps in the flow, -0.7 ps at sign-off).
 set eco_rounds 3
 set eco_hold_margin 3
-set eco_hold_floor 1.5
+set eco_hold_floor 3.0
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -9,6 +9,12 @@ open_stage 3_2_scan_stitch
 estimate_parasitics -placement
 repair_limits
 
+# Repair setup before the clock tree
+# The period is met here first with ideal clocks and estimated wires, by
+# sizing and buffering in LVT cells, so that the tree and the later repairs
+# start from a placement that meets it.
+repair_timing -setup -setup_margin $setup_margin
+
 # Legalise
 detailed_placement
 check_placement

@@ -11,6 +11,8 @@ file delete $report
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+reread_constraints
+estimate_parasitics -global_routing
 report_scenes "After global routing" $report
 
 # Repair on the routed wires

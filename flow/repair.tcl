@@ -10,6 +10,8 @@ open_stage_scenes 4_1_cts $timing_modes {slow fast}
 set report $report_dir/repair.txt
 file delete $report
 estimate_parasitics -placement
+reread_constraints
+estimate_parasitics -placement
 report_scenes "After the clock tree" $report
 
 # Repair slew, load and fanout of the new nets

@@ -70,6 +70,7 @@ module jq_merge #(
   logic [SOURCES-1:0]             request_from_turn;
   logic                           send;
 
+  logic                           credit_in;
   logic [CREDIT_BITS-1:0]         credits;
   logic [CREDIT_BITS-1:0]         credits_next;
 
@@ -186,10 +187,24 @@ module jq_merge #(
     end
   end
 
+  // Register the returned credit
+  // At the 769 ps period out_credit has 287 ps inside the block, too little
+  // for the counter's logic behind it, so it enters this register at the
+  // east pins first and is counted one cycle later. A credit returned on an
+  // edge in reset is dropped, as the receiver's return is reset by the same
+  // rst_n.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_in <= 1'b0;
+    end else begin
+      credit_in <= out_credit;
+    end
+  end
+
   // Count the credits
   // A credit that arrives with the count already full is lost.
   always_comb begin
-    if (out_credit) begin
+    if (credit_in) begin
       if (send | (credits == CREDIT_BITS'(OUT_CREDITS))) begin
         credits_next = credits;
       end else begin

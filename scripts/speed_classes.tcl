@@ -4,7 +4,8 @@
 # for each mode and corner, with SPEED_MODE, SPEED_CORNER and SPEED_REPORT set;
 # SPEED_DATABASE and SPEED_SPEF name another layout and its wires. Every timed
 # endpoint's worst path is put in one class, by its start where that is an
-# SRAM, a port or the TAP clock, otherwise by the unit of its end. For the
+# SRAM, a port or the TAP clock, otherwise by the unit of its end; the port
+# classes hold the paths that start or end at a port. For the
 # worst setup path of each class the report gives its cells and the delay in
 # cells and in wires.
 source flow/common.tcl
@@ -28,6 +29,13 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $spef
+
+# Read the constraints again on the wires
+# The port budgets count from the mean clock arrival, which the SDC takes from
+# the arrivals as timed when it is read; the SPEF follows again for the loads.
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $spef
 puts "Timing $database in mode $mode at the $corner corner with $spef"
 
 # Classes in the order of the table
@@ -39,8 +47,11 @@ set class_names {
   "Huffman code and packer"
   "lane input stage and window"
   "context store and dispatcher"
-  "ingress port"
-  "egress port and merger"
+  "merger"
+  "ingress inputs"
+  "in_ready output"
+  "egress outputs"
+  "out_credit input"
   "clock-gate enables"
   "BIST and TAP crossings"
   "reset and scan"
@@ -63,19 +74,19 @@ proc path_class {start end} {
     }
   } else {
     if {[string match in_* $start_name]} {
-      return "ingress port"
+      return "ingress inputs"
     }
     if {$start_name eq "out_credit"} {
-      return "egress port and merger"
+      return "out_credit input"
     }
     return "reset and scan"
   }
   if {[string first / $end_name] < 0} {
     if {$end_name eq "in_ready"} {
-      return "ingress port"
+      return "in_ready output"
     }
     if {[string match out_* $end_name]} {
-      return "egress port and merger"
+      return "egress outputs"
     }
     return "reset and scan"
   }
@@ -91,9 +102,8 @@ proc path_class {start end} {
     {u_(align|compare|match)\.} "alignment, compare and match"
     {u_(huff|pack|queue)\.} "Huffman code and packer"
     {u_(stage|window)\.} "lane input stage and window"
-    {u_(dispatch|ctx_store)\.} "context store and dispatcher"
-    {u_ingress\.} "ingress port"
-    {u_merge\.} "egress port and merger"
+    {u_(ingress|dispatch|ctx_store)\.} "context store and dispatcher"
+    {u_merge\.} "merger"
   } {
     if {[regexp $pattern $end_name]} {
       return $class

@@ -27,6 +27,13 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $spef
+
+# Read the constraints again on the wires
+# The port budgets count from the mean clock arrival, which the SDC takes from
+# the arrivals as timed when it is read; the SPEF follows again for the loads.
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $spef
 puts "Timing $database in mode $mode at the $corner corner with $spef"
 
 # Sort the endpoints into classes

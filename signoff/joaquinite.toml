@@ -19,16 +19,19 @@ from_ns = "${workload}_start_ns"
 to_ns = "${workload}_end_ns"
 
 # SRAM power at one access per cycle, as the specification estimates it
-# The sign-off adds macro_mw to the power that each macro's Liberty gives. In
-# the full_load run Liberty gives a 256x256 3.17 to 3.20 mW (2.95 mW of it is
-# 1.345 pJ per clock edge), so 1.81 mW more makes the specification's 5 mW.
-# A 256x64 already gets 3.09 to 3.14 mW from the same clock energy, more than
-# its 1.5 mW, and no negative figure can be added, so it counts with its
-# Liberty power alone.
-macro_mw.fakeram7_256x256 = 1.81
+# The sign-off adds macro_mw to the power that each macro's Liberty gives. At
+# the 769 ps period the specification takes a 256x256 at 5.9 mW and a 256x64
+# at 1.8 mW (5% of that when disabled). The Liberty charges a macro 1.345 pJ
+# per clock edge (3.498 mW at 769 ps) and 0.129 mW of leakage; in the
+# full_load run at 909 ps its reads and writes added about 0.099 mW to a
+# 256x256, 0.117 mW at 769 ps, so a 256x256 has about 3.74 mW by its Liberty
+# and 2.16 mW more makes 5.9 mW. A 256x64 gets more than 3.5 mW from the same
+# clock energy, above its 1.8 mW, and no negative figure can be added, so it
+# counts with its Liberty power alone.
+macro_mw.fakeram7_256x256 = 2.16
 
 # Bumps at 50 um pitch, VDD and VSS alternating in both directions
-# Bump centres lie at x = 15.236 + 50 i and y = 24.175 + 50 j (i = 0 to 4,
+# Bump centres lie at x = 15.452 + 50 i and y = 24.445 + 50 j (i = 0 to 4,
 # j = 0 to 5, die coordinates), VDD where i + j is even. Each centre lies
 # midway between the VSS and VDD straps of a pair on M8 and on M9 (2 um straps,
 # pairs at 6.25 um, 3.125 um apart). A bump's 16 um pad feeds its net at the
@@ -39,278 +42,278 @@ macro_mw.fakeram7_256x256 = 1.81
 # (flow/grid.tcl) writes it; make bump_sources compares the two.
 [power.sources]
 VDD = [
-  ["M9", 10.549, 19.488],
-  ["M9", 10.549, 25.738],
-  ["M9", 10.549, 31.988],
-  ["M9", 16.799, 19.488],
-  ["M9", 16.799, 25.738],
-  ["M9", 16.799, 31.988],
-  ["M9", 23.049, 19.488],
-  ["M9", 23.049, 25.738],
-  ["M9", 23.049, 31.988],
-  ["M9", 110.549, 19.488],
-  ["M9", 110.549, 25.738],
-  ["M9", 110.549, 31.988],
-  ["M9", 116.799, 19.488],
-  ["M9", 116.799, 25.738],
-  ["M9", 116.799, 31.988],
-  ["M9", 123.049, 19.488],
-  ["M9", 123.049, 25.738],
-  ["M9", 123.049, 31.988],
-  ["M9", 210.549, 19.488],
-  ["M9", 210.549, 25.738],
-  ["M9", 210.549, 31.988],
-  ["M9", 216.799, 19.488],
-  ["M9", 216.799, 25.738],
-  ["M9", 216.799, 31.988],
-  ["M9", 223.049, 19.488],
-  ["M9", 223.049, 25.738],
-  ["M9", 223.049, 31.988],
-  ["M9", 60.549, 69.488],
-  ["M9", 60.549, 75.738],
-  ["M9", 60.549, 81.988],
-  ["M9", 66.799, 69.488],
-  ["M9", 66.799, 75.738],
-  ["M9", 66.799, 81.988],
-  ["M9", 73.049, 69.488],
-  ["M9", 73.049, 75.738],
-  ["M9", 73.049, 81.988],
-  ["M9", 160.549, 69.488],
-  ["M9", 160.549, 75.738],
-  ["M9", 160.549, 81.988],
-  ["M9", 166.799, 69.488],
-  ["M9", 166.799, 75.738],
-  ["M9", 166.799, 81.988],
-  ["M9", 173.049, 69.488],
-  ["M9", 173.049, 75.738],
-  ["M9", 173.049, 81.988],
-  ["M9", 10.549, 119.488],
-  ["M9", 10.549, 125.738],
-  ["M9", 10.549, 131.988],
-  ["M9", 16.799, 119.488],
-  ["M9", 16.799, 125.738],
-  ["M9", 16.799, 131.988],
-  ["M9", 23.049, 119.488],
-  ["M9", 23.049, 125.738],
-  ["M9", 23.049, 131.988],
-  ["M9", 110.549, 119.488],
-  ["M9", 110.549, 125.738],
-  ["M9", 110.549, 131.988],
-  ["M9", 116.799, 119.488],
-  ["M9", 116.799, 125.738],
-  ["M9", 116.799, 131.988],
-  ["M9", 123.049, 119.488],
-  ["M9", 123.049, 125.738],
-  ["M9", 123.049, 131.988],
-  ["M9", 210.549, 119.488],
-  ["M9", 210.549, 125.738],
-  ["M9", 210.549, 131.988],
-  ["M9", 216.799, 119.488],
-  ["M9", 216.799, 125.738],
-  ["M9", 216.799, 131.988],
-  ["M9", 223.049, 119.488],
-  ["M9", 223.049, 125.738],
-  ["M9", 223.049, 131.988],
-  ["M9", 60.549, 169.488],
-  ["M9", 60.549, 175.738],
-  ["M9", 60.549, 181.988],
-  ["M9", 66.799, 169.488],
-  ["M9", 66.799, 175.738],
-  ["M9", 66.799, 181.988],
-  ["M9", 73.049, 169.488],
-  ["M9", 73.049, 175.738],
-  ["M9", 73.049, 181.988],
-  ["M9", 160.549, 169.488],
-  ["M9", 160.549, 175.738],
-  ["M9", 160.549, 181.988],
-  ["M9", 166.799, 169.488],
-  ["M9", 166.799, 175.738],
-  ["M9", 166.799, 181.988],
-  ["M9", 173.049, 169.488],
-  ["M9", 173.049, 175.738],
-  ["M9", 173.049, 181.988],
-  ["M9", 10.549, 219.488],
-  ["M9", 10.549, 225.738],
-  ["M9", 10.549, 231.988],
-  ["M9", 16.799, 219.488],
-  ["M9", 16.799, 225.738],
-  ["M9", 16.799, 231.988],
-  ["M9", 23.049, 219.488],
-  ["M9", 23.049, 225.738],
-  ["M9", 23.049, 231.988],
-  ["M9", 110.549, 219.488],
-  ["M9", 110.549, 225.738],
-  ["M9", 110.549, 231.988],
-  ["M9", 116.799, 219.488],
-  ["M9", 116.799, 225.738],
-  ["M9", 116.799, 231.988],
-  ["M9", 123.049, 219.488],
-  ["M9", 123.049, 225.738],
-  ["M9", 123.049, 231.988],
-  ["M9", 210.549, 219.488],
-  ["M9", 210.549, 225.738],
-  ["M9", 210.549, 231.988],
-  ["M9", 216.799, 219.488],
-  ["M9", 216.799, 225.738],
-  ["M9", 216.799, 231.988],
-  ["M9", 223.049, 219.488],
-  ["M9", 223.049, 225.738],
-  ["M9", 223.049, 231.988],
-  ["M9", 60.549, 269.488],
-  ["M9", 60.549, 275.738],
-  ["M9", 60.549, 281.988],
-  ["M9", 66.799, 269.488],
-  ["M9", 66.799, 275.738],
-  ["M9", 66.799, 281.988],
-  ["M9", 73.049, 269.488],
-  ["M9", 73.049, 275.738],
-  ["M9", 73.049, 281.988],
-  ["M9", 160.549, 269.488],
-  ["M9", 160.549, 275.738],
-  ["M9", 160.549, 281.988],
-  ["M9", 166.799, 269.488],
-  ["M9", 166.799, 275.738],
-  ["M9", 166.799, 281.988],
-  ["M9", 173.049, 269.488],
-  ["M9", 173.049, 275.738],
-  ["M9", 173.049, 281.988],
+  ["M9", 10.764, 19.757],
+  ["M9", 10.764, 26.007],
+  ["M9", 10.764, 32.257],
+  ["M9", 17.015, 19.757],
+  ["M9", 17.015, 26.007],
+  ["M9", 17.015, 32.257],
+  ["M9", 23.265, 19.757],
+  ["M9", 23.265, 26.007],
+  ["M9", 23.265, 32.257],
+  ["M9", 110.765, 19.757],
+  ["M9", 110.765, 26.007],
+  ["M9", 110.765, 32.257],
+  ["M9", 117.015, 19.757],
+  ["M9", 117.015, 26.007],
+  ["M9", 117.015, 32.257],
+  ["M9", 123.265, 19.757],
+  ["M9", 123.265, 26.007],
+  ["M9", 123.265, 32.257],
+  ["M9", 210.765, 19.757],
+  ["M9", 210.765, 26.007],
+  ["M9", 210.765, 32.257],
+  ["M9", 217.015, 19.757],
+  ["M9", 217.015, 26.007],
+  ["M9", 217.015, 32.257],
+  ["M9", 223.265, 19.757],
+  ["M9", 223.265, 26.007],
+  ["M9", 223.265, 32.257],
+  ["M9", 60.765, 69.758],
+  ["M9", 60.765, 76.008],
+  ["M9", 60.765, 82.258],
+  ["M9", 67.015, 69.758],
+  ["M9", 67.015, 76.008],
+  ["M9", 67.015, 82.258],
+  ["M9", 73.265, 69.758],
+  ["M9", 73.265, 76.008],
+  ["M9", 73.265, 82.258],
+  ["M9", 160.765, 69.758],
+  ["M9", 160.765, 76.008],
+  ["M9", 160.765, 82.258],
+  ["M9", 167.015, 69.758],
+  ["M9", 167.015, 76.008],
+  ["M9", 167.015, 82.258],
+  ["M9", 173.265, 69.758],
+  ["M9", 173.265, 76.008],
+  ["M9", 173.265, 82.258],
+  ["M9", 10.764, 119.758],
+  ["M9", 10.764, 126.008],
+  ["M9", 10.764, 132.258],
+  ["M9", 17.015, 119.758],
+  ["M9", 17.015, 126.008],
+  ["M9", 17.015, 132.258],
+  ["M9", 23.265, 119.758],
+  ["M9", 23.265, 126.008],
+  ["M9", 23.265, 132.258],
+  ["M9", 110.765, 119.758],
+  ["M9", 110.765, 126.008],
+  ["M9", 110.765, 132.258],
+  ["M9", 117.015, 119.758],
+  ["M9", 117.015, 126.008],
+  ["M9", 117.015, 132.258],
+  ["M9", 123.265, 119.758],
+  ["M9", 123.265, 126.008],
+  ["M9", 123.265, 132.258],
+  ["M9", 210.765, 119.758],
+  ["M9", 210.765, 126.008],
+  ["M9", 210.765, 132.258],
+  ["M9", 217.015, 119.758],
+  ["M9", 217.015, 126.008],
+  ["M9", 217.015, 132.258],
+  ["M9", 223.265, 119.758],
+  ["M9", 223.265, 126.008],
+  ["M9", 223.265, 132.258],
+  ["M9", 60.765, 169.758],
+  ["M9", 60.765, 176.008],
+  ["M9", 60.765, 182.258],
+  ["M9", 67.015, 169.758],
+  ["M9", 67.015, 176.008],
+  ["M9", 67.015, 182.258],
+  ["M9", 73.265, 169.758],
+  ["M9", 73.265, 176.008],
+  ["M9", 73.265, 182.258],
+  ["M9", 160.765, 169.758],
+  ["M9", 160.765, 176.008],
+  ["M9", 160.765, 182.258],
+  ["M9", 167.015, 169.758],
+  ["M9", 167.015, 176.008],
+  ["M9", 167.015, 182.258],
+  ["M9", 173.265, 169.758],
+  ["M9", 173.265, 176.008],
+  ["M9", 173.265, 182.258],
+  ["M9", 10.764, 219.758],
+  ["M9", 10.764, 226.008],
+  ["M9", 10.764, 232.258],
+  ["M9", 17.015, 219.758],
+  ["M9", 17.015, 226.008],
+  ["M9", 17.015, 232.258],
+  ["M9", 23.265, 219.758],
+  ["M9", 23.265, 226.008],
+  ["M9", 23.265, 232.258],
+  ["M9", 110.765, 219.758],
+  ["M9", 110.765, 226.008],
+  ["M9", 110.765, 232.258],
+  ["M9", 117.015, 219.758],
+  ["M9", 117.015, 226.008],
+  ["M9", 117.015, 232.258],
+  ["M9", 123.265, 219.758],
+  ["M9", 123.265, 226.008],
+  ["M9", 123.265, 232.258],
+  ["M9", 210.765, 219.758],
+  ["M9", 210.765, 226.008],
+  ["M9", 210.765, 232.258],
+  ["M9", 217.015, 219.758],
+  ["M9", 217.015, 226.008],
+  ["M9", 217.015, 232.258],
+  ["M9", 223.265, 219.758],
+  ["M9", 223.265, 226.008],
+  ["M9", 223.265, 232.258],
+  ["M9", 60.765, 269.758],
+  ["M9", 60.765, 276.008],
+  ["M9", 60.765, 282.258],
+  ["M9", 67.015, 269.758],
+  ["M9", 67.015, 276.008],
+  ["M9", 67.015, 282.258],
+  ["M9", 73.265, 269.758],
+  ["M9", 73.265, 276.008],
+  ["M9", 73.265, 282.258],
+  ["M9", 160.765, 269.758],
+  ["M9", 160.765, 276.008],
+  ["M9", 160.765, 282.258],
+  ["M9", 167.015, 269.758],
+  ["M9", 167.015, 276.008],
+  ["M9", 167.015, 282.258],
+  ["M9", 173.265, 269.758],
+  ["M9", 173.265, 276.008],
+  ["M9", 173.265, 282.258],
 ]
 VSS = [
-  ["M9", 57.424, 16.363],
-  ["M9", 57.424, 22.613],
-  ["M9", 57.424, 28.863],
-  ["M9", 63.674, 16.363],
-  ["M9", 63.674, 22.613],
-  ["M9", 63.674, 28.863],
-  ["M9", 69.924, 16.363],
-  ["M9", 69.924, 22.613],
-  ["M9", 69.924, 28.863],
-  ["M9", 157.424, 16.363],
-  ["M9", 157.424, 22.613],
-  ["M9", 157.424, 28.863],
-  ["M9", 163.674, 16.363],
-  ["M9", 163.674, 22.613],
-  ["M9", 163.674, 28.863],
-  ["M9", 169.924, 16.363],
-  ["M9", 169.924, 22.613],
-  ["M9", 169.924, 28.863],
-  ["M9", 7.424, 66.363],
-  ["M9", 7.424, 72.613],
-  ["M9", 7.424, 78.863],
-  ["M9", 13.674, 66.363],
-  ["M9", 13.674, 72.613],
-  ["M9", 13.674, 78.863],
-  ["M9", 19.924, 66.363],
-  ["M9", 19.924, 72.613],
-  ["M9", 19.924, 78.863],
-  ["M9", 107.424, 66.363],
-  ["M9", 107.424, 72.613],
-  ["M9", 107.424, 78.863],
-  ["M9", 113.674, 66.363],
-  ["M9", 113.674, 72.613],
-  ["M9", 113.674, 78.863],
-  ["M9", 119.924, 66.363],
-  ["M9", 119.924, 72.613],
-  ["M9", 119.924, 78.863],
-  ["M9", 207.424, 66.363],
-  ["M9", 207.424, 72.613],
-  ["M9", 207.424, 78.863],
-  ["M9", 213.674, 66.363],
-  ["M9", 213.674, 72.613],
-  ["M9", 213.674, 78.863],
-  ["M9", 219.924, 66.363],
-  ["M9", 219.924, 72.613],
-  ["M9", 219.924, 78.863],
-  ["M9", 57.424, 116.363],
-  ["M9", 57.424, 122.613],
-  ["M9", 57.424, 128.863],
-  ["M9", 63.674, 116.363],
-  ["M9", 63.674, 122.613],
-  ["M9", 63.674, 128.863],
-  ["M9", 69.924, 116.363],
-  ["M9", 69.924, 122.613],
-  ["M9", 69.924, 128.863],
-  ["M9", 157.424, 116.363],
-  ["M9", 157.424, 122.613],
-  ["M9", 157.424, 128.863],
-  ["M9", 163.674, 116.363],
-  ["M9", 163.674, 122.613],
-  ["M9", 163.674, 128.863],
-  ["M9", 169.924, 116.363],
-  ["M9", 169.924, 122.613],
-  ["M9", 169.924, 128.863],
-  ["M9", 7.424, 166.363],
-  ["M9", 7.424, 172.613],
-  ["M9", 7.424, 178.863],
-  ["M9", 13.674, 166.363],
-  ["M9", 13.674, 172.613],
-  ["M9", 13.674, 178.863],
-  ["M9", 19.924, 166.363],
-  ["M9", 19.924, 172.613],
-  ["M9", 19.924, 178.863],
-  ["M9", 107.424, 166.363],
-  ["M9", 107.424, 172.613],
-  ["M9", 107.424, 178.863],
-  ["M9", 113.674, 166.363],
-  ["M9", 113.674, 172.613],
-  ["M9", 113.674, 178.863],
-  ["M9", 119.924, 166.363],
-  ["M9", 119.924, 172.613],
-  ["M9", 119.924, 178.863],
-  ["M9", 207.424, 166.363],
-  ["M9", 207.424, 172.613],
-  ["M9", 207.424, 178.863],
-  ["M9", 213.674, 166.363],
-  ["M9", 213.674, 172.613],
-  ["M9", 213.674, 178.863],
-  ["M9", 219.924, 166.363],
-  ["M9", 219.924, 172.613],
-  ["M9", 219.924, 178.863],
-  ["M9", 57.424, 216.363],
-  ["M9", 57.424, 222.613],
-  ["M9", 57.424, 228.863],
-  ["M9", 63.674, 216.363],
-  ["M9", 63.674, 222.613],
-  ["M9", 63.674, 228.863],
-  ["M9", 69.924, 216.363],
-  ["M9", 69.924, 222.613],
-  ["M9", 69.924, 228.863],
-  ["M9", 157.424, 216.363],
-  ["M9", 157.424, 222.613],
-  ["M9", 157.424, 228.863],
-  ["M9", 163.674, 216.363],
-  ["M9", 163.674, 222.613],
-  ["M9", 163.674, 228.863],
-  ["M9", 169.924, 216.363],
-  ["M9", 169.924, 222.613],
-  ["M9", 169.924, 228.863],
-  ["M9", 7.424, 266.363],
-  ["M9", 7.424, 272.613],
-  ["M9", 7.424, 278.863],
-  ["M9", 13.674, 266.363],
-  ["M9", 13.674, 272.613],
-  ["M9", 13.674, 278.863],
-  ["M9", 19.924, 266.363],
-  ["M9", 19.924, 272.613],
-  ["M9", 19.924, 278.863],
-  ["M9", 107.424, 266.363],
-  ["M9", 107.424, 272.613],
-  ["M9", 107.424, 278.863],
-  ["M9", 113.674, 266.363],
-  ["M9", 113.674, 272.613],
-  ["M9", 113.674, 278.863],
-  ["M9", 119.924, 266.363],
-  ["M9", 119.924, 272.613],
-  ["M9", 119.924, 278.863],
-  ["M9", 207.424, 266.363],
-  ["M9", 207.424, 272.613],
-  ["M9", 207.424, 278.863],
-  ["M9", 213.674, 266.363],
-  ["M9", 213.674, 272.613],
-  ["M9", 213.674, 278.863],
-  ["M9", 219.924, 266.363],
-  ["M9", 219.924, 272.613],
-  ["M9", 219.924, 278.863],
+  ["M9", 57.640, 16.632],
+  ["M9", 57.640, 22.882],
+  ["M9", 57.640, 29.132],
+  ["M9", 63.890, 16.632],
+  ["M9", 63.890, 22.882],
+  ["M9", 63.890, 29.132],
+  ["M9", 70.140, 16.632],
+  ["M9", 70.140, 22.882],
+  ["M9", 70.140, 29.132],
+  ["M9", 157.640, 16.632],
+  ["M9", 157.640, 22.882],
+  ["M9", 157.640, 29.132],
+  ["M9", 163.890, 16.632],
+  ["M9", 163.890, 22.882],
+  ["M9", 163.890, 29.132],
+  ["M9", 170.140, 16.632],
+  ["M9", 170.140, 22.882],
+  ["M9", 170.140, 29.132],
+  ["M9", 7.639, 66.633],
+  ["M9", 7.639, 72.883],
+  ["M9", 7.639, 79.133],
+  ["M9", 13.889, 66.633],
+  ["M9", 13.889, 72.883],
+  ["M9", 13.889, 79.133],
+  ["M9", 20.140, 66.633],
+  ["M9", 20.140, 72.883],
+  ["M9", 20.140, 79.133],
+  ["M9", 107.640, 66.633],
+  ["M9", 107.640, 72.883],
+  ["M9", 107.640, 79.133],
+  ["M9", 113.890, 66.633],
+  ["M9", 113.890, 72.883],
+  ["M9", 113.890, 79.133],
+  ["M9", 120.140, 66.633],
+  ["M9", 120.140, 72.883],
+  ["M9", 120.140, 79.133],
+  ["M9", 207.640, 66.633],
+  ["M9", 207.640, 72.883],
+  ["M9", 207.640, 79.133],
+  ["M9", 213.890, 66.633],
+  ["M9", 213.890, 72.883],
+  ["M9", 213.890, 79.133],
+  ["M9", 220.140, 66.633],
+  ["M9", 220.140, 72.883],
+  ["M9", 220.140, 79.133],
+  ["M9", 57.640, 116.633],
+  ["M9", 57.640, 122.883],
+  ["M9", 57.640, 129.133],
+  ["M9", 63.890, 116.633],
+  ["M9", 63.890, 122.883],
+  ["M9", 63.890, 129.133],
+  ["M9", 70.140, 116.633],
+  ["M9", 70.140, 122.883],
+  ["M9", 70.140, 129.133],
+  ["M9", 157.640, 116.633],
+  ["M9", 157.640, 122.883],
+  ["M9", 157.640, 129.133],
+  ["M9", 163.890, 116.633],
+  ["M9", 163.890, 122.883],
+  ["M9", 163.890, 129.133],
+  ["M9", 170.140, 116.633],
+  ["M9", 170.140, 122.883],
+  ["M9", 170.140, 129.133],
+  ["M9", 7.639, 166.633],
+  ["M9", 7.639, 172.883],
+  ["M9", 7.639, 179.133],
+  ["M9", 13.889, 166.633],
+  ["M9", 13.889, 172.883],
+  ["M9", 13.889, 179.133],
+  ["M9", 20.140, 166.633],
+  ["M9", 20.140, 172.883],
+  ["M9", 20.140, 179.133],
+  ["M9", 107.640, 166.633],
+  ["M9", 107.640, 172.883],
+  ["M9", 107.640, 179.133],
+  ["M9", 113.890, 166.633],
+  ["M9", 113.890, 172.883],
+  ["M9", 113.890, 179.133],
+  ["M9", 120.140, 166.633],
+  ["M9", 120.140, 172.883],
+  ["M9", 120.140, 179.133],
+  ["M9", 207.640, 166.633],
+  ["M9", 207.640, 172.883],
+  ["M9", 207.640, 179.133],
+  ["M9", 213.890, 166.633],
+  ["M9", 213.890, 172.883],
+  ["M9", 213.890, 179.133],
+  ["M9", 220.140, 166.633],
+  ["M9", 220.140, 172.883],
+  ["M9", 220.140, 179.133],
+  ["M9", 57.640, 216.633],
+  ["M9", 57.640, 222.883],
+  ["M9", 57.640, 229.133],
+  ["M9", 63.890, 216.633],
+  ["M9", 63.890, 222.883],
+  ["M9", 63.890, 229.133],
+  ["M9", 70.140, 216.633],
+  ["M9", 70.140, 222.883],
+  ["M9", 70.140, 229.133],
+  ["M9", 157.640, 216.633],
+  ["M9", 157.640, 222.883],
+  ["M9", 157.640, 229.133],
+  ["M9", 163.890, 216.633],
+  ["M9", 163.890, 222.883],
+  ["M9", 163.890, 229.133],
+  ["M9", 170.140, 216.633],
+  ["M9", 170.140, 222.883],
+  ["M9", 170.140, 229.133],
+  ["M9", 7.639, 266.633],
+  ["M9", 7.639, 272.883],
+  ["M9", 7.639, 279.133],
+  ["M9", 13.889, 266.633],
+  ["M9", 13.889, 272.883],
+  ["M9", 13.889, 279.133],
+  ["M9", 20.140, 266.633],
+  ["M9", 20.140, 272.883],
+  ["M9", 20.140, 279.133],
+  ["M9", 107.640, 266.633],
+  ["M9", 107.640, 272.883],
+  ["M9", 107.640, 279.133],
+  ["M9", 113.890, 266.633],
+  ["M9", 113.890, 272.883],
+  ["M9", 113.890, 279.133],
+  ["M9", 120.140, 266.633],
+  ["M9", 120.140, 272.883],
+  ["M9", 120.140, 279.133],
+  ["M9", 207.640, 266.633],
+  ["M9", 207.640, 272.883],
+  ["M9", 207.640, 279.133],
+  ["M9", 213.890, 266.633],
+  ["M9", 213.890, 272.883],
+  ["M9", 213.890, 279.133],
+  ["M9", 220.140, 266.633],
+  ["M9", 220.140, 272.883],
+  ["M9", 220.140, 279.133],
 ]
 
 [[macro]]
