@@ -15,7 +15,11 @@ Clocks and resets
    * - Pin
      - Requirement
    * - ``clk``
-     - 909 ps (1.1 GHz) in functional and BIST use, 10 ns in scan shift.
+     - 769 ps (1.30 GHz) in functional and BIST use from release 1.2
+       (909 ps, 1.1 GHz, in releases 1.0 to 1.1), 10 ns in scan shift. Seven
+       engines at 2.85 bytes per cycle carry 200 Gb/s at a period of at most
+       798 ps (1.253 GHz); at 769 ps they carry 207.5 Gb/s, and eight carry
+       237.1 Gb/s.
        The block's tree adds at most 350 ps of insertion delay, with at most
        80 ps of skew, so that you can balance it with the sibling engines and
        the classifier.
@@ -32,7 +36,10 @@ Clocks and resets
 The receiver on the east side must reset its credit return with the same
 ``rst_n``: after a core reset the block's counter restarts at
 ``OUT_CREDITS`` (8), and no other start value is right for a receiver that
-kept its old state.
+kept its old state. From release 1.2 ``out_credit`` enters a register at the
+east pins, so the block counts a returned credit one cycle after it arrives;
+eight credits still cover the loop at the rated throughput (interface
+specification, Credits).
 
 Port budgets
 ------------
@@ -47,6 +54,11 @@ Port budgets
        arrival at the block's registers.
    * - ``out_*`` and ``out_credit``
      - 455 ps, from the mean clock arrival.
+
+At 769 ps and with the 27 ps of setup uncertainty, the ingress leaves 422 ps
+inside the block and the egress and ``out_credit`` 287 ps. The egress output
+registers and the register of ``out_credit`` sit in a fence along the east
+edge over the egress pins.
    * - ``tms``, ``tdi``, ``tdo``, ``tdo_oe``
      - 8 ns, against the ``tck`` pin.
    * - ``scan_*``
@@ -140,7 +152,7 @@ table below gives the mode that each view holds.
    * - ``joaquinite_slow.lib``, ``joaquinite_typical.lib``,
        ``joaquinite_fast.lib``
      - func and mbist
-     - ``constraints/mbist.sdc`` gives every port the same clocks (909 ps
+     - ``constraints/mbist.sdc`` gives every port the same clocks (769 ps
        and 20 ns), budgets, case values and derates as
        ``constraints/func.sdc``. The two files differ only in their title
        line, and the mbist rows below compare the flat block in mbist mode

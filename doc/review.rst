@@ -110,6 +110,40 @@ model's vectors.
      - ``make hold_buffers`` and ``make clock_report`` on the release 1.0
        and 1.1 layouts; no further lead is taken.
      - Passes (see runs/area_recovery.rst)
+   * - G1
+     - A fixed outline misses 53% at the 1.2 freeze.
+     - The floorplan stage sizes the core from the 769 ps netlist of the
+       1.2 RTL; ``make check`` in ``make ci``.
+     - Passes (54.0% placed; die 69,016 um2 against 1.1's 68,761 um2,
+       runs/speed_grade.rst)
+   * - G2
+     - The three attempts are spent before the RTL lever.
+     - The class table on release 1.1's layout at 769 ps and after each run
+       (runs/speed_grade.rst), attempts counted by class.
+     - Passes: every class closes in run F; the ``out_credit`` input took
+       the RTL lever after three physical attempts
+   * - G3
+     - A missed grade loses the seven-engine limit of 798 ps.
+     - The signed-off period in the README and ``doc/integration.rst``
+       against 798 ps.
+     - Passes (769 ps, within 798 ps)
+   * - G4
+     - The port budgets leave out the uncertainty.
+     - The port classes at 769 ps at SS before and after
+       (runs/speed_grade.rst).
+     - Passes: egress outputs +19.6 ps on 1.1's layout, +68.0 ps in run F;
+       ``out_credit`` -17.0 ps and +84.5 ps
+   * - G5
+     - Moving the bucket read or write collides on the single-port bank.
+     - ``full_load`` and ``starved`` with the bank wrapper's access
+       assertion silent; the read and write cycles are those of release 1.1.
+     - Passes (bench 16 of 16 at b587dff)
+   * - G6
+     - Stale figures of the plan for the new period.
+     - The IR run's macro loads (``power.macro_mw`` 2.16 mW on each
+       256x256 for 5.9 mW); hold at SS and FF in every mode in the
+       sign-off's ``slack``.
+     - Passes (the release run, runs/release.rst)
 
 Surviving mutants
 -----------------

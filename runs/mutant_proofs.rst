@@ -177,3 +177,55 @@ simulated 35 to 54 us a second on the RTL with one lane or none busy
 6.2 s, so this run alone is 46 times as long and cannot fit the bench's
 40-second budget, and the sign-off would repeat it on two netlists from four
 starts each. It stays outside the bench.
+
+Release 1.2
+-----------
+
+The RTL of release 1.2 (commit b587dff) differs from 343f00a in
+``rtl/jq_merge.sv`` alone: ``out_credit`` enters a register before the
+credit counter. The default draw on it (``signoff run
+signoff/joaquinite.toml --only lock,design,bench,coverage,mutants`` at the
+working tree of b587dff) caught 26 of 30 and 20 of 20, with the same four
+survivors and the same one-line descriptions: 7 (``rtl/jq_dispatch.sv``,
+line 471), 11 (``rtl/jq_ctx_store.sv``, line 47), 22 (``rtl/jq_icg.sv``,
+line 10) and 29 (``rtl/jq_lane_stage.sv``, line 64). The patches in
+``tests/cases/`` apply to the new RTL unchanged, since none of those files
+changed.
+
+Every job was run again on the 1.2 RTL (``make mutant_proof_NAME
+BUILD_DIR=...``, beside the sign-off run of b587dff, at nice 10):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 40 20
+
+   * - Mutant
+     - Job
+     - Result
+     - Time
+   * - 11
+     - ``mutant_proof_11``, whole block
+     - Not equivalent at the pins (exit 1): the context store macro's
+       ``addr_in[3]``, as before.
+     - 11 s
+   * - 29
+     - ``mutant_proof_29_lane``, lane alone
+     - Not equivalent (exit 1): lane hash bank A's ``addr_in[4]``.
+     - 4 s
+   * - Check of the job
+     - ``mutant_proof_shift_stuck``, lane alone
+     - Not equivalent (exit 1), as it must be: lane hash bank A's
+       ``addr_in[6]``.
+     - 3 s
+   * - 29
+     - ``mutant_proof_29 MP_THREADS=3``, whole block, search share 2,400 s
+     - No answer (exit 2): the search ran out at 2,307 s; entry 1's
+       ``entry_kind[3]`` of lane 2 context 1 differs under a pairing that
+       the names do not give, and no port showed a difference.
+     - 2,307 s
+
+The answers of 7 and 22 stand as above, since the credit register changes
+neither argument: mutant 7 needs a stream of 2^22 bytes, beyond the bench's
+40 s, and mutant 22 changes only the cycle in which a beat leaves, which the
+interface leaves free. ``make mutant_proofs`` still fails (exit 2) on mutant
+29 and stays a listed miss.

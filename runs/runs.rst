@@ -191,6 +191,56 @@ violations, and cells leave out taps and fill.
      - 0
      - 78,281
      - clock_tree.rst
+   * - Speed grade A: netlist at 769 ps, flow of release 1.1
+     - 343f00a (working tree at ed70082)
+     - 6_final
+     - +29.8
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 80,015
+     - speed_grade.rst
+   * - Speed grade B: A with the egress registers and the credit counter fenced at the east pins
+     - 343f00a (flow trial)
+     - 6_final
+     - +2.5
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 79,086
+     - speed_grade.rst
+   * - Speed grade C: A with setup repair before the tree
+     - 343f00a (flow trial)
+     - 6_final
+     - +28.2
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 78,931
+     - speed_grade.rst
+   * - Speed grade D: C with the egress registers fenced, counter left out; ECO hold floor 3 ps
+     - 343f00a (flow trial)
+     - 6_final
+     - +12.5
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 78,096
+     - speed_grade.rst
+   * - Speed grade F: D with the SDCs read again on the wires and a register on ``out_credit``
+     - b587dff
+     - 6_final
+     - +41.0
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 78,503
+     - speed_grade.rst
 
 Bench runs that decided something have records of their own beside the
 table: ``lane_queue.rst`` sizes the lane queue from the issue bound, and

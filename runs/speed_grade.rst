@@ -175,3 +175,218 @@ The estimate's overall worst path is a port path in all three (``in_ready``
 at 769 ps, ``out_data[105]`` at 909 ps, 23 to 26 ps short), which the layout
 meets by some 200 ps: the estimate places a 180 ps tree at the port
 register's clock. Cell area counts macros.
+
+Runs
+----
+
+Each run is the whole flow from the netlist at 769 ps to the routed and
+extracted block, in a build folder of its own, with the settings of the
+commit named. Setup is the worst of ``func`` and ``mbist`` at SS and hold the
+worst of every mode at FF, by ``speed_classes.tcl`` on the run's final
+layout (SDC read again on the wires; the flow's own figure in brackets).
+Cells are the logic cells of the final stage (``reports/vt_share.txt``);
+no run used an SLVT cell, as the LVT repair met every stage's target first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed (lever)
+     - Placed setup
+     - Setup at SS
+     - Hold at FF
+     - Cells
+     - Decision
+   * - A
+     - Netlist synthesised at 769 ps, flow of release 1.1 with repair
+       aimed at the SDC's period (repair at the new period)
+     - -93.0
+     - +21.3 (+29.8)
+     - +1.9 (+1.9)
+     - 80,015
+     - Every class closes; ``out_credit`` is the thinnest (+21.3). Sign-off
+       of this layout (``--only slack,electrical,clocks``) read setup
+       +24.3 ps and hold -0.7 ps at an SRAM write-data pin at FF, where the
+       flow read +1.9 ps: the ECO's hold floor was raised to 3 ps.
+   * - B
+     - A with the egress output registers, the credit counter (the first
+       registers that ``out_credit`` reached) and the egress port buffers in
+       a fence at the east pins (floorplan)
+     - -98.5
+     - +3.4 (+2.5)
+     - +3.5 (+3.6)
+     - 79,086
+     - Egress outputs gain (+45.5 to +59.2) but ``out_credit`` loses 18 ps
+       (+21.3 to +3.4): the counter's next state also takes the merger's
+       send, and hold repair on the input takes the setup back. The counter
+       leaves the fence.
+   * - C
+     - A with setup repair before the clock tree (repair at every stage)
+     - +9.5
+     - +24.8 (+28.2)
+     - +2.3 (+5.0)
+     - 78,931
+     - Kept: the placed bar is met, the tree starts from -364 ps in place
+       of -221 ps with a total of -6,904 ps in place of -90,197 ps, and
+       the layout has 1,084 cells fewer.
+   * - D
+     - C with the egress output registers and port buffers in the fence,
+       the counter left out (floorplan)
+     - +25.1
+     - +6.0 (+12.5)
+     - +4.9 (+3.0)
+     - 77,858
+     - Before its ECO round D met setup by about +20 ps and egress outputs
+       by +64.9 ps, the most of any run. With the hold floor at 3 ps the ECO
+       put a hold buffer on the ``out_credit`` path, which the flow read at
+       +12.5 ps and a session of its own at -0.8 ps: the flow's SDC took
+       the mean clock arrival before the wires were in (13 ps early).
+   * - E
+     - D with every stage reading its SDCs again on its wires (flow fix)
+     - as D (D's placement)
+     - +2.8 at the repair stage
+     - +5.0 at the repair stage
+     - stopped
+     - With the mean right, hold repair at FF and setup at SS squeeze the
+       ``out_credit`` input to +2.8 ps at the repair stage: the credit
+       counter's five gates and a hold buffer share 287 ps. Stopped after
+       the repair stage; the RTL lever follows.
+   * - F
+     - E with ``out_credit`` entering a register of its own at the east
+       pins, inside the fence (RTL, ``rtl/jq_merge.sv``); netlist of the
+       new RTL at 769 ps
+     - +23.1
+     - +41.0 (+41.0)
+     - +3.3 (+3.3)
+     - 78,503
+     - Kept (commit b587dff): every class closes, ``out_credit`` at +84.5 ps.
+
+Attempts by class
+-----------------
+
+Every class that missed 769 ps on release 1.1's layout closed in run A, the
+first lever (synthesis and repair at the new period), and stayed closed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.1 at 769 ps
+     - A
+     - C
+     - F
+   * - Issue slot choice
+     - -26.1 (34 ends)
+     - +31.3
+     - +52.7
+     - +41.0
+   * - Hash bucket read-modify-write
+     - -39.8 (11)
+     - +53.3
+     - +50.6
+     - +56.9
+   * - Huffman code and packer
+     - -48.1 (61)
+     - +52.0
+     - +43.8
+     - +55.8
+   * - Context store and dispatcher
+     - -10.0 (2)
+     - +99.5
+     - +114.2
+     - +103.0
+   * - Merger
+     - -18.6 (29)
+     - +43.3
+     - +51.5
+     - +63.1
+   * - Egress outputs
+     - +19.6
+     - +45.5
+     - +37.8
+     - +68.0
+   * - ``out_credit`` input
+     - -17.0 (4)
+     - +21.3
+     - +24.8
+     - +84.5
+   * - Ingress inputs
+     - +6.6
+     - +32.7
+     - +28.1
+     - +60.6
+
+The ``out_credit`` input took three physical attempts (A: repair at the new
+period; B: the counter at the east pins; D and E: the counter left to the
+placer with the egress registers fenced, and the port budgets timed from the
+right mean) and stayed between +2.8 and +24.8 ps, moved by each round of hold
+repair. The RTL lever, decided from this class's path before the freeze of
+1.2, gives it a register at the pins: the path from the pin is a port buffer,
+the register's reset gate and the hold buffers that FF needs, and the counter
+takes the credit one cycle later. The bucket read-modify-write closes without
+RTL: its read stays in the cycle after issue and its write in the fifth cycle
+(G5), and ``full_load`` and ``starved`` run with the bank wrapper's access
+assertion silent.
+
+Flow fix: port budgets
+----------------------
+
+Each SDC takes the mean clock arrival at the registers as a reference pin
+when it is read (``at_mean_arrival``). The flow read its SDCs before the
+stage's wires were in, so at the ECO stage of run D the reference was 13 ps
+earlier than the mean of the extracted tree: input paths looked 13 ps
+better and output paths 13 ps worse than a session of their own showed.
+Every stage now reads its SDCs again once its wires are in (placement
+estimate, global routes or extraction) and times the wires again, and so do
+``scripts/speed_classes.tcl`` and ``scripts/timing_classes.tcl``. On run D's
+layout the ``out_credit`` path then reads +6.0 ps in the flow and in a session
+of its own, against +12.5 ps before.
+
+Outline
+-------
+
+The floorplan stage derives the core from the netlist that it reads, at 53%
+utilisation with every flop at its scan twin's size and the 13 macros. The
+netlist of the 1.2 RTL at 769 ps has 13,697 um2 of standard cells with scan
+flops (release 1.1: 13,565 um2), 0.97% more: synthesis at the shorter period
+maps faster, larger cells on the long paths, and the credit register adds
+one flop. The core is 226.584 x 294.570 um (66,745 um2) and the die
+230.904 x 298.890 um (69,016 um2), 255 um2 (0.37%) above release 1.1's
+68,761 um2 and 3,909 um2 below the ceiling of 72,925 um2. The bump array
+keeps its 50 um pitch, centred on the die, from (15.452, 24.445) um.
+
+Exceptions at 769 ps
+--------------------
+
+The constraints of ``func`` and ``mbist`` hold no multicycle path. Their
+exceptions at 769 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - At 769 ps
+     - Its proof or assertion
+   * - ``set_max_delay`` one core period from ``rst_n`` (to the reset
+       synchroniser's first stage), ``set_false_path -hold`` from it
+     - Bound moves from 909 to 769 ps, read from the period setting
+     - The reset crossing of the sign-off's ``crossings`` check (two-flop
+       synchroniser and one more flop) and the ``reset_core`` run
+   * - ``set_max_delay`` one core period from ``tck`` to ``clk`` and from
+       ``clk`` to ``tck``, ``set_false_path -hold`` both ways
+     - Bounds move from 909 to 769 ps, read from the period setting
+     - The synchroniser and qualified schemes of the ``crossings`` check;
+       the ``tap`` and ``mbist`` runs read BIST status through the TAP
+   * - ``set_max_delay`` 10 ns from ``trst_n``, ``set_false_path -hold``
+       from it
+     - Unchanged (half a TCK period)
+     - The TAP reset scheme listed in ``signoff/joaquinite.toml``; the
+       ``reset_tap`` run
+   * - ``set_false_path`` from ``scan_in`` and to ``scan_out``
+     - Unchanged
+     - ``scan_en`` is 0 by case analysis in both modes, so the scan inputs
+       of the flops are unused; ``make scan_chains`` shifts every chain in
+       shift mode
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - Unchanged
+     - The definition of the modes

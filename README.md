@@ -1,6 +1,7 @@
 # Joaquinite-CMP
 
-Joaquinite-CMP is an inline Deflate compression engine for ASAP7 at 1.1 GHz.
+Joaquinite-CMP is an inline Deflate compression engine for ASAP7 at 1.3 GHz
+(769 ps) from release 1.2; releases 1.0 to 1.1 run at 1.1 GHz (909 ps).
 Flows arrive as 128-bit beats tagged with an 8-bit flow ID; a dispatcher binds
 each flow to one of twelve resident contexts in three match lanes, each lane
 issues one input position per cycle, and the engine sends raw Deflate in
@@ -10,145 +11,91 @@ memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of release 1.1 (stage `6_final`), 226 x 294 um
+The picture is the routed block of release 1.2 (stage `6_final`), 227 x 295 um
 of core, with the three lane stripes north to south: hash banks, even window,
-the compare channel with the clock trunk, odd window, then the coders. The M8
-and M9 grid is hidden. The placed block is in `runs/layout_placed.png`.
+the compare channel with the clock trunk, odd window, then the coders; the
+egress registers sit in a fence along the east edge. The M8 and M9 grid is
+hidden. The placed block is in `runs/layout_placed.png`.
 
 ## State
 
-- **Release 1.1** (commit 2714496, tag `v1.1`) is the current release:
-  `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it, beside
-  the locked limits and with an empty build folder, ended in
-  **SIGNOFF PASS** with 30 checks and exit 0 (`runs/release.rst`,
-  "Release 1.1 run"). It is the area recovery: `cell_area_um2` is
-  14,589.4 um2, 22.1% below release 1.0's 18,721.4 um2 (target at most
-  17,220, aim 16,849).
-- Release 1.0.1 (commit 26af591, tag `v1.0.1`) is the release before it.
+- **Release 1.2** (the 1.3 GHz speed grade, 769 ps) is in its release run.
+  `make signoff` on a clean checkout of commit b587dff, beside the locked
+  limits and with an empty build folder, wrote `runs/signoff.csv` with
+  `--record` and ended in **SIGNOFF PASS** with 29 checks (`record` not
+  compared, as the run wrote it): setup +48.2 ps at SS, hold +3.6 ps at FF
+  (`runs/release.rst`, "Record run of b587dff").
+- **Release 1.1** (commit 2714496, tag `v1.1`) is the current release, signed
+  off at 909 ps.
 
-### RTL freeze of release 1.1
+### RTL freeze of release 1.2
 
-The RTL of release 1.1 is frozen at commit **343f00a**: 68,724 cells and
-23,396 registers at synthesis (`make synth`), against 78,168 and 27,785 in
-release 1.0. The outline, the power grid and the bump feed points are
-derived from its netlist at 53% utilisation.
+The RTL of release 1.2 is frozen at commit **b587dff**: 69,017 cells and
+23,397 registers at synthesis at 769 ps (`make synth`), against 68,724 and
+23,396 for release 1.1's RTL at 909 ps. The one RTL change is a register
+that `out_credit` enters at the east pins (`rtl/jq_merge.sv`): the credit
+counter counts a returned credit one cycle later (`doc/interface.rst`,
+Credits). The outline, the power grid and the bump feed points are derived
+from this netlist at 53% utilisation: core 226.584 x 294.570 um
+(66,745 um2), die 230.904 x 298.890 um (69,016 um2), 255 um2 (0.37%) above
+release 1.1's 68,761 um2, since synthesis at the shorter period maps larger
+cells on the long paths (13,697 um2 of standard cells with scan flops,
+against 13,565 um2).
 
-## Targets of release 1.1
+### Speed grade
 
-Figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` on
-a clean checkout of commit 2714496 on 2026-12-21, 21:43 to 23:14
-(`runs/release.rst`, "Release 1.1 run"). A row that names another run says
-so. `runs/signoff.csv` holds the main figures of the same layout, written by
-`signoff run ... --record` before the release run, which compared them.
+The final layout of release 1.1, timed at 769 ps, missed setup at SS on 141
+ends: the Huffman coder and packer by 48.1 ps, the hash bucket
+read-modify-write by 39.8, the issue slot choice by 26.1, the merger by
+18.6, the `out_credit` input by 17.0 and the dispatcher by 10.0
+(`runs/speed_grade.rst`, table by class of path with one worst path each).
+The levers, in the order taken, each measured on a whole run:
 
-| Target | Specification | Measured | Run (see `runs/`) | State |
-|---|---|---|---|---|
-| Standard-cell area (`cell_area_um2`) | at most 17,220 um2 (8% below 1.0), aim 16,849 (10%) | 14,589.4 um2, 22.1% below 1.0 | release run, `placement` | met |
-| Throughput, twelve contexts | at least 2.85 bytes/cycle, 0.95 a lane | 2.870 (lanes 0.961, 0.961, 0.959) | release run, bench `test=full_load` | met, margins 0.020 and 0.009 |
-| Cells | about 50,000 (ceiling 100,000) | 68,724 at synthesis (68,711 by the sign-off's count); 78,844 placed and routed | `make synth`, release run | over the estimate, see below |
-| Die area (outline at RTL freeze) | at most 72,925 um2 (locked) | 68,761 um2 (core 226.152 x 294.030 um) | release run, `goals` | met |
-| Placed setup slack at SS | -45 ps or better | -14.5 ps func and mbist | `make place_report` in `make ci` | met |
-| Utilisation | 53% at RTL freeze | 55.0% routed (cells and macros) | `make check`, release run | outline set at 53% |
-| Setup at SS, hold at FF, every mode | not negative | +101.2 ps, +4.6 ps (`slack`, 63 of 63 items) | release run | met |
-| Slew, load and fanout limits | none broken | 19 of 19 items; no test or reset tree pin over a limit before the ECO stage | release run, `electrical`; `make control_trees` | met |
-| Clock insertion delay | at most 350 ps | 342.5 SS, 267.7 TT, 227.0 FF (max) | `make clock_report` in the release run | met, 7.5 ps to spare at SS |
-| Clock skew, SRAM pins included | at most 80 ps | 42.3 SS, 36.6 TT, 35.1 FF | `make clock_report` in the release run | met |
-| Static IR drop | at most 3% at 1.25 times full load (2.4% at full load) | 0.76% VDD, 0.71% VSS at full load; 0.95% and 0.88% at 1.25 times | release run, `ir` | met |
-| Power at full load | figure | 98.90 mW, 47.19 mW of it standard cells | release run, `power` | estimate: typical-only SRAM model |
-| Standard-cell power, idle | at most 15% of full load | 4.9% (2.31 of 47.19 mW) | `idle` power run, `make power_ratios` | met (estimate) |
-| Standard-cell power, one lane | at most 45% of full load | 36.2% (17.10 of 47.19 mW) | `one_lane` power run, `make power_ratios` | met (estimate) |
-| Flops behind clock gates | at least 90% | 98.4% of 23,396 (final netlist) | `make gated_flops CHECK_STAGE=6_final` | met |
-| SLVT share | at most 35% | 0% of 78,844 cells | `make vt_mix CHECK_STAGE=6_final` | met |
-| Scan chains shift through | every chain | 8 chains of 2,916 to 2,917 flops (final netlist) | `make scan_chains CHECK_STAGE=6_final` | met |
-| No SRAM enabled in an idle lane | none | none in `one_lane` (lanes 1, 2) and `idle`, on the RTL and on the final netlist | `make idle_srams`, `make idle_srams_netlist CHECK_STAGE=6_final` | met |
-| Memory BIST on the final netlist | passes; each fault entry fails it | `mbist` passes from four starts on the final netlist; the three fault entries fail it | release run, `gatesim` and `faults` | met |
-| Line and branch coverage | at least 90% | 100% lines, 99.85% branches | release run, `coverage` | met |
-| Mutants | 26 of 30 (85%), 14 of 20 | 26 of 30, 20 of 20 | release run, `mutants` | met; survivors 7, 11, 22 and 29 in `doc/review.rst` |
-| Bench on netlists, random and all-ones starts | every run | 24 of 24 (synthesised and routed netlists; `starved` with its `queue_bound` part among them) | release run, `gatesim` | met |
-| Equivalence, final netlist to RTL | proved | `equiv` and `rtl` pass; `make equivalence EQ_STAGE=6_final` passes | release run | met |
-| Timing abstract against the flat block | within the stated margin | 72 rows at SS, TT and FF in func and mbist, every row within 0.8 ps (margins 5.69 to 7.15 ps) | `make abstract_timing` in the release run (`doc/integration.rst`) | met |
-| DRC draws | pass | the release run's draw and seeds 1 to 4 pass, 144 of 720 windows each | release run; `--only drc --seed N`, own `--out` each | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | release run | met |
+- Synthesis and repair at the new period (run A): every class closed; all
+  misses were depth of logic, mapped for 909 ps.
+- Setup repair before the clock tree (run C): the placed design meets the
+  period (+9.5 ps), the tree starts from a total of -6,904 ps in place of
+  -90,197 ps, and the block has 1,084 cells fewer.
+- The egress output registers at the east pins, in a fence (runs B and D):
+  egress outputs gain 15 to 20 ps. With the credit counter in the fence
+  (B) the `out_credit` input lost 18 ps, so the counter stayed out.
+- Port budgets timed from the extracted mean clock arrival in every stage
+  (run E): the flow had taken the mean before the wires were in, 13 ps
+  early, and its ECO then traded the `out_credit` input's setup for hold.
+- RTL (run F): with the mean right, the `out_credit` input stayed at +2.8
+  to +24.8 ps after three physical attempts, squeezed between hold at FF and
+  five gates of the credit counter in 287 ps; it now enters a register of
+  its own at the pins, inside the fence, and has +84.5 ps.
+- SLVT: not needed. Every stage's LVT repair met its target, and no SLVT
+  cell is placed (`reports/vt_share.txt` at every stage).
 
-Cell count. The block synthesises to 68,724 cells against the first estimate
+The seven-engine option of the chip needs at most 798 ps; the grade signs
+off at 769 ps.
+
+## Targets of release 1.2
+
+Figures of the record run of b587dff (`runs/release.rst`); the release run
+renews them.
+
+Cell count. The block synthesises to 69,017 cells against the first estimate
 of about 50,000. Twelve contexts at 2.85 bytes per cycle need three lanes
 (with `NUM_LANES` = 2 the RTL has eight contexts and nine SRAMs), and each
 lane holds storage that the specification fixes: the input queues, the
 window-word accumulators, the lookahead to the compare stage and the lane
-queue. `doc/plan.rst` gives the size of every unit. Layout adds about 10,100
+queue. `doc/plan.rst` gives the size of every unit. Layout adds about 9,500
 cells (hold and repair buffers, the clock tree, scan enable buffers).
 
-SRAM power. The specification takes each 256x256 macro at 5 mW and each
-256x64 at 1.5 mW at one access per cycle. The kit's Liberty alone gives about
-3.2 mW for a 256x256 at full load, so `power.macro_mw` adds 1.81 mW to each;
-it gives about 3.1 mW for a 256x64, above the specification's 1.5 mW, and no
-setting can lower it, so the IR and power runs use the Liberty's larger
-figure for the hash banks and the context store. All power figures rest on
-the macros' typical-only abstract model and are estimates.
+SRAM power. At 769 ps the specification takes each 256x256 macro at 5.9 mW
+and each 256x64 at 1.8 mW at one access per cycle (1.1 GHz: 5 and 1.5 mW).
+The kit's Liberty gives about 3.7 mW for a 256x256 at full load, so
+`power.macro_mw` adds 2.16 mW to each; it gives more than 1.8 mW for a
+256x64, and no setting can lower it, so the IR and power runs use the
+Liberty's larger figure for the hash banks and the context store. All power
+figures rest on the macros' typical-only abstract model and are estimates.
 
-## Release 1.0 against 1.1
+## Release 1.1 against 1.2
 
-Release 1.0 figures are those of its release run (commit 4c33108, the same
-layout as 1.0.1); release 1.1 figures are those of its release run (commit
-2714496), unless the row names another run.
-
-| Figure | Release 1.0 (4c33108) | Release 1.1 (2714496) |
-|---|---|---|
-| Synthesis cells (`make synth`; sign-off's count) | 78,168; 78,155 | 68,724; 68,711 |
-| Flops | 27,785 | 23,396 |
-| Cells after layout (sign-off's count) | 88,803 | 78,844 |
-| `cell_area_um2` | 18,721.4 um2 | 14,589.4 um2 (-22.1%) |
-| Core | 233.010 x 302.940 um, 70,588 um2 | 226.152 x 294.030 um, 66,495 um2 |
-| Die | 237.330 x 307.260 um, 72,922 um2 | 230.472 x 298.350 um, 68,761 um2 |
-| Throughput, `full_load` (lanes 0, 1, 2) | 2.886 (0.963, 0.964, 0.965) | 2.870 (0.961, 0.961, 0.959) |
-| Throughput, `one_lane`; `whole_messages` | 0.964; 0.487 | 0.962; 0.485 |
-| Setup at SS; hold at FF (sign-off) | +91.5 ps; +2.1 ps | +101.2 ps; +4.6 ps |
-| Clock insertion, SS / TT / FF (`make clock_report`) | 323.3 / 252.4 / 214.5 ps | 342.5 / 267.7 / 227.0 ps |
-| Clock skew, SS / TT / FF (`make clock_report`) | 50.3 / 40.7 / 38.0 ps | 42.3 / 36.6 / 35.1 ps |
-| Static IR drop at full load, VDD / VSS (at 1.25 times) | 0.99% / 0.92% (1.24% / 1.15%) | 0.76% / 0.71% (0.95% / 0.88%) |
-| Power, full load / one lane / idle | 117.06 / 51.31 / 18.75 mW | 98.90 / 44.71 / 17.81 mW |
-| Standard-cell power, full load / one lane / idle | 65.25 / 23.71 / 3.26 mW | 47.19 / 17.10 / 2.31 mW |
-| Standard-cell ratios, idle / one lane (`make power_ratios`) | 5.0% / 36.3% | 4.9% / 36.2% |
-| Hold buffers (`make hold_buffers`) | 4,030 (257.2 um2) | 4,816 (318.2 um2) |
-| Flops behind clock gates | 98.6% | 98.4% |
-| Mutants, all / control | 27 of 30 / 20 of 20 | 26 of 30 / 20 of 20 |
-| Sign-off | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) |
-
-What recovered the area (`runs/area_recovery.rst`, review rows A1 to A3 in
-`doc/design_review.rst`):
-
-- The layout keeps the double-height clock gates (ICGx5p33DC to ICGx8DC,
-  0.700 um2) out. In release 1.0 the clock tree sized 4,532 of the inferred
-  gates to them, 1,982 um2 above the ICGx1 that synthesis chose; with only the
-  single-height gates allowed, the release 1.0 RTL alone came to 16,820 um2.
-- Lane queue (A1): the issue stage bounds each context's use of its lane queue
-  in bits (held bits, at most 31 bits for each item in flight, one beat for
-  each message end, EVICT, CLOSE or STATUS) in place of a whole beat for each
-  item in flight. The bound's measured peak in `full_load` and `starved` is
-  nine beats, so the queue has ten entries in place of 16.
-- Input queues (A2): two entries a context in place of three, since
-  `full_load` with every other change in place gives 2.870 bytes per cycle and
-  0.961, 0.961 and 0.959 a lane; status and bind payloads travel in ten
-  bytes, and the packer no longer sends the status as an item's second beat.
-- Hold buffers (A3): counted by class of end (`make hold_buffers`).
-
-What closed the release after the 1.1 candidate (63886c1), which missed only
-the mutants bar:
-
-- The bench runs `queue_bound` after `starved` in one run (review row A4,
-  `runs/queue_bound.rst`). It withholds credits while every lane carries long
-  matches and message ends, so the issue bound reaches the lane queue's ten
-  entries, and it catches mutants 26 and 27 at the ports. The sign-off takes
-  twelve runs at most, so the run is the second part of `starved`; the other
-  eleven runs' logs are unchanged.
-- Every `repair_design` of the flow lifts the case analysis of `scan_en` and
-  `test_mode`, so global routing now repairs the scan enable tree that only
-  the ECO stage saw before, and `make control_trees` holds the ECO stage's
-  entry to no miss (`runs/test_trees.rst`).
-- The clock tree trims the last branch delay buffer and chooses each SRAM
-  clock buffer's size and source; the SS skew fell from 69.1 to 42.3 ps, for
-  1,567 more hold buffers than the candidate (`runs/clock_tree.rst`). The ECO
-  stage repairs hold under 1.5 ps.
+See `runs/release.rst` until the release run is recorded.
 
 ## Releases
 
