@@ -110,7 +110,7 @@ with the sign-off run.
        The SRAMs are references to the kit's macros.
    * - LEF
      - ``joaquinite.lef``
-     - Outline 230.47 x 298.35 um, the 318 signal pins with their shapes,
+     - Outline 230.90 x 298.89 um, the 318 signal pins with their shapes,
        VDD and VSS as pins on their M8 and M9 straps, and obstructions over
        M1 to M7 with a window of two track pitches around each pin.
    * - Liberty
@@ -180,96 +180,98 @@ than its margin.
 
 The margin is the interpolation error of the group's tables, estimated from
 the view itself, plus 5 ps for what one cell cannot hold (one arc per pin,
-one lumped pin capacitance, pins that switch together). On the release 1.1
-layout the margins are 5.69 to 7.15 ps and no row differs by more than
-0.76 ps. On the release 1.0 layout no row differed by more than 2.88 ps.
+one lumped pin capacitance, pins that switch together). On the release 1.2
+layout the margins are 5.61 to 6.56 ps and no row differs by more than
+0.32 ps; on release 1.1's no row differed by more than 0.76 ps, and on
+release 1.0's by more than 2.88 ps. Each corner's view is written in a
+layout session of its own, so the fast view holds the fast delays.
 
-The table was made by ``make abstract_timing`` on the release 1.1 layout
-(commit 2714496, ``6_final.def`` with sha256 beginning bb9af8b3ab68), and
-the release run made it again. The mbist rows equal the func rows, since
+The table was made by ``make abstract_timing`` in the record run of the
+release 1.2 layout (commit b587dff, ``6_final.def`` with sha256 beginning
+decf189e53fc). The mbist rows equal the func rows, since
 the constraints at these ports are the same.
 
 ======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
 Corner   Mode    Port group       Check   Flat (ps)   Model (ps)   Difference (ps)   Margin (ps)   Result
 ======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
-SS       func    ingress inputs   setup      158.97       159.27              0.29          6.25   PASS
-SS       func    ingress inputs   hold        50.12        50.14              0.02          6.25   PASS
-SS       func    in_ready         setup      317.46       317.05             -0.41          7.14   PASS
-SS       func    in_ready         hold       110.74       110.73             -0.00          7.14   PASS
-SS       func    egress outputs   setup      152.72       152.25             -0.48          7.15   PASS
-SS       func    egress outputs   hold        64.71        64.97              0.26          7.15   PASS
-SS       func    out_credit       setup      135.33       134.77             -0.55          6.18   PASS
-SS       func    out_credit       hold        49.36        50.12              0.76          6.18   PASS
-SS       func    TAP inputs       setup    11580.88     11581.18              0.30          6.52   PASS
-SS       func    TAP inputs       hold       120.59       120.58             -0.01          6.52   PASS
-SS       func    TAP outputs      setup     1688.48      1688.52              0.04          6.51   PASS
-SS       func    TAP outputs      hold     10200.47     10200.58              0.11          6.51   PASS
-SS       mbist   ingress inputs   setup      158.97       159.27              0.29          6.25   PASS
-SS       mbist   ingress inputs   hold        50.12        50.14              0.02          6.25   PASS
-SS       mbist   in_ready         setup      317.46       317.05             -0.41          7.14   PASS
-SS       mbist   in_ready         hold       110.74       110.73             -0.00          7.14   PASS
-SS       mbist   egress outputs   setup      152.72       152.25             -0.48          7.15   PASS
-SS       mbist   egress outputs   hold        64.71        64.97              0.26          7.15   PASS
-SS       mbist   out_credit       setup      135.33       134.77             -0.55          6.18   PASS
-SS       mbist   out_credit       hold        49.36        50.12              0.76          6.18   PASS
-SS       mbist   TAP inputs       setup    11580.88     11581.18              0.30          6.52   PASS
-SS       mbist   TAP inputs       hold       120.59       120.58             -0.01          6.52   PASS
-SS       mbist   TAP outputs      setup     1688.48      1688.52              0.04          6.51   PASS
-SS       mbist   TAP outputs      hold     10200.47     10200.58              0.11          6.51   PASS
-TT       func    ingress inputs   setup      278.00       278.22              0.22          5.99   PASS
-TT       func    ingress inputs   hold        28.68        28.65             -0.02          5.99   PASS
-TT       func    in_ready         setup      392.03       391.96             -0.07          5.93   PASS
-TT       func    in_ready         hold        67.74        67.83              0.09          5.93   PASS
-TT       func    egress outputs   setup      239.07       238.71             -0.36          6.40   PASS
-TT       func    egress outputs   hold        33.72        33.73              0.00          6.40   PASS
-TT       func    out_credit       setup      215.96       215.32             -0.64          6.13   PASS
-TT       func    out_credit       hold        29.56        30.32              0.76          6.13   PASS
-TT       func    TAP inputs       setup    11706.57     11706.79              0.23          6.33   PASS
-TT       func    TAP inputs       hold        75.65        75.64             -0.01          6.33   PASS
-TT       func    TAP outputs      setup     1769.99      1769.92             -0.07          5.94   PASS
-TT       func    TAP outputs      hold     10144.10     10144.29              0.20          5.94   PASS
-TT       mbist   ingress inputs   setup      278.00       278.22              0.22          5.99   PASS
-TT       mbist   ingress inputs   hold        28.68        28.65             -0.02          5.99   PASS
-TT       mbist   in_ready         setup      392.03       391.96             -0.07          5.93   PASS
-TT       mbist   in_ready         hold        67.74        67.83              0.09          5.93   PASS
-TT       mbist   egress outputs   setup      239.07       238.71             -0.36          6.40   PASS
-TT       mbist   egress outputs   hold        33.72        33.73              0.00          6.40   PASS
-TT       mbist   out_credit       setup      215.96       215.32             -0.64          6.13   PASS
-TT       mbist   out_credit       hold        29.56        30.32              0.76          6.13   PASS
-TT       mbist   TAP inputs       setup    11706.57     11706.79              0.23          6.33   PASS
-TT       mbist   TAP inputs       hold        75.65        75.64             -0.01          6.33   PASS
-TT       mbist   TAP outputs      setup     1769.99      1769.92             -0.07          5.94   PASS
-TT       mbist   TAP outputs      hold     10144.10     10144.29              0.20          5.94   PASS
-FF       func    ingress inputs   setup      343.79       343.96              0.17          6.45   PASS
-FF       func    ingress inputs   hold        14.28        14.33              0.05          6.45   PASS
-FF       func    in_ready         setup      434.22       433.93             -0.29          5.93   PASS
-FF       func    in_ready         hold        44.19        43.99             -0.20          5.93   PASS
-FF       func    egress outputs   setup      288.71       288.39             -0.32          6.11   PASS
-FF       func    egress outputs   hold        18.24        18.29              0.05          6.11   PASS
-FF       func    out_credit       setup      259.62       259.05             -0.58          5.85   PASS
-FF       func    out_credit       hold        17.13        17.79              0.66          5.85   PASS
-FF       func    TAP inputs       setup    11778.83     11779.00              0.17          6.08   PASS
-FF       func    TAP inputs       hold        47.48        47.47             -0.01          6.08   PASS
-FF       func    TAP outputs      setup     1814.83      1814.79             -0.03          5.69   PASS
-FF       func    TAP outputs      hold     10112.81     10113.00              0.19          5.69   PASS
-FF       mbist   ingress inputs   setup      343.79       343.96              0.17          6.45   PASS
-FF       mbist   ingress inputs   hold        14.28        14.33              0.05          6.45   PASS
-FF       mbist   in_ready         setup      434.22       433.93             -0.29          5.93   PASS
-FF       mbist   in_ready         hold        44.19        43.99             -0.20          5.93   PASS
-FF       mbist   egress outputs   setup      288.71       288.39             -0.32          6.11   PASS
-FF       mbist   egress outputs   hold        18.24        18.29              0.05          6.11   PASS
-FF       mbist   out_credit       setup      259.62       259.05             -0.58          5.85   PASS
-FF       mbist   out_credit       hold        17.13        17.79              0.66          5.85   PASS
-FF       mbist   TAP inputs       setup    11778.83     11779.00              0.17          6.08   PASS
-FF       mbist   TAP inputs       hold        47.48        47.47             -0.01          6.08   PASS
-FF       mbist   TAP outputs      setup     1814.83      1814.79             -0.03          5.69   PASS
-FF       mbist   TAP outputs      hold     10112.81     10113.00              0.19          5.69   PASS
+SS       func    ingress inputs   setup       62.28        62.31              0.03          6.25   PASS
+SS       func    ingress inputs   hold        44.79        44.82              0.03          6.25   PASS
+SS       func    in_ready         setup      184.62       184.31             -0.31          6.12   PASS
+SS       func    in_ready         hold       101.89       101.91              0.02          6.12   PASS
+SS       func    egress outputs   setup       66.17        66.02             -0.15          6.56   PASS
+SS       func    egress outputs   hold        53.59        53.69              0.10          6.56   PASS
+SS       func    out_credit       setup       86.15        86.43              0.28          6.28   PASS
+SS       func    out_credit       hold        50.94        50.93             -0.01          6.28   PASS
+SS       func    TAP inputs       setup    11423.80     11424.12              0.32          6.21   PASS
+SS       func    TAP inputs       hold       116.72       116.69             -0.03          6.21   PASS
+SS       func    TAP outputs      setup     1675.14      1675.14              0.01          6.52   PASS
+SS       func    TAP outputs      hold     10233.21     10233.32              0.11          6.52   PASS
+SS       mbist   ingress inputs   setup       62.28        62.31              0.03          6.25   PASS
+SS       mbist   ingress inputs   hold        44.79        44.82              0.03          6.25   PASS
+SS       mbist   in_ready         setup      184.62       184.31             -0.31          6.12   PASS
+SS       mbist   in_ready         hold       101.89       101.91              0.02          6.12   PASS
+SS       mbist   egress outputs   setup       66.17        66.02             -0.15          6.56   PASS
+SS       mbist   egress outputs   hold        53.59        53.69              0.10          6.56   PASS
+SS       mbist   out_credit       setup       86.15        86.43              0.28          6.28   PASS
+SS       mbist   out_credit       hold        50.94        50.93             -0.01          6.28   PASS
+SS       mbist   TAP inputs       setup    11423.80     11424.12              0.32          6.21   PASS
+SS       mbist   TAP inputs       hold       116.72       116.69             -0.03          6.21   PASS
+SS       mbist   TAP outputs      setup     1675.14      1675.14              0.01          6.52   PASS
+SS       mbist   TAP outputs      hold     10233.21     10233.32              0.11          6.52   PASS
+TT       func    ingress inputs   setup      161.94       161.98              0.04          6.36   PASS
+TT       func    ingress inputs   hold        29.58        29.61              0.03          6.36   PASS
+TT       func    in_ready         setup      264.48       264.41             -0.07          5.88   PASS
+TT       func    in_ready         hold        58.71        58.81              0.10          5.88   PASS
+TT       func    egress outputs   setup      138.70       138.57             -0.13          6.29   PASS
+TT       func    egress outputs   hold        25.73        25.96              0.23          6.29   PASS
+TT       func    out_credit       setup      141.63       141.84              0.21          5.91   PASS
+TT       func    out_credit       hold        34.06        34.04             -0.01          5.91   PASS
+TT       func    TAP inputs       setup    11600.25     11600.49              0.23          5.90   PASS
+TT       func    TAP inputs       hold        70.01        69.98             -0.03          5.90   PASS
+TT       func    TAP outputs      setup     1757.98      1757.92             -0.06          5.94   PASS
+TT       func    TAP outputs      hold     10168.67     10168.86              0.19          5.94   PASS
+TT       mbist   ingress inputs   setup      161.94       161.98              0.04          6.36   PASS
+TT       mbist   ingress inputs   hold        29.58        29.61              0.03          6.36   PASS
+TT       mbist   in_ready         setup      264.48       264.41             -0.07          5.88   PASS
+TT       mbist   in_ready         hold        58.71        58.81              0.10          5.88   PASS
+TT       mbist   egress outputs   setup      138.70       138.57             -0.13          6.29   PASS
+TT       mbist   egress outputs   hold        25.73        25.96              0.23          6.29   PASS
+TT       mbist   out_credit       setup      141.63       141.84              0.21          5.91   PASS
+TT       mbist   out_credit       hold        34.06        34.04             -0.01          5.91   PASS
+TT       mbist   TAP inputs       setup    11600.25     11600.49              0.23          5.90   PASS
+TT       mbist   TAP inputs       hold        70.01        69.98             -0.03          5.90   PASS
+TT       mbist   TAP outputs      setup     1757.98      1757.92             -0.06          5.94   PASS
+TT       mbist   TAP outputs      hold     10168.67     10168.86              0.19          5.94   PASS
+FF       func    ingress inputs   setup      221.99       221.99             -0.01          6.41   PASS
+FF       func    ingress inputs   hold        11.16        11.20              0.04          6.41   PASS
+FF       func    in_ready         setup      302.27       301.99             -0.28          5.92   PASS
+FF       func    in_ready         hold        38.49        38.29             -0.20          5.92   PASS
+FF       func    egress outputs   setup      172.59       172.49             -0.11          6.08   PASS
+FF       func    egress outputs   hold        15.34        15.52              0.17          6.08   PASS
+FF       func    out_credit       setup      175.56       175.72              0.16          5.61   PASS
+FF       func    out_credit       hold        14.54        14.53             -0.01          5.61   PASS
+FF       func    TAP inputs       setup    11696.65     11696.84              0.19          5.61   PASS
+FF       func    TAP inputs       hold        45.05        45.03             -0.03          5.61   PASS
+FF       func    TAP outputs      setup     1803.42      1803.31             -0.11          5.79   PASS
+FF       func    TAP outputs      hold     10133.14     10133.17              0.03          5.79   PASS
+FF       mbist   ingress inputs   setup      221.99       221.99             -0.01          6.41   PASS
+FF       mbist   ingress inputs   hold        11.16        11.20              0.04          6.41   PASS
+FF       mbist   in_ready         setup      302.27       301.99             -0.28          5.92   PASS
+FF       mbist   in_ready         hold        38.49        38.29             -0.20          5.92   PASS
+FF       mbist   egress outputs   setup      172.59       172.49             -0.11          6.08   PASS
+FF       mbist   egress outputs   hold        15.34        15.52              0.17          6.08   PASS
+FF       mbist   out_credit       setup      175.56       175.72              0.16          5.61   PASS
+FF       mbist   out_credit       hold        14.54        14.53             -0.01          5.61   PASS
+FF       mbist   TAP inputs       setup    11696.65     11696.84              0.19          5.61   PASS
+FF       mbist   TAP inputs       hold        45.05        45.03             -0.03          5.61   PASS
+FF       mbist   TAP outputs      setup     1803.42      1803.31             -0.11          5.79   PASS
+FF       mbist   TAP outputs      hold     10133.14     10133.17              0.03          5.79   PASS
 ======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
 
 ``make abstract_timing ABSTRACT_CORNERS=fast`` runs one corner, and
 ``ABSTRACT_LIBERTY_fast`` (or ``_slow``, ``_typical``) tries another view at
-that corner. With the slow Liberty given as the fast one, all 24 rows of the
-fast corner failed (egress outputs setup by -244.52 ps against a margin of
+that corner. With the slow Liberty given as the fast one, on the release 1.1
+layout, all 24 rows of the fast corner failed (egress outputs setup by -244.52 ps against a margin of
 7.15 ps), and make exited 2.
 
 Clock latency
@@ -290,23 +292,23 @@ classifier against the mean, and budget the spread.
      - Skew (ps)
      - SRAM clock pins, minimum to maximum (ps)
    * - SS
-     - 300.2
-     - 323.3
-     - 342.5
-     - 42.3
-     - 306.8 to 335.0
+     - 290.6
+     - 307.2
+     - 322.9
+     - 32.4
+     - 290.6 to 299.5
    * - TT
-     - 231.1
-     - 249.8
-     - 267.7
-     - 36.6
-     - 235.7 to 260.1
+     - 220.4
+     - 236.9
+     - 252.8
+     - 32.4
+     - 220.4 to 233.0
    * - FF
-     - 192.0
-     - 209.0
-     - 227.0
-     - 35.1
-     - 192.0 to 218.3
+     - 179.9
+     - 197.6
+     - 214.1
+     - 34.2
+     - 179.9 to 195.8
 
 The port budgets count from the mean arrival at the block's registers, so
 the chip's registers on the other side of ``in_*`` and ``out_*`` should be
@@ -326,12 +328,12 @@ Pins and keep-outs
      - M4
      - The 146 ``in_*`` ports in dictionary order from south to north,
        ``in_bytes[0]`` first and ``in_valid`` last, at 0.384 um pitch
-     - y = 121.3 to 177.0
+     - y = 121.7 to 177.4
    * - East
      - M4
      - The 146 ``out_*`` ports in the same order, ``out_bytes[0]`` first and
        ``out_valid`` last
-     - y = 121.3 to 177.0
+     - y = 121.7 to 177.4
    * - South
      - M5
      - From west to east: ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``,
@@ -349,7 +351,7 @@ Supply and bumps
 ----------------
 
 The block is fed from the bump array over it: 5 x 6 bumps at 50 um pitch,
-the first centre at (15.236, 24.175) um in the block's coordinates, VDD where
+the first centre at (15.452, 24.445) um in the block's coordinates, VDD where
 i + j is even and VSS elsewhere. Each bump centre lies midway inside a VSS
 and VDD pair of M8 and M9 straps. The drop analysis assumes a 16 um bump pad
 that feeds its net at the nine crossings of that net's straps under it. A
@@ -358,17 +360,20 @@ run again (on the release 1.0 layout, one feed point per bump raised the
 estimate from 0.99% to 1.46%).
 
 Static drops add between the levels. The specification allows 3% per rail at
-1.25 times full-load power for the whole supply path. In the release run of
-commit 2714496 the block drops 0.76% on VDD and 0.71% on VSS at full load
-(5.3 mV on VDD at 0.7 V), so 0.95% and 0.88% at 1.25 times full load. That leaves about 2.05% of the 3% for the
+1.25 times full-load power for the whole supply path. In the record run of
+commit b587dff (release 1.2, 769 ps) the block drops 0.84% on VDD and 0.82%
+on VSS at full load (5.86 mV on VDD at 0.7 V), so 1.05% and 1.02% at 1.25
+times full load. That leaves about 1.95% of the 3% for the
 package, the bumps and the chip's grid above the block.
 
 Power
 -----
 
 Power comes from the sign-off's power runs at the typical corner, with the
-activity of the testbench's workload on the final netlist, in the release
-run of commit 2714496.
+activity of the testbench's workload on the final netlist at 769 ps, in the
+record run of commit b587dff (release 1.2). The SRAMs carry their Liberty
+power plus 2.16 mW on each 256x256, which brings a window macro to 5.87 to
+5.90 mW at full load against the specification's 5.9 mW.
 
 .. list-table::
    :header-rows: 1
@@ -379,23 +384,24 @@ run of commit 2714496.
      - SRAMs (mW)
      - Leakage (mW)
    * - Full load (three lanes)
-     - 98.90
-     - 47.19
-     - 51.71
+     - 116.29
+     - 55.37
+     - 60.92
      - 1.80
    * - One lane
-     - 44.71
-     - 17.10
-     - 27.61
+     - 52.44
+     - 20.00
+     - 32.44
      - 1.81
    * - Idle
-     - 17.81
-     - 2.31
-     - 15.49
+     - 20.66
+     - 2.53
+     - 18.13
      - 1.82
 
-Idle draws 4.9% and one lane 36.2% of the full-load standard-cell power
-(``make power_ratios``).
+Idle draws 4.6% and one lane 36.1% of the full-load standard-cell power
+(``make power_ratios``); release 1.1 at 909 ps drew 98.90, 44.71 and
+17.81 mW, with 4.9% and 36.2%.
 
 Scan and TAP
 ------------
@@ -432,9 +438,9 @@ The kit's SRAM macros have a typical-only timing view and no layout. So the
 following are estimates rather than sign-off figures:
 
 - every path to or from an SRAM at the slow and fast corners, including the
-  thinnest hold check of the block (+4.3 ps at a hash bank's write-data pin
-  at FF in the sign-off's ``slack``, with the 10 ps hold uncertainty
-  inside);
+  thinnest hold check of the block (+3.6 ps at a window macro's
+  write-data pin at FF in the sign-off's ``slack``, with the 10 ps hold
+  uncertainty inside);
 - SRAM power, which is what the Liberty gives plus the specification's figure
   for the 256x256 macros, and with it the drop analysis;
 - DRC and LVS inside the macros, which are black boxes taken as their LEF
@@ -450,9 +456,8 @@ views, each view must meet the figures below at its corner for the block to
 close as laid out. They are estimates from the typical-only views, not
 sign-off figures.
 
-``make sram_budget`` made them on the release 1.1 layout (commit 2714496,
-``6_final.def``, sha256 prefix ``bb9af8b3ab68``), and the release run made
-them again, with the slow and fast SPEF files of ``build/views/``, in the
+``make sram_budget`` made them in the record run of the release 1.2 layout
+(commit b587dff, ``6_final.def``, sha256 prefix ``decf189e53fc``), at 769 ps, with the slow and fast SPEF files of ``build/views/``, in the
 functional and memory BIST modes, which give the same figures. It writes
 ``build/sram_budget/budget.txt``, with each instance's slack and the worst
 pin of each group.
@@ -469,32 +474,32 @@ pin of each group.
      - Clock pin arrival (ps)
    * - ``fakeram7_256x256`` (6 window macros)
      - SS
-     - 397.3 (361.2)
-     - 35.3 (39.3)
-     - 197.4
-     - 112.6
-     - 289.0 to 339.5
+     - 315.2 (286.6)
+     - 31.0 (34.4)
+     - 104.6
+     - 101.3
+     - 270.3 to 319.5
    * - ``fakeram7_256x256``
      - FF
-     - 631.5 (574.1)
-     - 29.6 (32.9)
-     - 499.4
-     - 58.9
-     - 182.2 to 223.7
+     - 522.5 (475.0)
+     - 24.1 (26.8)
+     - 389.7
+     - 53.3
+     - 169.7 to 207.5
    * - ``fakeram_256x64`` (6 hash banks, context store)
      - SS
-     - 468.9 (426.3)
-     - 49.5 (55.0)
-     - 208.8
-     - 114.6
-     - 283.8 to 359.6
+     - 314.9 (286.2)
+     - 47.2 (52.5)
+     - 151.5
+     - 106.3
+     - 269.5 to 321.4
    * - ``fakeram_256x64``
      - FF
-     - 663.1 (602.8)
-     - 37.1 (41.2)
-     - 508.0
-     - 61.0
-     - 178.0 to 234.4
+     - 520.1 (472.9)
+     - 34.9 (38.8)
+     - 408.4
+     - 58.7
+     - 166.5 to 211.1
 
 How to read the table:
 
@@ -514,10 +519,12 @@ How to read the table:
   with the block's 5% derates on the clock cells. The budget assumes it.
 
 The binding figures are the SS clock to output and setup, and the FF hold.
-Hold at the inputs has 8.9 ps to spare at FF at a window macro (write data
-of lane 2's odd macro) and 11.0 ps at a hash bank (write data of lane 0's
-bank A), so a compiled FF view whose hold check is above 58.9 ps (256x256)
-or 61.0 ps (256x64) needs hold repair. The worst read paths at SS end at the
+Hold at the inputs has 3.3 ps to spare at FF at a window macro (write data
+of lane 1's odd macro) and 8.7 ps at a hash bank (write data of lane 2's
+bank A), so a compiled FF view whose hold check is above 53.3 ps (256x256)
+or 58.7 ps (256x64) needs hold repair. At 769 ps the SS access time has
+75 ps to spare over the 239.8 ps used (1.1 at 909 ps: 157 ps), and the
+write data of a window macro 54.6 ps of setup. The worst read paths at SS end at the
 memory BIST compare registers (``fail``), so BIST at speed sets the access
 time budget.
 

@@ -2,9 +2,10 @@ Joaquinite-CMP releases
 =======================
 
 ``joaquinite`` is the hard block that the chip places between the flow
-classifier (west) and the crypto pipeline (east). Release 1.1 is
-230.47 x 298.35 um on ASAP7; it runs at 909 ps (1.1 GHz) and compresses at
-least 2.85 input bytes per cycle with twelve contexts active. A checkout
+classifier (west) and the crypto pipeline (east). Release 1.2 is
+230.90 x 298.89 um on ASAP7; it runs at 769 ps (1.30 GHz), within the
+seven-engine limit of 798 ps, and compresses at least 2.85 input bytes per
+cycle with twelve contexts active. Releases 1.0 to 1.1 run at 909 ps. A checkout
 carries no tags, so each release is named by its commit as well.
 
 .. list-table::
@@ -14,7 +15,12 @@ carries no tags, so each release is named by its commit as well.
      - Tag
      - Commit
      - Layout
-   * - 1.1 (current)
+   * - 1.2 (current)
+     - ``v1.2``
+     - b3bed88
+     - ``6_final.def`` with sha256 beginning decf189e53fc,
+       230.90 x 298.89 um
+   * - 1.1
      - ``v1.1``
      - 2714496
      - ``6_final.def`` with sha256 beginning bb9af8b3ab68,
@@ -28,6 +34,25 @@ carries no tags, so each release is named by its commit as well.
      - 4c33108
      - ``6_final.def`` with sha256 beginning 6b013e284793,
        237.33 x 307.26 um
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.3 GHz speed grade: the core clock of ``func`` and
+``mbist`` is 769 ps, with the same 27 ps setup and 10 ps hold uncertainty and
+the same port budgets in ps. Its RTL is frozen at commit b587dff, whose one
+change is a register that ``out_credit`` enters at the east pins, so the
+block counts a returned credit one cycle later (interface specification,
+Credits). Its release commit is b3bed88, with a core of 226.584 x 294.570 um
+(66,745 um2) and a die of 230.904 x 298.890 um (69,015 um2), 0.37% above
+release 1.1's die, since synthesis at 769 ps maps larger cells on the long
+paths. The pins keep their edges and order, the bumps their pitch; the pin
+spans and the bump origin move with the outline (``doc/integration.rst``).
+
+The egress output registers and the register of ``out_credit`` sit in a
+fence at the east pins. Every stage repairs toward 769 ps, from placement
+on, in LVT cells; no SLVT cell is used. The class table before and after and
+every run that decided something are in ``runs/speed_grade.rst``.
 
 Release 1.1
 -----------
@@ -113,52 +138,69 @@ integration notes list each file and how to use it.
      - ``joaquinite_func.sdc``, ``joaquinite_shift.sdc``,
        ``joaquinite_mbist.sdc``
 
-The Liberty views and the LEF of release 1.1, timed between registers at the
-ports, give each port group's slack within 0.8 ps of the flat block at SS, TT
-and FF (2.9 ps in release 1.0). A trial route reaches all 318 signal pins of
+The Liberty views and the LEF of release 1.2, timed between registers at the
+ports, give each port group's slack within 0.32 ps of the flat block at SS,
+TT and FF (0.8 ps in release 1.1, 2.9 ps in release 1.0). A trial route reaches all 318 signal pins of
 the LEF without a violation.
 
 What you must arrange
 ---------------------
 
-- Balance the clock against the block's mean latency: 323.3 ps at SS,
-  249.8 ps at TT and 209.0 ps at FF, with at most 42.3 ps of spread.
+- Clock the block at 769 ps, and balance the clock against its mean
+  latency: 307.2 ps at SS, 236.9 ps at TT and 197.6 ps at FF, with at most
+  34.2 ps of spread.
 - Land the bumps as the drop analysis assumed: 5 x 6 at 50 um pitch from
-  (15.236, 24.175) um, 16 um pads over the M8 and M9 strap pairs. The block
-  uses 0.95% of the 3% static drop at 1.25 times full load.
+  (15.452, 24.445) um, 16 um pads over the M8 and M9 strap pairs. The block
+  uses 1.05% of the 3% static drop at 1.25 times full load.
 - Apply the 5% cell-delay derates to the block's Liberty instance, and give
   the outputs their outside load only.
-- Reset the egress receiver's credit count with the same ``rst_n``.
+- Reset the egress receiver's credit count with the same ``rst_n``; a
+  credit is counted one cycle after ``out_credit`` carries it.
 - Keep your routing off M1 to M7 over the outline.
 
 Figures
 -------
 
+Release 1.2's figures are those of the record run of b587dff, whose layout
+the release run of b3bed88 rebuilt (``runs/release.rst``).
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 1.2
      - Release 1.1
      - Release 1.0
+   * - Core clock
+     - 769 ps
+     - 909 ps
+     - 909 ps
    * - Throughput, full load
+     - 2.870 bytes per cycle
      - 2.870 bytes per cycle
      - 2.886 bytes per cycle
    * - Setup at SS, hold at FF
+     - +48.2 ps, +3.6 ps
      - +101.2 ps, +4.6 ps
      - +91.5 ps, +2.1 ps
    * - Clock insertion, skew (SS, TT, FF)
+     - 322.9, 252.8, 214.1 ps; 32.4, 32.4, 34.2 ps
      - 342.5, 267.7, 227.0 ps; 42.3, 36.6, 35.1 ps
      - 323.3, 252.4, 214.5 ps; 50.3, 40.7, 38.0 ps
    * - Power, full load, one lane, idle
+     - 116.29, 52.44, 20.66 mW (standard cells 55.37, 20.00, 2.53 mW)
      - 98.90, 44.71, 17.81 mW (standard cells 47.19, 17.10, 2.31 mW)
      - 117.06, 51.31, 18.75 mW (standard cells 65.25, 23.71, 3.26 mW)
    * - Static drop at full load, VDD and VSS
+     - 0.84% and 0.82%
      - 0.76% and 0.71%
      - 0.99% and 0.92%
    * - Cells, synthesis and routed
+     - 69,017 and 78,503
      - 68,724 and 78,844
      - 78,168 and 88,803
    * - ``cell_area_um2``
+     - 14,673.6 um2
      - 14,589.4 um2
      - 18,721.4 um2
 
@@ -167,11 +209,12 @@ Known weaknesses
 
 - The SRAM macros have a typical-only timing view, no layout and no power
   model beyond their Liberty. Every SRAM path at SS and FF, the thinnest hold
-  check (8.9 ps to spare at a window macro's write data at FF), the power and
-  the drop are estimates. The 256x64 macro's Liberty gives 3.1 mW, twice the
-  specification's 1.5 mW.
-- Hold at FF is +4.6 ps, with the 10 ps hold uncertainty inside.
-- The SS insertion delay is 342.5 ps, 7.5 ps under the 350 ps limit.
+  check (3.3 ps to spare at a window macro's write data at FF), the power and
+  the drop are estimates. At 769 ps the 256x64 macro's Liberty gives about
+  3.65 mW, twice the specification's 1.8 mW.
+- Hold at FF is +3.6 ps at a window macro's write data, with the 10 ps hold
+  uncertainty inside; the flow's extraction has read such hold up to 2.6 ps
+  better than the sign-off's, so its last stage repairs any end under 3 ps.
 - The drop analysis assumes a 16 um bump pad. The power analysis counts no
   glitches, and the drop analysis is static. Current density is not judged.
 - The Liberty views hold the func mode, which equals mbist at the ports. No

@@ -4,6 +4,150 @@ Release runs
 Each release is built from a clean checkout with ``make signoff
 SIGNOFF_FLAGS=--release``. The newest run comes first.
 
+Record run of b587dff
+---------------------
+
+Commit b587dff (the RTL freeze of release 1.2) was cloned beside the folder
+of locked limits, with ``build/`` pointing at an empty folder, and ``make
+signoff`` (``SIGNOFF_FLAGS`` at its default, ``--record``) ran there from
+02:08 to 04:08 on 2026-12-22 and ended with exit 0. A CI run, the mutant
+proofs of the 1.2 RTL and two DRC draws shared the machine. Every layout
+stage wrote the same DEF as the development build of the same commit
+(``5_3_eco`` f072fd1ce516, ``6_final`` decf189e53fc).
+
+Verdict
+~~~~~~~
+
+signoff run signoff/joaquinite.toml --record -j 8, signoff 1.6d, the check
+lines only::
+
+   signoff 1.6d: joaquinite (block, asap7); logs in /var/cache/joaquinite/rec12_build/signoff/joaquinite
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  size         2 of 2 items passed, 77 s
+   PASS  design       14 of 14 items passed, 79 s
+   PASS  structure    6 of 6 items passed, 90 s
+   PASS  bench        16 of 16 items passed, 120 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     5 of 5 items passed, 212 s
+   PASS  crossings    10 of 10 items passed, 392 s
+   PASS  equiv        6 of 6 items passed, 399 s
+   PASS  rtl          6 of 6 items passed, 634 s
+   PASS  lvs          7 of 7 items passed, 861 s
+   PASS  placement    4 of 4 items passed, 1865 s
+   PASS  grid         7 of 7 items passed, 2054 s
+   PASS  electrical   19 of 19 items passed, 2954 s
+   PASS  parasitics   3 of 3 items passed, 2958 s
+   PASS  corners      14 of 14 items passed, 2971 s
+   PASS  slack        63 of 63 items passed, 2974 s
+   PASS  power        4 of 4 items passed, 3340 s
+   PASS  macros       11 of 11 items passed, 3413 s
+   PASS  gatesim      24 of 24 items passed, 3611 s
+   PASS  drc          3 of 3 items passed, 4112 s
+   PASS  mutants      2 of 2 items passed, 4126 s
+   PASS  ir           2 of 2 items passed, 4519 s
+   PASS  exceptions   3 of 3 items passed, 4650 s
+   PASS  clocks       24 of 24 items passed, 4652 s
+   PASS  constrained  26 of 26 items passed, 4652 s
+   PASS  sdc          30 of 30 items passed, 4653 s
+   PASS  routing      6 of 6 items passed, 5497 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 134 s
+   N/A   record       28 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS joaquinite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+It wrote the 28 figures of ``runs/signoff.csv`` (commit b3bed88), which the
+release run compares.
+
+Figures of the run
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Period of ``clk`` in func and mbist
+     - 769 ps
+   * - ``cell_area_um2``; placed cells
+     - 14,673.6 um2; 78,503
+   * - Setup at SS / TT / FF (func and mbist)
+     - +48.2 / +147.7 / +178.7 ps
+   * - Hold at SS / TT / FF (every mode)
+     - +27.3 / +13.8 / +3.6 ps
+   * - Static drop at full load, VDD / VSS
+     - 0.837% (5.86 mV) / 0.815% (5.71 mV)
+   * - Power, full load (SRAMs, leakage)
+     - 116.29 mW (60.92, 1.80)
+   * - Die, core
+     - 69,014.9 um2, 66,744.8 um2
+   * - Window macro power at full load
+     - 3.714 to 3.744 mW by Liberty, 5.87 to 5.90 mW with 2.16 mW added
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of ``signoff_scripts`` passed::
+
+   PASS clock tree at slow: max insertion delay 322.9 ps (limit 350), skew 32.4 ps (limit 80)
+   PASS clock tree at typical: max insertion delay 252.8 ps (limit 350), skew 32.4 ps (limit 80)
+   PASS clock tree at fast: max insertion delay 214.1 ps (limit 350), skew 34.2 ps (limit 80)
+   control_trees PASS: no test or reset tree pin over a limit at the ECO stage's entry (worst slew 284.3 ps)
+   equivalence PASS: 6_final equals the RTL (60 s)
+   scan_chains PASS: 8 chains of 2916 to 2917 flops shift the pattern through, 23330 scan flops in all
+   four_state PASS: all 8 control outputs known at every edge after reset, through traffic and a TAP walk
+   gated_flops PASS: 98.4% of 23397 flops are behind clock gates (target at least 90%)
+   vt_mix PASS: SLVT on 0.0% of 78503 standard cells (target at most 35%)
+   idle_srams PASS: no macro of an idle lane was enabled after initialisation in the RTL (lanes 1 and 2 in one_lane, all in idle)
+   idle_srams PASS: no macro of an idle lane was enabled after initialisation in build/checks/6_final.v (lanes 1 and 2 in one_lane, all in idle)
+   power_ratios PASS: standard-cell power idle 4.6% (at most 15%), one lane 36.1% (at most 45%) of full load
+   bump_sources PASS: VDD 135 points agree; VSS 135 points agree
+   PASS: all 72 rows have the abstract slack within the margin of the flat slack
+   PASS: all 318 signal pins of build/views/joaquinite.lef reached, no violation
+
+``make speed_classes`` gave the class table of ``runs/speed_grade.rst``,
+run F (every class closed; worst setup +41.0 ps in the issue slot choice at
+SS, worst hold +3.3 ps at a window macro's write data at FF, by the flow's
+extraction). ``make hold_buffers`` counted 3,606 buffers (245.0 um2), against
+release 1.1's 4,816 (318.2 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of the pins served
+     - Release 1.1
+     - Release 1.2
+   * - Register data
+     - 2,549
+     - 1,703
+   * - Macro inputs
+     - 1,184
+     - 945
+   * - Logic inputs
+     - 639
+     - 583
+   * - Scan inputs
+     - 299
+     - 350
+   * - Mixed
+     - 100
+     - 25
+   * - Output ports
+     - 45
+     - 0
+   * - Total (um2)
+     - 4,816 (318.2)
+     - 3,606 (245.0)
+
+The layout differs from 1.1's in its placement (setup repair before the
+tree) and its tree (19.6 ps less insertion at SS); which of them saved the
+buffers was not measured apart. ``make abstract_timing`` and ``make sram_budget``
+gave the tables of ``doc/integration.rst`` (abstract rows within 0.32 ps,
+margins 5.61 to 6.56 ps; FF hold at the SRAM inputs 3.3 ps to spare at a
+window macro, 8.7 ps at a hash bank).
+
 Release 1.1 run
 ---------------
 

@@ -74,8 +74,42 @@ off at 769 ps.
 
 ## Targets of release 1.2
 
-Figures of the record run of b587dff (`runs/release.rst`); the release run
-renews them.
+Figures come from the record run: `make signoff` with `--record` on a clean
+checkout of commit b587dff beside the locked limits, 2026-12-22, 02:08 to
+04:08 (`runs/release.rst`, "Record run of b587dff"). The release run of
+b3bed88 rebuilt the same layout (`6_final.def` sha256 decf189e53fc) and
+compared every figure with them. A row that names another run says so.
+
+| Target | Specification | Measured | Run (see `runs/`) | State |
+|---|---|---|---|---|
+| Core clock, func and mbist | 769 ps (1.30 GHz), locked; seven engines need at most 798 ps | 769 ps, setup and hold met in every mode | record run, `slack` and `sdc` | met |
+| Setup at SS, every mode | not negative | +48.2 ps (func and mbist), +1,676.5 ps (shift) | record run, `slack` (63 of 63 items) | met |
+| Hold at SS and at FF, every mode | not negative | +27.3 ps at SS, +13.8 ps at TT, +3.6 ps at FF | record run, `slack` | met, 3.6 ps at FF |
+| Placed setup slack (`make ci`) | -5% of the period or better (-38.5 ps) | +23.1 ps func and mbist | `make place_report` and `make placed_timing` in `make ci` | met |
+| Throughput, twelve contexts | at least 2.85 bytes/cycle, 0.95 a lane | 2.870 (lanes 0.961, 0.961, 0.959) | record run, bench `test=full_load` | met, margins 0.020 and 0.009 |
+| Cells | about 50,000 (ceiling 100,000) | 69,017 at synthesis (69,004 by the sign-off's count); 78,503 placed and routed | `make synth`, record run | over the estimate, see below |
+| Die area (outline at RTL freeze) | at most 72,925 um2 (locked); 53% at the 1.2 freeze | 69,015 um2 (core 226.584 x 294.570 um) | record run, `goals` | met |
+| Utilisation | 53% at RTL freeze | 54.0% placed, 54.9% routed (cells and macros) | `make check`, record run | outline set at 53% |
+| Slew, load and fanout limits | none broken | 19 of 19 items; no test or reset tree pin over a limit before the ECO stage | record run, `electrical`; `make control_trees` | met |
+| Clock insertion delay | at most 350 ps | 322.9 SS, 252.8 TT, 214.1 FF (max) | `make clock_report` in the record run | met, 27.1 ps to spare at SS |
+| Clock skew, SRAM pins included | at most 80 ps | 32.4 SS, 32.4 TT, 34.2 FF | `make clock_report` in the record run | met |
+| Static IR drop | at most 3% at 1.25 times full load (2.4% at full load) | 0.84% VDD, 0.82% VSS at full load; 1.05% and 1.02% at 1.25 times | record run, `ir` | met |
+| Power at full load | figure | 116.29 mW, 55.37 mW of it standard cells | record run, `power` | estimate: typical-only SRAM model |
+| Standard-cell power, idle | at most 15% of full load | 4.6% (2.53 of 55.37 mW) | `idle` power run, `make power_ratios` | met (estimate) |
+| Standard-cell power, one lane | at most 45% of full load | 36.1% (20.00 of 55.37 mW) | `one_lane` power run, `make power_ratios` | met (estimate) |
+| Flops behind clock gates | at least 90% | 98.4% of 23,397 (final netlist) | `make gated_flops CHECK_STAGE=6_final` | met |
+| SLVT share | at most 35%, counted at every stage | 0% of 78,503 cells; 0% at every stage | `make vt_mix CHECK_STAGE=6_final`; `reports/vt_share.txt` | met |
+| Scan chains shift through | every chain | 8 chains of 2,916 to 2,917 flops (final netlist) | `make scan_chains CHECK_STAGE=6_final` | met |
+| No SRAM enabled in an idle lane | none | none in `one_lane` (lanes 1, 2) and `idle`, on the RTL and on the final netlist | `make idle_srams`, `make idle_srams_netlist CHECK_STAGE=6_final` | met |
+| Memory BIST on the final netlist | passes at 769 ps; each fault entry fails it | `mbist` passes from four starts on the final netlist; the three fault entries fail it | record run, `gatesim` and `faults` | met |
+| Line and branch coverage | at least 90% | 100% lines, 99.85% branches | record run, `coverage` | met |
+| Mutants | 26 of 30 (85%), 14 of 20 | 26 of 30, 20 of 20 | record run, `mutants` | met; survivors 7, 11, 22 and 29 in `doc/review.rst` |
+| Bench on netlists, random and all-ones starts | every run | 24 of 24 | record run, `gatesim` | met |
+| Equivalence, final netlist to RTL | proved | `equiv` and `rtl` pass; `make equivalence EQ_STAGE=6_final` passes | record run | met |
+| Timing abstract against the flat block | within the stated margin | 72 rows at SS, TT and FF in func and mbist, every row within 0.32 ps (margins 5.61 to 6.56 ps) | `make abstract_timing` in the record run (`doc/integration.rst`) | met |
+| Hold buffers | counted by class against 1.1's 4,816 | 3,606 (245.0 um2) | `make hold_buffers` in the record run | fewer than 1.1 |
+| DRC draws | pass | the record run's draw and seeds 1 to 4, each with its own `--out` | record run; `--only drc --seed N` | see `runs/release.rst` |
+| Sign-off | SIGNOFF PASS with `--release` | see State | release run | see State |
 
 Cell count. The block synthesises to 69,017 cells against the first estimate
 of about 50,000. Twelve contexts at 2.85 bytes per cycle need three lanes
@@ -95,7 +129,36 @@ figures rest on the macros' typical-only abstract model and are estimates.
 
 ## Release 1.1 against 1.2
 
-See `runs/release.rst` until the release run is recorded.
+Release 1.1 figures are those of its release run (commit 2714496, at
+909 ps); release 1.2 figures are those of the record run of b587dff (at
+769 ps), unless the row names another run.
+
+| Figure | Release 1.1 (2714496) | Release 1.2 (b587dff record run) |
+|---|---|---|
+| Core clock, func and mbist | 909 ps | 769 ps |
+| Setup at SS / TT / FF (func) | +101.2 / +210.6 / +256.7 ps | +48.2 / +147.7 / +178.7 ps |
+| Hold at SS / TT / FF (every mode) | +27.9 / +14.5 / +4.6 ps | +27.3 / +13.8 / +3.6 ps |
+| Synthesis cells; flops (`make synth`) | 68,724 at 909 ps; 23,396 | 69,017 at 769 ps; 23,397 |
+| Cells after layout (sign-off's count) | 78,844 | 78,503 |
+| `cell_area_um2` | 14,589.4 um2 | 14,673.6 um2 (+0.6%) |
+| Core | 226.152 x 294.030 um, 66,495 um2 | 226.584 x 294.570 um, 66,745 um2 |
+| Die | 230.472 x 298.350 um, 68,761 um2 | 230.904 x 298.890 um, 69,015 um2 (+0.37%) |
+| SLVT share | 0% | 0% |
+| Throughput, `full_load` (lanes 0, 1, 2) | 2.870 (0.961, 0.961, 0.959) | 2.870 (0.961, 0.961, 0.959) |
+| Throughput, `one_lane`; `whole_messages` | 0.962; 0.485 | 0.962; 0.485 |
+| Clock insertion, SS / TT / FF (`make clock_report`) | 342.5 / 267.7 / 227.0 ps | 322.9 / 252.8 / 214.1 ps |
+| Clock skew, SS / TT / FF (`make clock_report`) | 42.3 / 36.6 / 35.1 ps | 32.4 / 32.4 / 34.2 ps |
+| Static IR drop at full load, VDD / VSS (at 1.25 times) | 0.76% / 0.71% (0.95% / 0.88%) | 0.84% / 0.82% (1.05% / 1.02%) |
+| Power, full load / one lane / idle | 98.90 / 44.71 / 17.81 mW | 116.29 / 52.44 / 20.66 mW |
+| Standard-cell power, full load / one lane / idle | 47.19 / 17.10 / 2.31 mW | 55.37 / 20.00 / 2.53 mW |
+| Standard-cell ratios, idle / one lane (`make power_ratios`) | 4.9% / 36.2% | 4.6% / 36.1% |
+| Hold buffers (`make hold_buffers`) | 4,816 (318.2 um2) | 3,606 (245.0 um2) |
+| Flops behind clock gates | 98.4% | 98.4% |
+| Mutants, all / control | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 |
+| Sign-off | SIGNOFF PASS (30 checks, `--release`) | SIGNOFF PASS (29 checks, `--record`); release run in `runs/release.rst` |
+
+The power rises with the clock: 1.3 GHz is 18% faster than 1.1 GHz, and the
+SRAM loads of the specification rise from 5 to 5.9 mW for each window macro.
 
 ## Releases
 
@@ -103,9 +166,15 @@ A checkout carries no tags, so each release is named by its commit too.
 
 | Release | Tag | Commit | Sign-off |
 |---|---|---|---|
-| 1.1, current | `v1.1` | 2714496 (RTL freeze 343f00a) | SIGNOFF PASS (30 checks), `make signoff` exit 0 |
+| 1.2 (769 ps) | `v1.2` | b3bed88 (RTL freeze b587dff) | see State |
+| 1.1 (909 ps) | `v1.1` | 2714496 (RTL freeze 343f00a) | SIGNOFF PASS (30 checks), `make signoff` exit 0 |
 | 1.0.1 | `v1.0.1` | 26af591 | SIGNOFF PASS (30 checks), `make signoff` exit 0 |
 | 1.0 | `v1.0` | 4c33108 | SIGNOFF PASS, but `make signoff` ended with exit 1 on an own check |
+
+**Release 1.2** is commit b3bed88, the 1.3 GHz speed grade. Its interface is
+that of 1.1 but for one cycle more in the credit loop (`out_credit` enters
+a register at the pins); the outline, the pin spans, the bump origin and the
+clock latency change (`doc/integration.rst`).
 
 **Release 1.1** is commit 2714496. The interface is that of 1.0.1 (the same
 ports, pins in the same order, the same supply straps and bump pitch); the
@@ -131,6 +200,11 @@ corner; SDC for func, shift and mbist.
 
 ## Known weaknesses and unchecked items
 
+- **Hold at FF.** The sign-off reads +3.6 ps at a window macro's write data
+  at FF, with the 10 ps hold uncertainty inside. On an earlier layout of the
+  769 ps flow the flow's extraction read such an end 2.6 ps better than the
+  sign-off, so the ECO stage repairs every end under 3 ps
+  (`runs/speed_grade.rst`, run A); a larger gap would show as a sign-off miss.
 - **Mutants.** The default draw catches 26 of 30, exactly the bar. Mutants 7,
   11, 22 and 29 survive (`doc/review.rst`, `runs/mutant_proofs.rst`): a
   byte count's bit 22 (a run of 2^22 bytes in one stream, far beyond the
@@ -139,29 +213,27 @@ corner; SDC for func, shift and mbist.
   the macro at its pins and refutes it); lane 1's clock gate test enable
   stuck high (only the cycle in which a beat leaves changes, which the
   interface leaves free); an input-queue entry that copies the command bus
-  when empty (the equivalence checker gave no answer in three attempts, the
-  last 2,030 s, so `make mutant_proofs` fails with exit 2).
+  when empty (the equivalence checker gave no answer in four attempts, on
+  the 1.2 RTL after 2,307 s, so `make mutant_proofs` fails with exit 2).
+- **Credit loop.** From release 1.2 a returned credit is counted one cycle
+  later. Eight credits cover the loop at the rated throughput: `full_load`
+  stays at 2.870 bytes per cycle and every bench run passes unchanged. A
+  receiver sees one cycle more in its credit loop.
 - **Bench.** `queue_bound` runs as the second part of `starved`, since the
   sign-off takes twelve runs at most; the `starved` log gains the second
   part's lines.
-- **Clock.** At SS the insertion delay is 342.5 ps against 350, thinner than
-  release 1.0's 323.3 ps and the candidate's 336.9 ps: with the scan enable
-  repair, placement moved one buffer and two sizes, and the tree builder's
-  lane trees came out later. The SRAMs now lead their registers by about
-  10 ps, which costs hold buffers at their inputs (1,184).
-- **Throughput margin.** With two input-queue entries a context, `full_load`
-  gives 2.870 bytes per cycle, 0.020 over the requirement, and lane 2 gives
-  0.959, 0.009 over 0.95 a lane.
+- **Throughput margin.** `full_load` gives 2.870 bytes per cycle, 0.020 over
+  the requirement, and lane 2 gives 0.959, 0.009 over 0.95 a lane.
 - **Test and reset trees at placement.** The placement estimate reads the
   scan enable nets about 40% faster than the routed wires, so a miss there
   shows only from global routing on (`runs/test_trees.rst`).
 - **SRAMs.** They have a typical-only timing view, no layout, and power only
   from their Liberty. Every SRAM path at SS and FF is an estimate, among them
   the thinnest hold check at FF; `make sram_budget` gives what real views
-  must meet (`doc/integration.rst`). The 256x64 macro's Liberty gives 3.1 mW
-  against the specification's 1.5 mW, and `power.macro_mw` cannot lower it.
-- **Hold.** Hold at FF is +4.6 ps at sign-off, with the 10 ps hold
-  uncertainty inside.
+  must meet (`doc/integration.rst`). At 769 ps the 256x64 macro's Liberty
+  gives about 3.65 mW against the specification's 1.8 mW, and
+  `power.macro_mw` cannot lower it; with 2.16 mW added a window macro draws
+  5.87 to 5.90 mW against 5.9.
 - **Drop.** The analysis assumes a 16 um bump pad over the strap pairs. It is
   static: no dynamic drop, and current density is not judged. Glitch power is
   not counted.
@@ -204,10 +276,10 @@ for the pictures, Pillow.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, bench, coverage and mutants, synthesis and placement with timing reports, the floorplan and scan checks, the early sign-off, equivalence of the placed netlist, and the own checks (among them that the sign-off's bump feed points are the grid stage's) |
+| `make ci` | The test command: model tests, one core period in the constraints, design.json and the limits (`make period_check`), bench, coverage and mutants, synthesis and placement with timing reports, placed setup against -5% of the period (`make placed_timing`), the floorplan and scan checks, the early sign-off, equivalence of the placed netlist, and the own checks (among them that the sign-off's bump feed points are the grid stage's) |
 | `make signoff` | Everything from a clean checkout: synthesis, every layout stage, GDS and views, the whole sign-off run with `--record` beside the `one_lane` and `idle` power runs, then the own checks of the final layout; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make final`, `make gds`, `make views`, `make clock_report` | Clock tree, routing, ECO and fill; the GDS; LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode; the clock report at SS, TT and FF |
-| `make timing_classes`, `make abstract_timing`, `make abstract_route`, `make sram_budget`, `make hold_buffers` | Slack by endpoint class in every mode at SS and FF; the Liberty and LEF abstract timed against the flat block; a trial route to every pin of the LEF; the SRAM timing budget; hold buffers by class of end |
+| `make timing_classes`, `make speed_classes`, `make abstract_timing`, `make abstract_route`, `make sram_budget`, `make hold_buffers` | Slack by endpoint class in every mode at SS and FF; slack by class of path with one worst path each; the Liberty and LEF abstract timed against the flat block; a trial route to every pin of the LEF; the SRAM timing budget; hold buffers by class of end |
 | `make synth`, `make place`, `make place_report` | Synthesis, layout through detailed placement, placed timing per mode |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make function` | Bench, coverage and mutants |
