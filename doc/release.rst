@@ -2,10 +2,12 @@ Joaquinite-CMP releases
 =======================
 
 ``joaquinite`` is the hard block that the chip places between the flow
-classifier (west) and the crypto pipeline (east). Release 1.2 is
-230.90 x 298.89 um on ASAP7; it runs at 769 ps (1.30 GHz), within the
-seven-engine limit of 798 ps, and compresses at least 2.85 input bytes per
-cycle with twelve contexts active. Releases 1.0 to 1.1 run at 909 ps. A checkout
+classifier (west) and the crypto pipeline (east). Release 1.1, the current
+release, is 230.47 x 298.35 um on ASAP7 and runs at 909 ps (1.1 GHz). The
+1.2 candidate is 230.90 x 298.89 um and runs at 769 ps (1.30 GHz), within
+the seven-engine limit of 798 ps; it passed the record run but not yet a
+release run (``runs/release.rst``). Both compress at least 2.85 input bytes
+per cycle with twelve contexts active. A checkout
 carries no tags, so each release is named by its commit as well.
 
 .. list-table::
@@ -15,12 +17,12 @@ carries no tags, so each release is named by its commit as well.
      - Tag
      - Commit
      - Layout
-   * - 1.2 (current)
-     - ``v1.2``
+   * - 1.2 candidate (not released)
+     - none yet
      - b3bed88
      - ``6_final.def`` with sha256 beginning decf189e53fc,
        230.90 x 298.89 um
-   * - 1.1
+   * - 1.1 (current)
      - ``v1.1``
      - 2714496
      - ``6_final.def`` with sha256 beginning bb9af8b3ab68,
@@ -35,15 +37,18 @@ carries no tags, so each release is named by its commit as well.
      - ``6_final.def`` with sha256 beginning 6b013e284793,
        237.33 x 307.26 um
 
-Release 1.2
------------
+Release 1.2 (candidate)
+-----------------------
 
-Release 1.2 is the 1.3 GHz speed grade: the core clock of ``func`` and
+Release 1.2 is the 1.3 GHz speed grade. Its record run passed the sign-off;
+its first release run ended in SIGNOFF FAIL only because the machine's disk
+filled during the ``faults`` check, and it is released once a repeat passes
+(``runs/release.rst``). In it the core clock of ``func`` and
 ``mbist`` is 769 ps, with the same 27 ps setup and 10 ps hold uncertainty and
 the same port budgets in ps. Its RTL is frozen at commit b587dff, whose one
 change is a register that ``out_credit`` enters at the east pins, so the
 block counts a returned credit one cycle later (interface specification,
-Credits). Its release commit is b3bed88, with a core of 226.584 x 294.570 um
+Credits). Its candidate release commit is b3bed88, with a core of 226.584 x 294.570 um
 (66,745 um2) and a die of 230.904 x 298.890 um (69,015 um2), 0.37% above
 release 1.1's die, since synthesis at 769 ps maps larger cells on the long
 paths. The pins keep their edges and order, the bumps their pitch; the pin

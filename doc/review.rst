@@ -143,7 +143,8 @@ model's vectors.
      - The IR run's macro loads (``power.macro_mw`` 2.16 mW on each
        256x256 for 5.9 mW); hold at SS and FF in every mode in the
        sign-off's ``slack``.
-     - Passes (the release run, runs/release.rst)
+     - Passes in the record run of b587dff (``slack`` 63 of 63 with hold
+       +27.3 ps at SS and +3.6 ps at FF; ``ir`` with the 769 ps loads)
 
 Surviving mutants
 -----------------

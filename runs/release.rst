@@ -4,6 +4,122 @@ Release runs
 Each release is built from a clean checkout with ``make signoff
 SIGNOFF_FLAGS=--release``. The newest run comes first.
 
+Release 1.2 run
+---------------
+
+Commit b3bed88 was cloned beside the folder of locked limits, with
+``build/`` pointing at an empty folder, and ``make signoff
+SIGNOFF_FLAGS=--release`` ran there from 04:01 on 2026-12-22. Every layout
+stage wrote the same DEF as the record run of b587dff (``6_final``
+decf189e53fc). Two DRC draws (seeds 3 and 4) and a CI run shared the
+machine.
+
+First attempt: the disk filled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Near the end of the sign-off the machine's disk filled (old build folders
+of earlier releases held about 70 GB). The ``faults`` check then could not
+write the report of its planted copy and stopped with an error, and both
+DRC draws stopped while writing their reports. The verdict, check lines
+only::
+
+   signoff 1.6d: joaquinite (block, asap7); logs in /var/cache/joaquinite/rel12_build/signoff/joaquinite
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 74 s
+   PASS  design       14 of 14 items passed, 77 s
+   PASS  structure    6 of 6 items passed, 88 s
+   PASS  bench        16 of 16 items passed, 148 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     5 of 5 items passed, 225 s
+   PASS  placement    4 of 4 items passed, 294 s
+   PASS  crossings    10 of 10 items passed, 357 s
+   PASS  equiv        6 of 6 items passed, 376 s
+   PASS  rtl          6 of 6 items passed, 619 s
+   PASS  lvs          7 of 7 items passed, 1126 s
+   PASS  grid         7 of 7 items passed, 1858 s
+   PASS  parasitics   3 of 3 items passed, 2375 s
+   PASS  electrical   19 of 19 items passed, 2375 s
+   PASS  corners      14 of 14 items passed, 2385 s
+   PASS  slack        63 of 63 items passed, 2389 s
+   PASS  power        4 of 4 items passed, 2733 s
+   PASS  gatesim      24 of 24 items passed, 3333 s
+   PASS  macros       11 of 11 items passed, 3750 s
+   PASS  exceptions   3 of 3 items passed, 3783 s
+   PASS  constrained  26 of 26 items passed, 3787 s
+   PASS  clocks       24 of 24 items passed, 3787 s
+   PASS  sdc          30 of 30 items passed, 3788 s
+   PASS  drc          3 of 3 items passed, 3946 s
+   PASS  mutants      2 of 2 items passed, 4009 s
+   PASS  ir           2 of 2 items passed, 4201 s
+   PASS  routing      6 of 6 items passed, 4930 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR faults       0 of 1 items passed, 93 s
+           error run: signoff itself failed (FileNotFoundError(2, 'No such file or directory')); see /var/cache/joaquinite/rel12_build/signoff/joaquinite/faults.traceback
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF FAIL joaquinite (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+
+The traceback of ``faults`` ends in ``FileNotFoundError: ... faults/
+mbist_window_odd_lane2/run/report.json``, and both draws in ``OSError:
+[Errno 28] No space left on device``. Every other check passed, and
+``record`` found all 30 figures within 2% of ``runs/signoff.csv``. This run
+is not a sign-off. The old build folders were removed (75 GB free), and the
+whole sign-off with the release bars, the power runs and the own checks were
+started again on the same checkout and build at 05:48, with the two DRC
+draws.
+
+Repeat, stopped at the end of the session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/joaquinite.toml --only faults -j 2 --out
+build/faults_only`` on the same checkout and build, from 05:48, passed::
+
+   PASS  faults       3 of 3 items passed, 457 s
+
+The repeat of ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10``
+(from 05:48; the flow's outputs were up to date, so it ran the sign-off, the
+power runs and the own checks) had reached these checks, all passed, when it
+was stopped at 06:50 with the session; ``exceptions``, ``clocks``,
+``constrained``, ``sdc``, ``ir``, ``routing``, ``goals``, ``faults`` and
+``record`` and the own checks had not ended::
+
+   signoff 1.6d: joaquinite (block, asap7); logs in /var/cache/joaquinite/rel12_build/signoff/joaquinite
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  size         2 of 2 items passed, 67 s
+   PASS  design       14 of 14 items passed, 90 s
+   PASS  structure    6 of 6 items passed, 98 s
+   PASS  bench        16 of 16 items passed, 100 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     5 of 5 items passed, 178 s
+   PASS  crossings    10 of 10 items passed, 342 s
+   PASS  equiv        6 of 6 items passed, 397 s
+   PASS  placement    4 of 4 items passed, 442 s
+   PASS  rtl          6 of 6 items passed, 526 s
+   PASS  lvs          7 of 7 items passed, 920 s
+   PASS  grid         7 of 7 items passed, 1951 s
+   PASS  electrical   19 of 19 items passed, 2261 s
+   PASS  parasitics   3 of 3 items passed, 2267 s
+   PASS  corners      14 of 14 items passed, 2272 s
+   PASS  slack        63 of 63 items passed, 2276 s
+   PASS  power        4 of 4 items passed, 2901 s
+   PASS  gatesim      24 of 24 items passed, 2956 s
+   PASS  mutants      2 of 2 items passed, 3293 s
+   PASS  drc          3 of 3 items passed, 3332 s
+   PASS  macros       11 of 11 items passed, 3467 s
+
+So no release run of 1.2 has ended in SIGNOFF PASS, and ``v1.2`` is not
+tagged. The first attempt's own checks reached ``idle_srams`` on the RTL,
+every one passed (clock report, control trees, equivalence of the final
+netlist, scan chains, four-state, gated flops, SLVT share), before they were
+stopped for the repeat. DRC draws with seeds 3 and 4 (``--out
+build/drc_seed3`` and ``build/drc_seed4``, ``-j 2``) were started again at
+05:48 and had judged about half of their 144 windows when stopped; seeds 1
+and 2 passed on the record run's identical layout (below).
+
 Record run of b587dff
 ---------------------
 
@@ -106,6 +222,12 @@ Every target of ``signoff_scripts`` passed::
    bump_sources PASS: VDD 135 points agree; VSS 135 points agree
    PASS: all 72 rows have the abstract slack within the margin of the flat slack
    PASS: all 318 signal pins of build/views/joaquinite.lef reached, no violation
+
+DRC draws on this layout, each ``signoff run signoff/joaquinite.toml --only
+drc --seed N --out build/drc_seedN -j 2``, from 03:00 beside the record run:
+seed 1 PASS, 3 of 3 items, 0 violations, 163,048 markers in the 16 rules not
+judged (4,902 s); seed 2 PASS, 3 of 3 items, 0 violations, 159,332 markers
+(4,652 s); each on 144 of the die's 720 windows.
 
 ``make speed_classes`` gave the class table of ``runs/speed_grade.rst``,
 run F (every class closed; worst setup +41.0 ps in the issue slot choice at

@@ -19,14 +19,27 @@ hidden. The placed block is in `runs/layout_placed.png`.
 
 ## State
 
-- **Release 1.2** (the 1.3 GHz speed grade, 769 ps) is in its release run.
-  `make signoff` on a clean checkout of commit b587dff, beside the locked
-  limits and with an empty build folder, wrote `runs/signoff.csv` with
-  `--record` and ended in **SIGNOFF PASS** with 29 checks (`record` not
-  compared, as the run wrote it): setup +48.2 ps at SS, hold +3.6 ps at FF
-  (`runs/release.rst`, "Record run of b587dff").
-- **Release 1.1** (commit 2714496, tag `v1.1`) is the current release, signed
-  off at 909 ps.
+- **Release 1.2** (the 1.3 GHz speed grade, 769 ps) is closed in every
+  check but not yet released: no `--release` run has ended in SIGNOFF PASS,
+  so it has no tag, and **release 1.1 stays the current release**.
+  - Record run: `make signoff` (`--record`) on a clean checkout of commit
+    b587dff beside the locked limits, with an empty build folder, ended in
+    **SIGNOFF PASS** with 29 checks (`record` not compared, as the run wrote
+    `runs/signoff.csv`) and exit 0: setup +48.2 ps at SS, hold +3.6 ps at FF,
+    every own check passed (`runs/release.rst`, "Record run of b587dff").
+  - Release run of the candidate b3bed88 (clean checkout, empty build
+    folder, `make signoff SIGNOFF_FLAGS=--release`): every layout stage
+    rebuilt the record run's DEF, and 29 checks passed with `record` 30 of
+    30, but the machine's disk filled near the end and `faults` stopped with
+    an error (FileNotFoundError writing its planted copy's report), so the
+    verdict was SIGNOFF FAIL. `signoff run --only faults` on the same build
+    then passed (3 of 3). A repeat of the release run had passed every check it reached (all but `exceptions`, `clocks`, `constrained`, `sdc`, `ir`, `routing`, `goals`, `faults` and `record`) when the session ended it (`runs/release.rst`, "Release 1.2 run").
+  - To release 1.2: repeat `make signoff SIGNOFF_FLAGS=--release` on a clean
+    checkout of b3bed88 (or a later commit with the same design, flow and
+    `runs/signoff.csv`), and tag `v1.2` on it if it ends in SIGNOFF PASS and
+    exit 0; run DRC draws with seeds 3 and 4.
+- **Release 1.1** (commit 2714496, tag `v1.1`) is the current release,
+  signed off at 909 ps.
 
 ### RTL freeze of release 1.2
 
@@ -69,8 +82,8 @@ The levers, in the order taken, each measured on a whole run:
 - SLVT: not needed. Every stage's LVT repair met its target, and no SLVT
   cell is placed (`reports/vt_share.txt` at every stage).
 
-The seven-engine option of the chip needs at most 798 ps; the grade signs
-off at 769 ps.
+The seven-engine option of the chip needs at most 798 ps; the candidate
+closes at 769 ps in the record run, within it.
 
 ## Targets of release 1.2
 
@@ -108,8 +121,8 @@ compared every figure with them. A row that names another run says so.
 | Equivalence, final netlist to RTL | proved | `equiv` and `rtl` pass; `make equivalence EQ_STAGE=6_final` passes | record run | met |
 | Timing abstract against the flat block | within the stated margin | 72 rows at SS, TT and FF in func and mbist, every row within 0.32 ps (margins 5.61 to 6.56 ps) | `make abstract_timing` in the record run (`doc/integration.rst`) | met |
 | Hold buffers | counted by class against 1.1's 4,816 | 3,606 (245.0 um2) | `make hold_buffers` in the record run | fewer than 1.1 |
-| DRC draws | pass | the record run's draw and seeds 1 to 4, each with its own `--out` | record run; `--only drc --seed N` | see `runs/release.rst` |
-| Sign-off | SIGNOFF PASS with `--release` | see State | release run | see State |
+| DRC draws | pass, at least four `--seed N` draws | the record run's draw and the release run's pass; seeds 1 and 2 pass (163,048 and 159,332 markers in the unjudged rules); seeds 3 and 4 stopped when the disk filled; their repeats were stopped at about half of their windows | record run; `--only drc --seed N`, own `--out` each | open: seeds 3 and 4 |
+| Sign-off | SIGNOFF PASS with `--release` | record run SIGNOFF PASS (29 checks); release run SIGNOFF FAIL on `faults` from a full disk, `--only faults` then PASS | record run, release run | open: the release run is to be repeated |
 
 Cell count. The block synthesises to 69,017 cells against the first estimate
 of about 50,000. Twelve contexts at 2.85 bytes per cycle need three lanes
@@ -166,12 +179,12 @@ A checkout carries no tags, so each release is named by its commit too.
 
 | Release | Tag | Commit | Sign-off |
 |---|---|---|---|
-| 1.2 (769 ps) | `v1.2` | b3bed88 (RTL freeze b587dff) | see State |
+| 1.2 candidate (769 ps) | none yet | b3bed88 (RTL freeze b587dff) | record run SIGNOFF PASS (29 checks); release run not yet passed, see State |
 | 1.1 (909 ps) | `v1.1` | 2714496 (RTL freeze 343f00a) | SIGNOFF PASS (30 checks), `make signoff` exit 0 |
 | 1.0.1 | `v1.0.1` | 26af591 | SIGNOFF PASS (30 checks), `make signoff` exit 0 |
 | 1.0 | `v1.0` | 4c33108 | SIGNOFF PASS, but `make signoff` ended with exit 1 on an own check |
 
-**Release 1.2** is commit b3bed88, the 1.3 GHz speed grade. Its interface is
+**Release 1.2** (candidate b3bed88, not yet released) is the 1.3 GHz speed grade. Its interface is
 that of 1.1 but for one cycle more in the credit loop (`out_credit` enters
 a register at the pins); the outline, the pin spans, the bump origin and the
 clock latency change (`doc/integration.rst`).
