@@ -2,11 +2,10 @@ Joaquinite-CMP releases
 =======================
 
 ``joaquinite`` is the hard block that the chip places between the flow
-classifier (west) and the crypto pipeline (east). Release 1.1, the current
-release, is 230.47 x 298.35 um on ASAP7 and runs at 909 ps (1.1 GHz). The
-1.2 candidate is 230.90 x 298.89 um and runs at 769 ps (1.30 GHz), within
-the seven-engine limit of 798 ps; it passed the record run but not yet a
-release run (``runs/release.rst``). Both compress at least 2.85 input bytes
+classifier (west) and the crypto pipeline (east). Release 1.2, the current
+release, is 230.90 x 298.89 um on ASAP7 and runs at 769 ps (1.30 GHz),
+within the seven-engine limit of 798 ps. Release 1.1 before it is
+230.47 x 298.35 um and runs at 909 ps (1.1 GHz). Both compress at least 2.85 input bytes
 per cycle with twelve contexts active. A checkout
 carries no tags, so each release is named by its commit as well.
 
@@ -17,12 +16,12 @@ carries no tags, so each release is named by its commit as well.
      - Tag
      - Commit
      - Layout
-   * - 1.2 candidate (not released)
-     - none yet
-     - b3bed88
+   * - 1.2 (current)
+     - ``v1.2``
+     - 6d8335d
      - ``6_final.def`` with sha256 beginning decf189e53fc,
        230.90 x 298.89 um
-   * - 1.1 (current)
+   * - 1.1
      - ``v1.1``
      - 2714496
      - ``6_final.def`` with sha256 beginning bb9af8b3ab68,
@@ -37,19 +36,22 @@ carries no tags, so each release is named by its commit as well.
      - ``6_final.def`` with sha256 beginning 6b013e284793,
        237.33 x 307.26 um
 
-Release 1.2 (candidate)
------------------------
+Release 1.2
+-----------
 
-Release 1.2 is the 1.3 GHz speed grade. Its record run passed the sign-off;
-its first release run ended in SIGNOFF FAIL only because the machine's disk
-filled during the ``faults`` check, and it is released once a repeat passes
-(``runs/release.rst``). In it the core clock of ``func`` and
+Release 1.2 is the 1.3 GHz speed grade, commit 6d8335d (tag ``v1.2``).
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 6d8335d
+beside the locked limits, with an empty build folder, ended in SIGNOFF PASS
+with 30 checks and exit 0, and rebuilt the record run's layout
+(``runs/release.rst``, "Release 1.2 run"). In it the core clock of ``func`` and
 ``mbist`` is 769 ps, with the same 27 ps setup and 10 ps hold uncertainty and
 the same port budgets in ps. Its RTL is frozen at commit b587dff, whose one
 change is a register that ``out_credit`` enters at the east pins, so the
 block counts a returned credit one cycle later (interface specification,
-Credits). Its candidate release commit is b3bed88, with a core of 226.584 x 294.570 um
-(66,745 um2) and a die of 230.904 x 298.890 um (69,015 um2), 0.37% above
+Credits). Its design, constraints and flow are those of commit b3bed88;
+the commits after it change text and records only. The core is
+226.584 x 294.570 um (66,745 um2) and the die 230.904 x 298.890 um
+(69,015 um2), 0.37% above
 release 1.1's die, since synthesis at 769 ps maps larger cells on the long
 paths. The pins keep their edges and order, the bumps their pitch; the pin
 spans and the bump origin move with the outline (``doc/integration.rst``).
@@ -167,7 +169,8 @@ Figures
 -------
 
 Release 1.2's figures are those of the record run of b587dff, whose layout
-the release run of b3bed88 rebuilt (``runs/release.rst``).
+the release run of 6d8335d rebuilt with the same figures
+(``runs/release.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -114,7 +114,7 @@ model's vectors.
      - A fixed outline misses 53% at the 1.2 freeze.
      - The floorplan stage sizes the core from the 769 ps netlist of the
        1.2 RTL; ``make check`` in ``make ci``.
-     - Passes (54.0% placed; die 69,016 um2 against 1.1's 68,761 um2,
+     - Passes (54.0% placed; die 69,015 um2 against 1.1's 68,761 um2,
        runs/speed_grade.rst)
    * - G2
      - The three attempts are spent before the RTL lever.
@@ -126,7 +126,8 @@ model's vectors.
      - A missed grade loses the seven-engine limit of 798 ps.
      - The signed-off period in the README and ``doc/integration.rst``
        against 798 ps.
-     - Passes (769 ps, within 798 ps)
+     - Passes (769 ps signed off in the release run of 6d8335d, within
+       798 ps)
    * - G4
      - The port budgets leave out the uncertainty.
      - The port classes at 769 ps at SS before and after
@@ -143,8 +144,9 @@ model's vectors.
      - The IR run's macro loads (``power.macro_mw`` 2.16 mW on each
        256x256 for 5.9 mW); hold at SS and FF in every mode in the
        sign-off's ``slack``.
-     - Passes in the record run of b587dff (``slack`` 63 of 63 with hold
-       +27.3 ps at SS and +3.6 ps at FF; ``ir`` with the 769 ps loads)
+     - Passes in the record run of b587dff and the release run of 6d8335d
+       (``slack`` 63 of 63 with hold +27.3 ps at SS and +3.6 ps at FF;
+       ``ir`` with the 769 ps loads)
 
 Surviving mutants
 -----------------

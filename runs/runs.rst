@@ -241,6 +241,16 @@ violations, and cells leave out taps and fill.
      - 0
      - 78,503
      - speed_grade.rst
+   * - Release 1.2, clean checkout, ``--release``
+     - b587dff (6d8335d)
+     - 6_final, views, sign-off
+     - +41.0
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 78,503
+     - release.rst
 
 Bench runs that decided something have records of their own beside the
 table: ``lane_queue.rst`` sizes the lane queue from the issue bound, and

@@ -351,7 +351,7 @@ netlist of the 1.2 RTL at 769 ps has 13,697 um2 of standard cells with scan
 flops (release 1.1: 13,565 um2), 0.97% more: synthesis at the shorter period
 maps faster, larger cells on the long paths, and the credit register adds
 one flop. The core is 226.584 x 294.570 um (66,745 um2) and the die
-230.904 x 298.890 um (69,016 um2), 255 um2 (0.37%) above release 1.1's
+230.904 x 298.890 um (69,015 um2), 254 um2 (0.37%) above release 1.1's
 68,761 um2 and 3,909 um2 below the ceiling of 72,925 um2. The bump array
 keeps its 50 um pitch, centred on the die, from (15.452, 24.445) um.
 

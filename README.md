@@ -19,27 +19,28 @@ hidden. The placed block is in `runs/layout_placed.png`.
 
 ## State
 
-- **Release 1.2** (the 1.3 GHz speed grade, 769 ps) is closed in every
-  check but not yet released: no `--release` run has ended in SIGNOFF PASS,
-  so it has no tag, and **release 1.1 stays the current release**.
+- **Release 1.2** (the 1.3 GHz speed grade, 769 ps) is commit **6d8335d**,
+  tag `v1.2`, the current release. Its design, constraints, flow and
+  `runs/signoff.csv` are those of the candidate b3bed88 (RTL freeze b587dff);
+  the commits after b3bed88 change text and records only.
+  - Release run: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+    of 6d8335d beside the locked limits, with an empty build folder,
+    2026-12-22 from 07:05 to 08:55, ended in **SIGNOFF PASS with 30 checks**
+    (`record` 30 of 30 within 2% of `runs/signoff.csv`) and exit 0, every own
+    check passed, and every layout stage wrote the record run's DEF
+    (`6_final.def` sha256 decf189e53fc) (`runs/release.rst`, "Release 1.2
+    run").
   - Record run: `make signoff` (`--record`) on a clean checkout of commit
-    b587dff beside the locked limits, with an empty build folder, ended in
-    **SIGNOFF PASS** with 29 checks (`record` not compared, as the run wrote
-    `runs/signoff.csv`) and exit 0: setup +48.2 ps at SS, hold +3.6 ps at FF,
-    every own check passed (`runs/release.rst`, "Record run of b587dff").
-  - Release run of the candidate b3bed88 (clean checkout, empty build
-    folder, `make signoff SIGNOFF_FLAGS=--release`): every layout stage
-    rebuilt the record run's DEF, and 29 checks passed with `record` 30 of
-    30, but the machine's disk filled near the end and `faults` stopped with
-    an error (FileNotFoundError writing its planted copy's report), so the
-    verdict was SIGNOFF FAIL. `signoff run --only faults` on the same build
-    then passed (3 of 3). A repeat of the release run had passed every check it reached (all but `exceptions`, `clocks`, `constrained`, `sdc`, `ir`, `routing`, `goals`, `faults` and `record`) when the session ended it (`runs/release.rst`, "Release 1.2 run").
-  - To release 1.2: repeat `make signoff SIGNOFF_FLAGS=--release` on a clean
-    checkout of b3bed88 (or a later commit with the same design, flow and
-    `runs/signoff.csv`), and tag `v1.2` on it if it ends in SIGNOFF PASS and
-    exit 0; run DRC draws with seeds 3 and 4.
-- **Release 1.1** (commit 2714496, tag `v1.1`) is the current release,
-  signed off at 909 ps.
+    b587dff, with an empty build folder, ended in SIGNOFF PASS with 29 checks
+    (`record` not compared, as the run wrote `runs/signoff.csv`) and exit 0
+    (`runs/release.rst`, "Record run of b587dff").
+  - Two earlier release runs of b3bed88 did not end in a verdict of their
+    own: the first ended SIGNOFF FAIL when the machine's disk filled during
+    `faults`, the second was stopped with its session (`runs/release.rst`).
+  - DRC: besides each sign-off's own draw, four `--only drc --seed N` draws
+    (seeds 1 to 4) pass on the same layout.
+- **Release 1.1** (commit 2714496, tag `v1.1`) was the current release
+  until 1.2, signed off at 909 ps.
 
 ### RTL freeze of release 1.2
 
@@ -50,7 +51,7 @@ that `out_credit` enters at the east pins (`rtl/jq_merge.sv`): the credit
 counter counts a returned credit one cycle later (`doc/interface.rst`,
 Credits). The outline, the power grid and the bump feed points are derived
 from this netlist at 53% utilisation: core 226.584 x 294.570 um
-(66,745 um2), die 230.904 x 298.890 um (69,016 um2), 255 um2 (0.37%) above
+(66,745 um2), die 230.904 x 298.890 um (69,015 um2), 254 um2 (0.37%) above
 release 1.1's 68,761 um2, since synthesis at the shorter period maps larger
 cells on the long paths (13,697 um2 of standard cells with scan flops,
 against 13,565 um2).
@@ -82,8 +83,8 @@ The levers, in the order taken, each measured on a whole run:
 - SLVT: not needed. Every stage's LVT repair met its target, and no SLVT
   cell is placed (`reports/vt_share.txt` at every stage).
 
-The seven-engine option of the chip needs at most 798 ps; the candidate
-closes at 769 ps in the record run, within it.
+The seven-engine option of the chip needs at most 798 ps; release 1.2
+closes at 769 ps, within it.
 
 ## Targets of release 1.2
 
@@ -91,7 +92,9 @@ Figures come from the record run: `make signoff` with `--record` on a clean
 checkout of commit b587dff beside the locked limits, 2026-12-22, 02:08 to
 04:08 (`runs/release.rst`, "Record run of b587dff"). The release run of
 b3bed88 rebuilt the same layout (`6_final.def` sha256 decf189e53fc) and
-compared every figure with them. A row that names another run says so.
+the release run of 6d8335d rebuilt it again and compared every recorded
+figure with them (30 of 30 within 2%; every figure of this table that both
+runs give is the same). A row that names another run says so.
 
 | Target | Specification | Measured | Run (see `runs/`) | State |
 |---|---|---|---|---|
@@ -121,8 +124,8 @@ compared every figure with them. A row that names another run says so.
 | Equivalence, final netlist to RTL | proved | `equiv` and `rtl` pass; `make equivalence EQ_STAGE=6_final` passes | record run | met |
 | Timing abstract against the flat block | within the stated margin | 72 rows at SS, TT and FF in func and mbist, every row within 0.32 ps (margins 5.61 to 6.56 ps) | `make abstract_timing` in the record run (`doc/integration.rst`) | met |
 | Hold buffers | counted by class against 1.1's 4,816 | 3,606 (245.0 um2) | `make hold_buffers` in the record run | fewer than 1.1 |
-| DRC draws | pass, at least four `--seed N` draws | the record run's draw and the release run's pass; seeds 1 and 2 pass (163,048 and 159,332 markers in the unjudged rules); seeds 3 and 4 stopped when the disk filled; their repeats were stopped at about half of their windows | record run; `--only drc --seed N`, own `--out` each | open: seeds 3 and 4 |
-| Sign-off | SIGNOFF PASS with `--release` | record run SIGNOFF PASS (29 checks); release run SIGNOFF FAIL on `faults` from a full disk, `--only faults` then PASS | record run, release run | open: the release run is to be repeated |
+| DRC draws | pass, at least four `--seed N` draws | the record run's and the release run's own draws pass (163,455 markers in the unjudged rules in the release run); seeds 1, 2, 3 and 4 pass with 163,048, 159,332, 167,214 and 161,284 markers in the unjudged rules, 144 of 720 windows each | record run, release run of 6d8335d; `--only drc --seed N`, own `--out` each, on `6_final.def` decf189e53fc | met |
+| Sign-off | SIGNOFF PASS with `--release` | release run of 6d8335d: SIGNOFF PASS, 30 checks, `make signoff` exit 0; record run of b587dff: SIGNOFF PASS, 29 checks | release run, record run | met |
 
 Cell count. The block synthesises to 69,017 cells against the first estimate
 of about 50,000. Twelve contexts at 2.85 bytes per cycle need three lanes
@@ -168,7 +171,7 @@ Release 1.1 figures are those of its release run (commit 2714496, at
 | Hold buffers (`make hold_buffers`) | 4,816 (318.2 um2) | 3,606 (245.0 um2) |
 | Flops behind clock gates | 98.4% | 98.4% |
 | Mutants, all / control | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 |
-| Sign-off | SIGNOFF PASS (30 checks, `--release`) | SIGNOFF PASS (29 checks, `--record`); release run in `runs/release.rst` |
+| Sign-off | SIGNOFF PASS (30 checks, `--release`) | SIGNOFF PASS (30 checks, `--release`, release run of 6d8335d); SIGNOFF PASS (29 checks, `--record`) |
 
 The power rises with the clock: 1.3 GHz is 18% faster than 1.1 GHz, and the
 SRAM loads of the specification rise from 5 to 5.9 mW for each window macro.
@@ -179,12 +182,14 @@ A checkout carries no tags, so each release is named by its commit too.
 
 | Release | Tag | Commit | Sign-off |
 |---|---|---|---|
-| 1.2 candidate (769 ps) | none yet | b3bed88 (RTL freeze b587dff) | record run SIGNOFF PASS (29 checks); release run not yet passed, see State |
+| 1.2 (769 ps) | `v1.2` | 6d8335d (design of b3bed88, RTL freeze b587dff) | SIGNOFF PASS (30 checks), `make signoff` exit 0 |
 | 1.1 (909 ps) | `v1.1` | 2714496 (RTL freeze 343f00a) | SIGNOFF PASS (30 checks), `make signoff` exit 0 |
 | 1.0.1 | `v1.0.1` | 26af591 | SIGNOFF PASS (30 checks), `make signoff` exit 0 |
 | 1.0 | `v1.0` | 4c33108 | SIGNOFF PASS, but `make signoff` ended with exit 1 on an own check |
 
-**Release 1.2** (candidate b3bed88, not yet released) is the 1.3 GHz speed grade. Its interface is
+**Release 1.2** is commit 6d8335d, the 1.3 GHz speed grade: the design,
+constraints and flow of b3bed88 (RTL freeze b587dff), with the records and
+notes after it. Its interface is
 that of 1.1 but for one cycle more in the credit loop (`out_credit` enters
 a register at the pins); the outline, the pin spans, the bump origin and the
 clock latency change (`doc/integration.rst`).
@@ -253,9 +258,11 @@ corner; SDC for func, shift and mbist.
 - **Abstract.** The timing abstract is compared with the flat block in the
   func and mbist modes. No Liberty view holds scan shift, which is timed from
   the netlist.
-- **DRC and LVS.** DRC judges 144 of the die's 720 windows a draw. Sixteen
-  rules that stock blocks break are not judged, and the macros are black
-  boxes. ASAP7 has no LVS deck, so LVS traces the metal to the cells' pins
+- **DRC and LVS.** DRC judges 144 of the die's 720 windows a draw; the 1.2
+  layout had six draws (the record and release runs' own, seeds 1 to 4),
+  whose windows may repeat, so windows stay unjudged. Rules that stock blocks
+  break are not judged (markers lay in 16 of them in most draws, in 17 in
+  seed 4's), and the macros are black boxes. ASAP7 has no LVS deck, so LVS traces the metal to the cells' pins
   without extracting devices.
 - **BIST faults.** The fault entries of the memory BIST are planted in the RTL
   bench; the window macros' model has no stuck-cell switch for a netlist run.
