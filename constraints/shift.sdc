@@ -76,14 +76,16 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # Crossings between the core and TAP clocks
-# TAP to core: the BIST request enters a two-flop synchroniser. Bound the path
-# to one core period so that the first stage sees each change within a cycle.
+# TAP to core: the BIST request, which the TAP loads on the falling edge of
+# TCK, enters a two-flop synchroniser. Bound the path to one core period so
+# that the first stage sees each change within a cycle.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # The clocks are asynchronous, so the hold check between them has no meaning.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-# Core to TAP: busy and done enter two-flop synchronisers and the fail bits are
-# held until done is seen. Bound the paths to one core period, inside the two
-# TCK cycles by which the synchronised done trails the fail bits.
+# Core to TAP: busy, done and aborted enter a two-flop synchroniser, and the
+# fail bits are held until done is seen. The core sets the fail bits no later
+# than the edge at which done rises, so the synchronised done trails them by
+# two TCK cycles. Bound the paths to one core period, well inside that.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # The clocks are asynchronous, so the hold check between them has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

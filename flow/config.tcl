@@ -143,8 +143,10 @@ set eco_hold_margin 3
 set eco_hold_floor 3.0
 
 # Fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler placement matches each gap's threshold voltage, so the SLVT
+# fillers fill gaps beside the SLVT cells that the setup repair may choose.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Views
 # Fillers and taps carry no logic and stay out of the hand-off netlist.
-set physical_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L}
+set physical_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L}

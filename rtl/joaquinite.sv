@@ -105,6 +105,7 @@ module joaquinite #(
   logic                        release_pulse;
   logic                        bist_busy;
   logic                        bist_done;
+  logic                        bist_aborted;
   logic                        mbist_active;
   logic                        mbist_ce;
   logic                        mbist_we;
@@ -328,8 +329,9 @@ module joaquinite #(
     .bist_checker  (mbist_checker),
     .bist_check    (mbist_check),
     .bist_clear    (mbist_clear),
-    .busy          (bist_busy),
+    .busy_status   (bist_busy),
     .done          (bist_done),
+    .aborted       (bist_aborted),
     .release_pulse (release_pulse)
   );
 
@@ -379,6 +381,7 @@ module joaquinite #(
     .bist_request (bist_request),
     .bist_busy    (bist_busy),
     .bist_done    (bist_done),
+    .bist_aborted (bist_aborted),
     .bist_fail    (bist_fail)
   );
 

@@ -14,17 +14,20 @@ module jq_mbist (
   output logic       bist_checker,
   output logic       bist_check,
   output logic       bist_clear,
-  output logic       busy,
+  output logic       busy_status,
   output logic       done,
+  output logic       aborted,
   output logic       release_pulse
 );
 
   logic       request_before;
+  logic       busy;
   logic [2:0] element;
   logic       second_op;
   logic       start;
   logic       draining;
   logic       finishing;
+  logic       finished;
   logic       run_start;
   logic       run_stop;
   logic       two_ops;
@@ -79,6 +82,7 @@ module jq_mbist (
       bist_ce <= 1'b0;
       bist_clear <= 1'b0;
       release_pulse <= 1'b0;
+      finished <= 1'b0;
       done <= 1'b0;
     end else begin
       request_before <= request;
@@ -87,11 +91,35 @@ module jq_mbist (
       bist_ce <= run_start || (bist_ce && request && !march_end);
       bist_clear <= run_start;
       release_pulse <= run_stop || finishing;
+      finished <= finishing;
       if (start) begin
         done <= 1'b0;
-      end else if (finishing) begin
+      end else if (finished) begin
         done <= 1'b1;
       end
+    end
+  end
+
+  // Report the status to the TAP
+  // The TAP reads busy, done and aborted through a synchroniser, so each
+  // changes alone where it can. The last compare sets the fail bits on the
+  // edge at which done rises. busy_status follows busy one edge later, so
+  // done at the end of a march, and aborted at a core reset, rise one edge
+  // before busy_status falls.
+  always_ff @(posedge clk) begin
+    busy_status <= busy;
+  end
+
+  // Keep a run that a core reset stopped
+  // A core reset while busy aborts the run. The flag has no reset of its own,
+  // so it outlives the core reset; it clears while the request is low, so a
+  // written 0 or a TAP reset clears it, and so does the low request that
+  // every TAP reset leaves at power-up.
+  always_ff @(posedge clk) begin
+    if (!request) begin
+      aborted <= 1'b0;
+    end else if (rst && busy) begin
+      aborted <= 1'b1;
     end
   end
 

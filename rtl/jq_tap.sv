@@ -10,6 +10,7 @@ module jq_tap (
   output logic        bist_request,
   input  logic        bist_busy,
   input  logic        bist_done,
+  input  logic        bist_aborted,
   input  logic [12:0] bist_fail
 );
 
@@ -48,7 +49,7 @@ module jq_tap (
   logic        select_status;
   logic        busy_sync;
   logic        done_sync;
-  logic        busy_before;
+  logic        aborted_sync;
   logic        done_before;
   logic        aborted;
   logic [12:0] fail_held;
@@ -84,6 +85,8 @@ module jq_tap (
   end
 
   // Shift and update the instruction
+  // As IEEE 1149.1 has it, the instruction changes on the falling edge of TCK
+  // in Update-IR and in Test-Logic-Reset.
   always_ff @(posedge tck) begin
     if (state == CAPTURE_IR) begin
       ir_shift <= 4'b0001;
@@ -92,7 +95,7 @@ module jq_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -109,20 +112,22 @@ module jq_tap (
   assign select_status = ir == MBIST_STATUS;
 
   // Synchronise the BIST status
+  // The core holds busy, done and aborted as levels, so TCK may stop at any
+  // time and the next read still gives the core's state.
   jq_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_sync (
     .clk (tck),
-    .d   ({bist_done, bist_busy}),
-    .q   ({done_sync, busy_sync})
+    .d   ({bist_aborted, bist_done, bist_busy}),
+    .q   ({aborted_sync, done_sync, busy_sync})
   );
 
   // Hold the fail bits
   // The fail bits read 0 while done is low and are taken once, when the
-  // synchronised done rises. The core sets them no later than done, so by
-  // then they have been steady for two TCK cycles. Test-Logic-Reset clears
-  // this state and the aborted flag as trst_n does, because a TAP without
-  // trst_n leaves power-up only through that state.
+  // synchronised done rises. The core sets them no later than the edge at
+  // which done rises, so by then they have been steady for at least one TCK
+  // cycle. Test-Logic-Reset clears this state as trst_n does, because a TAP
+  // without trst_n leaves power-up only through that state.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_before <= 1'b0;
@@ -140,25 +145,11 @@ module jq_tap (
     end
   end
 
-  // Flag a run stopped without done
-  // Only a core reset stops a run while the request stays high. A TAP reset or
-  // a written 0 clears the request first, and so does not set the flag, nor
-  // does a random busy before the first core reset.
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      busy_before <= 1'b0;
-      aborted <= 1'b0;
-    end else begin
-      busy_before <= busy_sync;
-      if (state == TEST_LOGIC_RESET) begin
-        aborted <= 1'b0;
-      end else if (state == UPDATE_DR && select_ctrl && !dr[0]) begin
-        aborted <= 1'b0;
-      end else if (bist_request && busy_before && !busy_sync && !done_sync) begin
-        aborted <= 1'b1;
-      end
-    end
-  end
+  // Report a run stopped by a core reset
+  // The core keeps the flag until it sees the request low. Reading it only
+  // while the request is 1 makes it clear at once when the request is written
+  // 0 or the TAP resets, and hides any value that the flag has at power-up.
+  assign aborted = aborted_sync && bist_request;
 
   // Capture and shift the data register
   // One shift register serves every data register. TDI enters at the top bit
@@ -194,7 +185,9 @@ module jq_tap (
   end
 
   // Write the BIST request
-  always_ff @(posedge tck or negedge trst_n) begin
+  // As IEEE 1149.1 has it, the register's output changes on the falling edge
+  // of TCK in Update-DR and in Test-Logic-Reset.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_request <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin

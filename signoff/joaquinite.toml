@@ -367,17 +367,17 @@ reason = "trst_n clears the TAP flops asynchronously, as IEEE 1149.1 defines it.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.bist_request*"]
-reason = "The BIST request register of the TAP enters a two-flop synchroniser on the core clock."
+reason = "The BIST request register of the TAP, loaded on the falling edge of TCK, enters a two-flop synchroniser on the core clock."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.busy*", "u_mbist.done*"]
-reason = "BIST busy and done enter the TAP's two-flop synchroniser on TCK."
+from = ["u_mbist.busy_status*", "u_mbist.done*", "u_mbist.aborted*"]
+reason = "BIST busy, done and aborted, each a core register, enter the TAP's two-flop synchroniser on TCK."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctx_store.u_ram.fail*", "g_lane*.u_lane.u_hash.u_bank_*.fail*", "g_lane*.u_lane.u_window.u_*.fail*"]
-reason = "The sticky fail bits are steady from the end of the march; the TAP takes them on the rise of its synchronised done."
+reason = "The sticky fail bits are steady from the edge at which done rises; the TAP takes them on the rise of its synchronised done."
 
 # Fail bits of the SRAM wrappers
 [[coverage.exclude]]
