@@ -49,9 +49,15 @@ set port_buffer BUFx4_ASAP7_75t_L
 set scan_buffer BUFx12f_ASAP7_75t_L
 
 # Outline
+# The core is sized from the synthesised netlist at the target utilisation
+# and aspect ratio, unless core_size gives it. The repair of the TAP and BIST
+# after release 1.2 keeps release 1.2's core, sized from the netlist of its
+# RTL freeze (b587dff), so that the outline, the pins and the bump feed points
+# stay those of release 1.2.
 set utilisation 0.53
 set aspect_ratio 1.3
 set core_margin 2.16
+set core_size {226.584 294.570}
 
 # Macro stripes
 # Three lane stripes are stacked north to south, lane 0 at the north. The gaps

@@ -41,9 +41,15 @@ set core_area [expr {($cell_area + $macro_area) / $utilisation}]
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($aspect_ratio * $core_width / $row_height) * $row_height}]
+if {[llength $core_size] == 2} {
+  puts [format "Core from the netlist: %.3f x %.3f um; kept: %.3f x %.3f um" \
+    $core_width $core_height {*}$core_size]
+  lassign $core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Core: %.3f x %.3f um, die: %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "Core: %.3f x %.3f um, die: %.3f x %.3f um, utilisation %.2f%%" $core_width $core_height \
+  $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make the outline, rows and tracks
 initialize_floorplan -site $site \
