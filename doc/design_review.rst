@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any RTL by reading only, in two rounds, its
 area recovery for release 1.1 once more before that RTL changed, and its
-speed grade for release 1.2 twice before the 1.2 work began. Each
-entry gives the failing case that the review showed, its severity, the fix
+speed grade for release 1.2 twice before the 1.2 work began. The two faults
+of the TAP and BIST repair (last section) were found at the ports of release
+1.2, not by reading. Each entry gives the failing case that the review showed, its severity, the fix
 now in the specification (plan.rst and interface.rst), and the test or run
 that covers it. The state of each test is in the verification review
 (review.rst).
@@ -64,7 +65,7 @@ First round
      - Credits or open streams are lost across BIST or a core reset, so the
        receiver overflows or waits forever.
      - High
-     - BIST entry drains and closes every context and leaves the credit
+     - BIST entry drains and evicts every bound context and leaves the credit
        counter alone; a core reset restarts it at ``OUT_CREDITS`` and the
        receiver's return is reset by the same ``rst_n``.
      - ``reset_core`` and ``mbist`` runs with credits outstanding, a
@@ -327,3 +328,41 @@ its first. Each row gives the run that covers it.
      - The IR run's macro loads (``power.macro_mw`` in
        ``signoff/joaquinite.toml``), and hold at SS and FF in every mode in
        the release run's ``slack`` check.
+
+TAP and BIST repair, after release 1.2
+--------------------------------------
+
+Two faults of the TCK/core crossing, found at the ports of release 1.2 with
+``NUM_LANES`` 3 and 2 (``runs/tap_bist.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A core reset during BIST reads MBIST_STATUS 0x0000 in place of
+       aborted, with TCK stopped from the write until after the reset, or
+       with TCK running when the reset comes within about one TCK period
+       of the start. The TAP took the abort from sampling busy high and
+       then low, which a stopped or slow TCK misses.
+     - Medium
+     - ``jq_mbist`` keeps an ``aborted`` flag that a reset edge sets while
+       ``busy`` is high; the core reset does not clear it, the request
+       falling does. The TAP reads it as a level through its synchroniser
+       while the request is 1 (plan.rst, Core reset alone).
+     - ``tap`` run, cases A and B.
+   * - H2
+     - MBIST_CTRL and the instruction register load on the rising edge of
+       TCK after Update-DR and Update-IR, half a TCK late: a request written
+       just before a core reset starts a whole BIST after it, and a write
+       with TCK stopped low in Update-DR takes no effect.
+     - Medium
+     - Both load on the falling edge of TCK in the Update state, as IEEE
+       1149.1 has it (interface.rst, TAP; plan.rst, BIST entry).
+     - ``tap`` run, cases C (15 resets acting 4 to 8 edges after the
+       update) and D.

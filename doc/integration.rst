@@ -27,8 +27,8 @@ Clocks and resets
      - 20 ns, asynchronous to ``clk``.
    * - ``rst_n``
      - Held low for at least 4 cycles of ``clk``. It may change at any time
-       in the cycle: the block synchronises it. The reset acts on the third
-       rising edge that sees it low.
+       in the cycle: the block synchronises it. If ``rst_n`` is low at
+       rising edge k, the reset acts at edge k+3.
    * - ``trst_n``
      - Asynchronous assertion; release it while ``tck`` is quiet or with TMS
        high.
@@ -37,9 +37,12 @@ The receiver on the east side must reset its credit return with the same
 ``rst_n``: after a core reset the block's counter restarts at
 ``OUT_CREDITS`` (8), and no other start value is right for a receiver that
 kept its old state. From release 1.2 ``out_credit`` enters a register at the
-east pins, so the block counts a returned credit one cycle after it arrives;
-eight credits still cover the loop at the rated throughput (interface
-specification, Credits).
+east pins, so the block counts a returned credit one cycle after it arrives,
+and your credit loop is one cycle longer than with release 1.1. Eight
+credits carry the rated 2.85 input bytes per cycle only over a loop whose
+longest length depends on the message size and data; the interface
+specification (Credits) gives it for each message size. Over a longer loop
+the block takes fewer bytes per cycle.
 
 Port budgets
 ------------
@@ -54,15 +57,15 @@ Port budgets
        arrival at the block's registers.
    * - ``out_*`` and ``out_credit``
      - 455 ps, from the mean clock arrival.
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_oe``
+     - 8 ns, against the ``tck`` pin.
+   * - ``scan_*``
+     - 4 ns in scan shift at 100 MHz; unconstrained in functional use.
 
 At 769 ps and with the 27 ps of setup uncertainty, the ingress leaves 422 ps
 inside the block and the egress and ``out_credit`` 287 ps. The egress output
 registers and the register of ``out_credit`` sit in a fence along the east
 edge over the egress pins.
-   * - ``tms``, ``tdi``, ``tdo``, ``tdo_oe``
-     - 8 ns, against the ``tck`` pin.
-   * - ``scan_*``
-     - 4 ns in scan shift at 100 MHz; unconstrained in functional use.
 
 Every input is timed with a BUFx4_ASAP7_75t_L driver and every output with
 a 10 fF load.
@@ -73,8 +76,9 @@ Traffic
 The rated 2.85 input bytes per cycle holds only when the sender rotates
 among its active flows one beat at a time. A context buffers two beats, and
 a beat for a context whose buffer is full holds the single ingress port.
-Whole messages sent one flow after another reach about half a byte per cycle
-(the ``whole_messages`` run).
+Whole messages sent one flow after another, 20 messages of 1,500 bytes of
+English-word text to twelve flows in turn, reach about half a byte per cycle
+(0.485 bytes per cycle in the testbench's ``whole_messages`` run).
 
 Each ``out_valid`` beat is final: there is no ready signal, so the receiver
 must hold ``OUT_CREDITS`` beats.

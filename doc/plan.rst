@@ -915,8 +915,11 @@ Core reset alone. From the first edge at which reset is in effect,
 initialisation ends. A beat accepted before that edge and not yet sent is
 dropped. Bindings, contexts, counts and the credit counter (back to
 ``OUT_CREDITS``) start anew. A BIST in progress is stopped, and the TAP
-reports it as aborted. The receiver's credit return must be reset by the same
-``rst_n``.
+reports it as aborted: ``jq_mbist`` sets its ``aborted`` flag on a reset edge
+while ``busy`` is high, and the flag, which the core reset does not clear,
+stays set until the core sees the request low. The TAP reads it through its
+synchroniser while the request is 1. The receiver's credit return must be
+reset by the same ``rst_n``.
 
 Initialisation. After every core reset and after BIST, 256 cycles with
 ``in_ready`` low write every row of the context store and of the six hash
@@ -924,18 +927,21 @@ banks with zeros. Every context is then unbound, with epoch 0, and the flow
 words (counts and mode) are zero.
 
 TAP reset alone. ``trst_n`` (asynchronous) returns the TAP to Test-Logic-Reset
-with IDCODE in the IR and clears the BIST request. A BIST in progress stops
+with IDCODE in the IR. Test-Logic-Reset, entered by ``trst_n`` or by five
+TCK edges with TMS high, clears the BIST request. A BIST in progress stops
 when the core sees the request fall, and the core then runs the
 initialisation and reopens ingress; functional traffic is otherwise
 undisturbed.
 
-BIST entry. The core starts BIST on a rising edge of the synchronised request
-(the request must be seen low after a core reset before it counts). Ingress
-closes, every bound context gets EVICT, the lane queues empty, and only then
-does the controller take the 13 macros. The lane clocks run throughout. BIST
-exit runs the initialisation and frees every context; each flow's next data
-starts a new block with empty history, which continues its stream correctly,
-and its counts restart at zero. The credit counter is not touched by BIST.
+BIST entry. The TAP loads the request on the falling edge of TCK in
+Update-DR. The core starts BIST on a rising edge of the synchronised request
+(the request must be seen low after a core reset before it counts). A
+request written while ``rst_n`` is low may or may not start BIST after the
+reset. Ingress closes, every bound context gets EVICT, the lane queues
+empty, and only then does the controller take the 13 macros. The lane
+clocks run throughout. BIST exit runs the initialisation and frees every
+context; each flow's next data starts a new block with empty history, which
+continues its stream correctly, and its counts restart at zero. The credit counter is not touched by BIST.
 
 Clock gating plan
 -----------------
@@ -944,9 +950,12 @@ Each lane has one ``jq_icg`` near the branch point of the clock tree. Its
 enable is high while any context of the lane has input or a command queued,
 any pipeline stage holds an item, the packer or the queue holds bits, the
 dispatcher routes a beat or a command to the lane in the next cycle, reset or
-initialisation is in progress, or BIST is active. The enable is registered on
-the ungated clock, asserted one cycle ahead of the routed beat. In a stopped
-lane every macro's ``ce_in`` is low. Register banks (input buffers,
+initialisation is in progress, or BIST is active. The enable is not
+registered: it is the OR of the lane's ``busy`` output, which the lane forms
+from the busy flags of its stages and the count of its lane queue through a
+few logic levels, the dispatcher's command register (``cmd_valid``), and the
+reset, initialisation and BIST flags (``lane_enable`` in ``joaquinite``). In
+a stopped lane every macro's ``ce_in`` is low. Register banks (input buffers,
 accumulators, binding table, flow counters) use enables that synthesis turns
 into clock gates; every such gate is forced open by reset. Every gate's test
 enable is ``scan_en``. The target is 90% of flops behind a gate, counted on
@@ -1190,6 +1199,11 @@ the complement of the background), ``bist_checker`` (checkerboard background,
 bit ``i`` of a row is ``i[0] ^ addr[0]``, else solid zeros), ``bist_check``
 (compare the data of the read issued in the previous cycle) and ``bist_clear``.
 Each wrapper keeps a sticky ``fail`` bit. The BIST bus reaches every wrapper
-through the same number of registers. The fail bits are numbered: 0 context
+through the same number of registers. The last compare sets the fail bits on
+the edge at which ``done`` rises, one edge before ``busy_status`` falls, so
+the TAP, which takes the fail bits when its synchronised ``done`` rises, reads
+them steady. ``jq_mbist`` gives the TAP ``busy_status`` (``busy`` one edge
+later), ``done`` and ``aborted``, each a register, and the TAP synchronises
+the three in one two-flop synchroniser on TCK. The fail bits are numbered: 0 context
 store, 1 + 2l and 2 + 2l the hash banks A and B of lane l, 7 + 2l and 8 + 2l
 the even and odd window macros of lane l.

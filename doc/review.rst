@@ -147,6 +147,21 @@ model's vectors.
      - Passes in the record run of b587dff and the release run of 6d8335d
        (``slack`` 63 of 63 with hold +27.3 ps at SS and +3.6 ps at FF;
        ``ir`` with the 769 ps loads)
+   * - H1
+     - A core reset during BIST is not reported as aborted.
+     - ``tap`` run, case A (TCK stopped from the write until after the
+       reset) and case B (a reset 10 cycles after BIST closes ingress, TCK
+       running).
+     - Passes at b540cc8; both failed on the RTL of 14876bb
+       (``runs/tap_bist.rst``)
+   * - H2
+     - MBIST_CTRL loads half a TCK late, so a request written just before a
+       core reset starts BIST after it.
+     - ``tap`` run, case C (the reset acting 4 to 8 edges after the falling
+       edge of TCK in Update-DR, ``rst_n`` low for 4 to 6 edges) and case D
+       (TCK stopped low in Update-DR).
+     - Passes at b540cc8; both failed on the RTL of 14876bb
+       (``runs/tap_bist.rst``)
 
 Surviving mutants
 -----------------
