@@ -184,92 +184,92 @@ than its margin.
 
 The margin is the interpolation error of the group's tables, estimated from
 the view itself, plus 5 ps for what one cell cannot hold (one arc per pin,
-one lumped pin capacitance, pins that switch together). On the release 1.2
-layout the margins are 5.61 to 6.56 ps and no row differs by more than
-0.32 ps; on release 1.1's no row differed by more than 0.76 ps, and on
-release 1.0's by more than 2.88 ps. Each corner's view is written in a
+one lumped pin capacitance, pins that switch together). On the release 1.2.1
+layout the margins are 5.61 to 6.55 ps and no row differs by more than
+0.41 ps; on release 1.2's no row differed by more than 0.32 ps, on release
+1.1's by more than 0.76 ps, and on release 1.0's by more than 2.88 ps. Each corner's view is written in a
 layout session of its own, so the fast view holds the fast delays.
 
 The table was made by ``make abstract_timing`` in the record run of the
-release 1.2 layout (commit b587dff, ``6_final.def`` with sha256 beginning
-decf189e53fc). The mbist rows equal the func rows, since
+release 1.2.1 layout (commit 7118e2b, ``6_final.def`` with sha256 beginning
+07b44efc824f). The mbist rows equal the func rows, since
 the constraints at these ports are the same.
 
 ======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
 Corner   Mode    Port group       Check   Flat (ps)   Model (ps)   Difference (ps)   Margin (ps)   Result
 ======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
-SS       func    ingress inputs   setup       62.28        62.31              0.03          6.25   PASS
-SS       func    ingress inputs   hold        44.79        44.82              0.03          6.25   PASS
-SS       func    in_ready         setup      184.62       184.31             -0.31          6.12   PASS
-SS       func    in_ready         hold       101.89       101.91              0.02          6.12   PASS
-SS       func    egress outputs   setup       66.17        66.02             -0.15          6.56   PASS
-SS       func    egress outputs   hold        53.59        53.69              0.10          6.56   PASS
-SS       func    out_credit       setup       86.15        86.43              0.28          6.28   PASS
-SS       func    out_credit       hold        50.94        50.93             -0.01          6.28   PASS
-SS       func    TAP inputs       setup    11423.80     11424.12              0.32          6.21   PASS
-SS       func    TAP inputs       hold       116.72       116.69             -0.03          6.21   PASS
-SS       func    TAP outputs      setup     1675.14      1675.14              0.01          6.52   PASS
-SS       func    TAP outputs      hold     10233.21     10233.32              0.11          6.52   PASS
-SS       mbist   ingress inputs   setup       62.28        62.31              0.03          6.25   PASS
-SS       mbist   ingress inputs   hold        44.79        44.82              0.03          6.25   PASS
-SS       mbist   in_ready         setup      184.62       184.31             -0.31          6.12   PASS
-SS       mbist   in_ready         hold       101.89       101.91              0.02          6.12   PASS
-SS       mbist   egress outputs   setup       66.17        66.02             -0.15          6.56   PASS
-SS       mbist   egress outputs   hold        53.59        53.69              0.10          6.56   PASS
-SS       mbist   out_credit       setup       86.15        86.43              0.28          6.28   PASS
-SS       mbist   out_credit       hold        50.94        50.93             -0.01          6.28   PASS
-SS       mbist   TAP inputs       setup    11423.80     11424.12              0.32          6.21   PASS
-SS       mbist   TAP inputs       hold       116.72       116.69             -0.03          6.21   PASS
-SS       mbist   TAP outputs      setup     1675.14      1675.14              0.01          6.52   PASS
-SS       mbist   TAP outputs      hold     10233.21     10233.32              0.11          6.52   PASS
-TT       func    ingress inputs   setup      161.94       161.98              0.04          6.36   PASS
-TT       func    ingress inputs   hold        29.58        29.61              0.03          6.36   PASS
-TT       func    in_ready         setup      264.48       264.41             -0.07          5.88   PASS
-TT       func    in_ready         hold        58.71        58.81              0.10          5.88   PASS
-TT       func    egress outputs   setup      138.70       138.57             -0.13          6.29   PASS
-TT       func    egress outputs   hold        25.73        25.96              0.23          6.29   PASS
-TT       func    out_credit       setup      141.63       141.84              0.21          5.91   PASS
-TT       func    out_credit       hold        34.06        34.04             -0.01          5.91   PASS
-TT       func    TAP inputs       setup    11600.25     11600.49              0.23          5.90   PASS
-TT       func    TAP inputs       hold        70.01        69.98             -0.03          5.90   PASS
-TT       func    TAP outputs      setup     1757.98      1757.92             -0.06          5.94   PASS
-TT       func    TAP outputs      hold     10168.67     10168.86              0.19          5.94   PASS
-TT       mbist   ingress inputs   setup      161.94       161.98              0.04          6.36   PASS
-TT       mbist   ingress inputs   hold        29.58        29.61              0.03          6.36   PASS
-TT       mbist   in_ready         setup      264.48       264.41             -0.07          5.88   PASS
-TT       mbist   in_ready         hold        58.71        58.81              0.10          5.88   PASS
-TT       mbist   egress outputs   setup      138.70       138.57             -0.13          6.29   PASS
-TT       mbist   egress outputs   hold        25.73        25.96              0.23          6.29   PASS
-TT       mbist   out_credit       setup      141.63       141.84              0.21          5.91   PASS
-TT       mbist   out_credit       hold        34.06        34.04             -0.01          5.91   PASS
-TT       mbist   TAP inputs       setup    11600.25     11600.49              0.23          5.90   PASS
-TT       mbist   TAP inputs       hold        70.01        69.98             -0.03          5.90   PASS
-TT       mbist   TAP outputs      setup     1757.98      1757.92             -0.06          5.94   PASS
-TT       mbist   TAP outputs      hold     10168.67     10168.86              0.19          5.94   PASS
-FF       func    ingress inputs   setup      221.99       221.99             -0.01          6.41   PASS
-FF       func    ingress inputs   hold        11.16        11.20              0.04          6.41   PASS
-FF       func    in_ready         setup      302.27       301.99             -0.28          5.92   PASS
-FF       func    in_ready         hold        38.49        38.29             -0.20          5.92   PASS
-FF       func    egress outputs   setup      172.59       172.49             -0.11          6.08   PASS
-FF       func    egress outputs   hold        15.34        15.52              0.17          6.08   PASS
-FF       func    out_credit       setup      175.56       175.72              0.16          5.61   PASS
-FF       func    out_credit       hold        14.54        14.53             -0.01          5.61   PASS
-FF       func    TAP inputs       setup    11696.65     11696.84              0.19          5.61   PASS
-FF       func    TAP inputs       hold        45.05        45.03             -0.03          5.61   PASS
-FF       func    TAP outputs      setup     1803.42      1803.31             -0.11          5.79   PASS
-FF       func    TAP outputs      hold     10133.14     10133.17              0.03          5.79   PASS
-FF       mbist   ingress inputs   setup      221.99       221.99             -0.01          6.41   PASS
-FF       mbist   ingress inputs   hold        11.16        11.20              0.04          6.41   PASS
-FF       mbist   in_ready         setup      302.27       301.99             -0.28          5.92   PASS
-FF       mbist   in_ready         hold        38.49        38.29             -0.20          5.92   PASS
-FF       mbist   egress outputs   setup      172.59       172.49             -0.11          6.08   PASS
-FF       mbist   egress outputs   hold        15.34        15.52              0.17          6.08   PASS
-FF       mbist   out_credit       setup      175.56       175.72              0.16          5.61   PASS
-FF       mbist   out_credit       hold        14.54        14.53             -0.01          5.61   PASS
-FF       mbist   TAP inputs       setup    11696.65     11696.84              0.19          5.61   PASS
-FF       mbist   TAP inputs       hold        45.05        45.03             -0.03          5.61   PASS
-FF       mbist   TAP outputs      setup     1803.42      1803.31             -0.11          5.79   PASS
-FF       mbist   TAP outputs      hold     10133.14     10133.17              0.03          5.79   PASS
+SS       func    ingress inputs   setup       17.85        18.16              0.31          6.33   PASS
+SS       func    ingress inputs   hold        55.38        55.36             -0.02          6.33   PASS
+SS       func    in_ready         setup      213.88       213.79             -0.08          6.26   PASS
+SS       func    in_ready         hold        72.03        72.27              0.24          6.26   PASS
+SS       func    egress outputs   setup       55.39        55.20             -0.19          6.50   PASS
+SS       func    egress outputs   hold        44.08        44.34              0.26          6.50   PASS
+SS       func    out_credit       setup       62.44        62.45              0.01          6.19   PASS
+SS       func    out_credit       hold        69.50        69.71              0.20          6.19   PASS
+SS       func    TAP inputs       setup    11475.34     11475.76              0.41          6.17   PASS
+SS       func    TAP inputs       hold       214.85       214.81             -0.04          6.17   PASS
+SS       func    TAP outputs      setup     1621.27      1621.10             -0.17          6.55   PASS
+SS       func    TAP outputs      hold     10254.18     10254.42              0.24          6.55   PASS
+SS       mbist   ingress inputs   setup       17.85        18.16              0.31          6.33   PASS
+SS       mbist   ingress inputs   hold        55.38        55.36             -0.02          6.33   PASS
+SS       mbist   in_ready         setup      213.88       213.79             -0.08          6.26   PASS
+SS       mbist   in_ready         hold        72.03        72.27              0.24          6.26   PASS
+SS       mbist   egress outputs   setup       55.39        55.20             -0.19          6.50   PASS
+SS       mbist   egress outputs   hold        44.08        44.34              0.26          6.50   PASS
+SS       mbist   out_credit       setup       62.44        62.45              0.01          6.19   PASS
+SS       mbist   out_credit       hold        69.50        69.71              0.20          6.19   PASS
+SS       mbist   TAP inputs       setup    11475.34     11475.76              0.41          6.17   PASS
+SS       mbist   TAP inputs       hold       214.85       214.81             -0.04          6.17   PASS
+SS       mbist   TAP outputs      setup     1621.27      1621.10             -0.17          6.55   PASS
+SS       mbist   TAP outputs      hold     10254.18     10254.42              0.24          6.55   PASS
+TT       func    ingress inputs   setup      143.23       143.46              0.23          6.40   PASS
+TT       func    ingress inputs   hold        28.19        28.17             -0.02          6.40   PASS
+TT       func    in_ready         setup      298.48       298.21             -0.27          6.08   PASS
+TT       func    in_ready         hold        77.56        77.77              0.21          6.08   PASS
+TT       func    egress outputs   setup      135.16       135.08             -0.09          6.35   PASS
+TT       func    egress outputs   hold        46.71        46.95              0.23          6.35   PASS
+TT       func    out_credit       setup      136.82       136.80             -0.02          5.94   PASS
+TT       func    out_credit       hold        36.90        37.09              0.19          5.94   PASS
+TT       func    TAP inputs       setup    11641.21     11641.51              0.30          6.08   PASS
+TT       func    TAP inputs       hold       129.79       129.74             -0.06          6.08   PASS
+TT       func    TAP outputs      setup     1719.44      1719.16             -0.28          6.34   PASS
+TT       func    TAP outputs      hold     10186.20     10186.49              0.29          6.34   PASS
+TT       mbist   ingress inputs   setup      143.23       143.46              0.23          6.40   PASS
+TT       mbist   ingress inputs   hold        28.19        28.17             -0.02          6.40   PASS
+TT       mbist   in_ready         setup      298.48       298.21             -0.27          6.08   PASS
+TT       mbist   in_ready         hold        77.56        77.77              0.21          6.08   PASS
+TT       mbist   egress outputs   setup      135.16       135.08             -0.09          6.35   PASS
+TT       mbist   egress outputs   hold        46.71        46.95              0.23          6.35   PASS
+TT       mbist   out_credit       setup      136.82       136.80             -0.02          5.94   PASS
+TT       mbist   out_credit       hold        36.90        37.09              0.19          5.94   PASS
+TT       mbist   TAP inputs       setup    11641.21     11641.51              0.30          6.08   PASS
+TT       mbist   TAP inputs       hold       129.79       129.74             -0.06          6.08   PASS
+TT       mbist   TAP outputs      setup     1719.44      1719.16             -0.28          6.34   PASS
+TT       mbist   TAP outputs      hold     10186.20     10186.49              0.29          6.34   PASS
+FF       func    ingress inputs   setup      215.87       216.05              0.18          6.48   PASS
+FF       func    ingress inputs   hold         7.90         7.88             -0.02          6.48   PASS
+FF       func    in_ready         setup      301.39       301.14             -0.25          5.93   PASS
+FF       func    in_ready         hold        39.58        39.51             -0.08          5.93   PASS
+FF       func    egress outputs   setup      154.86       154.78             -0.07          6.13   PASS
+FF       func    egress outputs   hold        25.84        26.02              0.18          6.13   PASS
+FF       func    out_credit       setup      177.86       177.86             -0.01          5.61   PASS
+FF       func    out_credit       hold        11.66        11.80              0.14          5.61   PASS
+FF       func    TAP inputs       setup    11730.86     11731.09              0.23          6.10   PASS
+FF       func    TAP inputs       hold        83.43        83.37             -0.06          6.10   PASS
+FF       func    TAP outputs      setup     1773.34      1773.03             -0.30          6.31   PASS
+FF       func    TAP outputs      hold     10148.49     10148.62              0.14          6.31   PASS
+FF       mbist   ingress inputs   setup      215.87       216.05              0.18          6.48   PASS
+FF       mbist   ingress inputs   hold         7.90         7.88             -0.02          6.48   PASS
+FF       mbist   in_ready         setup      301.39       301.14             -0.25          5.93   PASS
+FF       mbist   in_ready         hold        39.58        39.51             -0.08          5.93   PASS
+FF       mbist   egress outputs   setup      154.86       154.78             -0.07          6.13   PASS
+FF       mbist   egress outputs   hold        25.84        26.02              0.18          6.13   PASS
+FF       mbist   out_credit       setup      177.86       177.86             -0.01          5.61   PASS
+FF       mbist   out_credit       hold        11.66        11.80              0.14          5.61   PASS
+FF       mbist   TAP inputs       setup    11730.86     11731.09              0.23          6.10   PASS
+FF       mbist   TAP inputs       hold        83.43        83.37             -0.06          6.10   PASS
+FF       mbist   TAP outputs      setup     1773.34      1773.03             -0.30          6.31   PASS
+FF       mbist   TAP outputs      hold     10148.49     10148.62              0.14          6.31   PASS
 ======   =====   ==============   =====   =========   ==========   ===============   ===========   ======
 
 ``make abstract_timing ABSTRACT_CORNERS=fast`` runs one corner, and
@@ -283,7 +283,8 @@ Clock latency
 
 The clock tree reaches every register and SRAM clock pin. The latency below
 is measured from the ``clk`` pin on the extracted final layout
-(``make clock_report``). Balance the block with the sibling engines and the
+(``make clock_report``), here in the record run of commit 7118e2b (release
+1.2.1). Balance the block with the sibling engines and the
 classifier against the mean, and budget the spread.
 
 .. list-table::
@@ -296,23 +297,23 @@ classifier against the mean, and budget the spread.
      - Skew (ps)
      - SRAM clock pins, minimum to maximum (ps)
    * - SS
-     - 290.6
-     - 307.2
-     - 322.9
-     - 32.4
-     - 290.6 to 299.5
+     - 296.8
+     - 315.0
+     - 337.3
+     - 40.5
+     - 296.8 to 312.3
    * - TT
-     - 220.4
-     - 236.9
-     - 252.8
-     - 32.4
-     - 220.4 to 233.0
+     - 227.6
+     - 243.3
+     - 259.0
+     - 31.4
+     - 227.6 to 239.5
    * - FF
-     - 179.9
-     - 197.6
-     - 214.1
-     - 34.2
-     - 179.9 to 195.8
+     - 189.4
+     - 203.5
+     - 215.4
+     - 26.0
+     - 189.4 to 199.7
 
 The port budgets count from the mean arrival at the block's registers, so
 the chip's registers on the other side of ``in_*`` and ``out_*`` should be
@@ -365,9 +366,9 @@ estimate from 0.99% to 1.46%).
 
 Static drops add between the levels. The specification allows 3% per rail at
 1.25 times full-load power for the whole supply path. In the record run of
-commit b587dff (release 1.2, 769 ps) the block drops 0.84% on VDD and 0.82%
-on VSS at full load (5.86 mV on VDD at 0.7 V), so 1.05% and 1.02% at 1.25
-times full load. That leaves about 1.95% of the 3% for the
+commit 7118e2b (release 1.2.1, 769 ps) the block drops 0.86% on VDD and
+0.76% on VSS at full load (6.0 mV on VDD at 0.7 V), so 1.07% and 0.95% at
+1.25 times full load. That leaves about 1.93% of the 3% for the
 package, the bumps and the chip's grid above the block.
 
 Power
@@ -375,7 +376,7 @@ Power
 
 Power comes from the sign-off's power runs at the typical corner, with the
 activity of the testbench's workload on the final netlist at 769 ps, in the
-record run of commit b587dff (release 1.2). The SRAMs carry their Liberty
+record run of commit 7118e2b (release 1.2.1). The SRAMs carry their Liberty
 power plus 2.16 mW on each 256x256, which brings a window macro to 5.87 to
 5.90 mW at full load against the specification's 5.9 mW.
 
@@ -388,24 +389,25 @@ power plus 2.16 mW on each 256x256, which brings a window macro to 5.87 to
      - SRAMs (mW)
      - Leakage (mW)
    * - Full load (three lanes)
-     - 116.29
-     - 55.37
+     - 117.18
+     - 56.26
      - 60.92
      - 1.80
    * - One lane
-     - 52.44
-     - 20.00
+     - 52.82
+     - 20.39
      - 32.44
      - 1.81
    * - Idle
-     - 20.66
-     - 2.53
+     - 20.70
+     - 2.56
      - 18.13
      - 1.82
 
-Idle draws 4.6% and one lane 36.1% of the full-load standard-cell power
-(``make power_ratios``); release 1.1 at 909 ps drew 98.90, 44.71 and
-17.81 mW, with 4.9% and 36.2%.
+Idle draws 4.6% and one lane 36.2% of the full-load standard-cell power
+(``make power_ratios``); release 1.2 drew 116.29, 52.44 and 20.66 mW (4.6%
+and 36.1%), and release 1.1 at 909 ps 98.90, 44.71 and 17.81 mW (4.9% and
+36.2%).
 
 Scan and TAP
 ------------
@@ -442,9 +444,9 @@ The kit's SRAM macros have a typical-only timing view and no layout. So the
 following are estimates rather than sign-off figures:
 
 - every path to or from an SRAM at the slow and fast corners, including the
-  thinnest hold check of the block (+3.6 ps at a window macro's
-  write-data pin at FF in the sign-off's ``slack``, with the 10 ps hold
-  uncertainty inside);
+  thinnest hold check of the block (+4.8 ps at a window macro's
+  write-data pin at FF in the sign-off's ``slack`` of the release 1.2.1
+  record run, with the 10 ps hold uncertainty inside);
 - SRAM power, which is what the Liberty gives plus the specification's figure
   for the 256x256 macros, and with it the drop analysis;
 - DRC and LVS inside the macros, which are black boxes taken as their LEF
@@ -460,8 +462,8 @@ views, each view must meet the figures below at its corner for the block to
 close as laid out. They are estimates from the typical-only views, not
 sign-off figures.
 
-``make sram_budget`` made them in the record run of the release 1.2 layout
-(commit b587dff, ``6_final.def``, sha256 prefix ``decf189e53fc``), at 769 ps, with the slow and fast SPEF files of ``build/views/``, in the
+``make sram_budget`` made them in the record run of the release 1.2.1 layout
+(commit 7118e2b, ``6_final.def``, sha256 prefix ``07b44efc824f``), at 769 ps, with the slow and fast SPEF files of ``build/views/``, in the
 functional and memory BIST modes, which give the same figures. It writes
 ``build/sram_budget/budget.txt``, with each instance's slack and the worst
 pin of each group.
@@ -478,32 +480,32 @@ pin of each group.
      - Clock pin arrival (ps)
    * - ``fakeram7_256x256`` (6 window macros)
      - SS
-     - 315.2 (286.6)
-     - 31.0 (34.4)
-     - 104.6
-     - 101.3
-     - 270.3 to 319.5
+     - 311.2 (282.9)
+     - 37.8 (42.0)
+     - 102.2
+     - 107.2
+     - 274.3 to 335.5
    * - ``fakeram7_256x256``
      - FF
-     - 522.5 (475.0)
-     - 24.1 (26.8)
-     - 389.7
-     - 53.3
-     - 169.7 to 207.5
+     - 518.9 (471.7)
+     - 35.3 (39.3)
+     - 381.2
+     - 55.2
+     - 174.8 to 215.2
    * - ``fakeram_256x64`` (6 hash banks, context store)
      - SS
-     - 314.9 (286.2)
-     - 47.2 (52.5)
-     - 151.5
-     - 106.3
-     - 269.5 to 321.4
+     - 367.9 (334.4)
+     - 46.3 (51.4)
+     - 98.9
+     - 116.0
+     - 278.1 to 335.4
    * - ``fakeram_256x64``
      - FF
-     - 520.1 (472.9)
-     - 34.9 (38.8)
-     - 408.4
-     - 58.7
-     - 166.5 to 211.1
+     - 549.6 (499.6)
+     - 31.5 (35.0)
+     - 391.2
+     - 63.5
+     - 177.3 to 213.8
 
 How to read the table:
 
@@ -523,12 +525,12 @@ How to read the table:
   with the block's 5% derates on the clock cells. The budget assumes it.
 
 The binding figures are the SS clock to output and setup, and the FF hold.
-Hold at the inputs has 3.3 ps to spare at FF at a window macro (write data
-of lane 1's odd macro) and 8.7 ps at a hash bank (write data of lane 2's
-bank A), so a compiled FF view whose hold check is above 53.3 ps (256x256)
-or 58.7 ps (256x64) needs hold repair. At 769 ps the SS access time has
-75 ps to spare over the 239.8 ps used (1.1 at 909 ps: 157 ps), and the
-write data of a window macro 54.6 ps of setup. The worst read paths at SS end at the
+Hold at the inputs has 5.2 ps to spare at FF at a window macro (write data
+of lane 0's even macro) and 13.5 ps at a hash bank (write data of lane 0's
+bank A), so a compiled FF view whose hold check is above 55.2 ps (256x256)
+or 63.5 ps (256x64) needs hold repair. At 769 ps the SS access time has
+71.4 ps to spare over the 239.8 ps used (1.1 at 909 ps: 157 ps), and the
+write data of a window macro 52.2 ps of setup. The worst read paths at SS end at the
 memory BIST compare registers (``fail``), so BIST at speed sets the access
 time budget.
 

@@ -2,9 +2,10 @@ Joaquinite-CMP releases
 =======================
 
 ``joaquinite`` is the hard block that the chip places between the flow
-classifier (west) and the crypto pipeline (east). Release 1.2, the current
-release, is 230.90 x 298.89 um on ASAP7 and runs at 769 ps (1.30 GHz),
-within the seven-engine limit of 798 ps. Release 1.1 before it is
+classifier (west) and the crypto pipeline (east). Release 1.2.1, the TAP and
+BIST repair of release 1.2, is 230.90 x 298.89 um on ASAP7 and runs at
+769 ps (1.30 GHz), within the seven-engine limit of 798 ps, as release 1.2
+does. Release 1.1 before it is
 230.47 x 298.35 um and runs at 909 ps (1.1 GHz). Both compress at least 2.85 input bytes
 per cycle with twelve contexts active. A checkout
 carries no tags, so each release is named by its commit as well.
@@ -16,7 +17,12 @@ carries no tags, so each release is named by its commit as well.
      - Tag
      - Commit
      - Layout
-   * - 1.2 (current)
+   * - 1.2.1 (candidate)
+     - ``v1.2.1`` once its release run passes
+     - 1132660
+     - ``6_final.def`` with sha256 beginning 07b44efc824f,
+       230.90 x 298.89 um
+   * - 1.2
      - ``v1.2``
      - 6d8335d
      - ``6_final.def`` with sha256 beginning decf189e53fc,
@@ -35,6 +41,38 @@ carries no tags, so each release is named by its commit as well.
      - 4c33108
      - ``6_final.def`` with sha256 beginning 6b013e284793,
        237.33 x 307.26 um
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the TAP and BIST repair of release 1.2, commit 1132660
+(RTL change b540cc8). Two faults of the TAP's side of the TCK/core crossing
+are mended:
+
+- A core reset during BIST reads aborted in MBIST_STATUS until the request
+  is written 0, whether TCK ran at the time or not. In 1.2 it read 0x0000
+  when TCK was stopped, or when the reset came within about one TCK period
+  of the start.
+- MBIST_CTRL and the instruction register take a new value on the falling
+  edge of TCK in Update-DR and Update-IR, as IEEE 1149.1 has it. In 1.2 they
+  did so half a TCK later, so a request written just before a core reset
+  started a whole BIST after it, and a write with TCK stopped low in
+  Update-DR took no effect.
+
+``done`` now rises on the edge at which the last compare sets the fail bits,
+one core cycle later than in 1.2; nothing else at the ports changes. The
+interface specification (TAP) and the plan (Core reset alone, BIST entry)
+state the behaviour. The ``tap`` bench run has four new cases that fail on
+1.2's RTL and pass on this one (``runs/tap_bist.rst``).
+
+The block was laid out again by the flow, in release 1.2's outline: the
+ports, the pins, the supply straps and the bump feed points are those of
+1.2. The cells, the clock tree and the wires are new, so the clock latency,
+the timing abstract, the drop, the power and the SRAM budget of the
+integration notes are those of this layout. The record run (``make
+signoff`` with ``--record`` on a clean checkout of 7118e2b) ended in SIGNOFF
+PASS with 29 checks and exit 0: setup +25.1 ps at SS, hold +4.8 ps at FF,
+no SLVT cell, 78,035 cells (``runs/release.rst``, "Record run of 7118e2b").
 
 Release 1.2
 -----------

@@ -251,6 +251,36 @@ violations, and cells leave out taps and fill.
      - 0
      - 78,503
      - release.rst
+   * - TAP and BIST repair, core sized from the netlist (working tree)
+     - b540cc8
+     - 5_3_eco (fill stopped, DPL-0050)
+     - +49.2
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 77,722 (4.16% SLVT)
+     - tap_bist.rst
+   * - TAP and BIST repair, release 1.2's core
+     - b540cc8 (62afc4f)
+     - 6_final, views
+     - +22.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 78,035
+     - tap_bist.rst
+   * - Release 1.2.1 record run, clean checkout, ``--record``
+     - b540cc8 (7118e2b)
+     - 6_final, views, sign-off
+     - +22.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 78,035
+     - release.rst
 
 Bench runs that decided something have records of their own beside the
 table: ``lane_queue.rst`` sizes the lane queue from the issue bound, and

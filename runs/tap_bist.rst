@@ -127,6 +127,48 @@ the sign-off's, passed. The sync flush now
 adds two 8-bit zero codes, and ``expect_code`` fails on a code of more than
 9 bits. The new bench passed the ``tap`` run with seeds 1, 2 and 6.
 
+Layout
+------
+
+The repair was laid out by a new run of the flow (``make gds views``), not
+by an ECO on the 1.2 database. First the flow was checked on this machine:
+the RTL and flow of 14876bb rebuilt release 1.2's DEF at every stage
+(``5_3_eco`` f072fd1ce516, ``6_final`` decf189e53fc) in 15 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline
+     - Repair stage, setup at SS (ps)
+     - Routed, setup at SS / hold (ps)
+     - SLVT
+     - End
+   * - 1, b540cc8 in the working tree
+     - sized from the netlist: core 226.530 x 294.570 um, one site
+       narrower than 1.2
+     - -43.5 with LVT cells (lane 2's clock gate enable), +30.4 with
+       SLVT cells
+     - +49.2 / +3.4 (FF)
+     - 3,230 of 77,722 cells (4.16%)
+     - the fill stopped: ``[ERROR DPL-0050] No fillers found for SLVTN``
+   * - 2, 62afc4f
+     - release 1.2's core, 226.584 x 294.570 um (``core_size``)
+     - +20.8 with LVT cells
+     - +22.1 / +5.2 (FF)
+     - none of 78,035 cells
+     - 6_final, GDS and views
+
+The netlist of b540cc8 synthesises to 68,978 cells and 23,400 registers
+(release 1.2: 69,017 and 23,397), and its cell area sizes the core one site
+(0.054 um) narrower. That would move the outline, the pin spans and the bump
+feed points of release 1.2, which the chip has placed, so the floorplan keeps
+1.2's core through ``core_size`` (``flow/config.tcl``), at 52.98%
+utilisation. The fill now also names the SLVT fillers, which run 1 needed
+and run 2 does not use. Run 2's stages wrote the same DEF as the record run
+of 7118e2b on a clean checkout (``6_final`` 07b44efc824f), and the bump feed
+points of its grid stage equal release 1.2's.
+
 Not checked
 -----------
 
