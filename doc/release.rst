@@ -5,9 +5,9 @@ Joaquinite-CMP releases
 classifier (west) and the crypto pipeline (east). Release 1.2.1, the TAP and
 BIST repair of release 1.2, is 230.90 x 298.89 um on ASAP7 and runs at
 769 ps (1.30 GHz), within the seven-engine limit of 798 ps, as release 1.2
-does. Release 1.1 before it is
-230.47 x 298.35 um and runs at 909 ps (1.1 GHz). Both compress at least 2.85 input bytes
-per cycle with twelve contexts active. A checkout
+does. Release 1.1 is 230.47 x 298.35 um and runs at 909 ps (1.1 GHz). All
+three compress at least 2.85 input bytes per cycle with twelve contexts
+active. A checkout
 carries no tags, so each release is named by its commit as well.
 
 .. list-table::
@@ -17,8 +17,8 @@ carries no tags, so each release is named by its commit as well.
      - Tag
      - Commit
      - Layout
-   * - 1.2.1 (candidate)
-     - ``v1.2.1`` once its release run passes
+   * - 1.2.1 (current)
+     - ``v1.2.1``
      - 1132660
      - ``6_final.def`` with sha256 beginning 07b44efc824f,
        230.90 x 298.89 um
@@ -46,7 +46,11 @@ Release 1.2.1
 -------------
 
 Release 1.2.1 is the TAP and BIST repair of release 1.2, commit 1132660
-(RTL change b540cc8). Two faults of the TAP's side of the TCK/core crossing
+(tag ``v1.2.1``, RTL change b540cc8). ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of 1132660 beside the locked
+limits, with an empty build folder, ended in SIGNOFF PASS with 30 checks and
+exit 0, and rebuilt the record run's layout (``runs/release.rst``, "Release
+1.2.1 run"). Two faults of the TAP's side of the TCK/core crossing
 are mended:
 
 - A core reset during BIST reads aborted in MBIST_STATUS until the request
@@ -77,7 +81,8 @@ no SLVT cell, 78,035 cells (``runs/release.rst``, "Record run of 7118e2b").
 Release 1.2
 -----------
 
-Release 1.2 is the 1.3 GHz speed grade, commit 6d8335d (tag ``v1.2``).
+Release 1.2 is the 1.3 GHz speed grade, commit 6d8335d (tag ``v1.2``); its
+TAP has the two faults that 1.2.1 mends.
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 6d8335d
 beside the locked limits, with an empty build folder, ended in SIGNOFF PASS
 with 30 checks and exit 0, and rebuilt the record run's layout

@@ -126,8 +126,8 @@ model's vectors.
      - A missed grade loses the seven-engine limit of 798 ps.
      - The signed-off period in the README and ``doc/integration.rst``
        against 798 ps.
-     - Passes (769 ps signed off in the release run of 6d8335d, within
-       798 ps)
+     - Passes (769 ps signed off in the release runs of 6d8335d and
+       1132660, within 798 ps)
    * - G4
      - The port budgets leave out the uncertainty.
      - The port classes at 769 ps at SS before and after
@@ -152,16 +152,16 @@ model's vectors.
      - ``tap`` run, case A (TCK stopped from the write until after the
        reset) and case B (a reset 10 cycles after BIST closes ingress, TCK
        running).
-     - Passes at b540cc8; both failed on the RTL of 14876bb
-       (``runs/tap_bist.rst``)
+     - Passes at b540cc8 and in the release run of 1132660; both failed
+       on the RTL of 14876bb (``runs/tap_bist.rst``)
    * - H2
      - MBIST_CTRL loads half a TCK late, so a request written just before a
        core reset starts BIST after it.
      - ``tap`` run, case C (the reset acting 4 to 8 edges after the falling
        edge of TCK in Update-DR, ``rst_n`` low for 4 to 6 edges) and case D
        (TCK stopped low in Update-DR).
-     - Passes at b540cc8; both failed on the RTL of 14876bb
-       (``runs/tap_bist.rst``)
+     - Passes at b540cc8 and in the release run of 1132660; both failed
+       on the RTL of 14876bb (``runs/tap_bist.rst``)
 
 Surviving mutants
 -----------------

@@ -281,6 +281,16 @@ violations, and cells leave out taps and fill.
      - 0
      - 78,035
      - release.rst
+   * - Release 1.2.1, clean checkout, ``--release``
+     - b540cc8 (1132660)
+     - 6_final, views, sign-off
+     - +22.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 78,035
+     - release.rst
 
 Bench runs that decided something have records of their own beside the
 table: ``lane_queue.rst`` sizes the lane queue from the issue bound, and

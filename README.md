@@ -20,8 +20,15 @@ hidden. The placed block is in `runs/layout_placed.png`.
 ## State
 
 - **Release 1.2.1** (the TAP and BIST repair of release 1.2, 769 ps) is
-  commit **1132660**, the release candidate; its release run is below. The
-  commits after it change text and records only.
+  commit **1132660**, tag `v1.2.1`, the current release. The commits after
+  it change text and records only.
+  - Release run: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+    of 1132660 beside the locked limits, with an empty build folder,
+    2026-12-23 from 01:16 to 03:02, ended in **SIGNOFF PASS with 30
+    checks** (`record` 30 of 30 within 2% of `runs/signoff.csv`) and
+    `make signoff: exit 0`, every own check passed, and every layout stage
+    wrote the record run's DEF (`6_final.def` sha256 07b44efc824f)
+    (`runs/release.rst`, "Release 1.2.1 run").
   - The repair (b540cc8): a core reset during BIST now reads aborted,
     whether TCK runs or not, from a flag that the core keeps as a level; and
     MBIST_CTRL and the instruction register load on the falling edge of TCK
@@ -38,10 +45,11 @@ hidden. The placed block is in `runs/layout_placed.png`.
     01:24, ended in **SIGNOFF PASS with 29 checks** (`record` not compared,
     as the run wrote `runs/signoff.csv`), every own check passed, and
     `make signoff: exit 0` (`runs/release.rst`, "Record run of 7118e2b").
-  - DRC: besides the record run's own draw, `--only drc --seed N` draws with
-    seeds 1 and 2 pass on the same layout.
+  - DRC: besides the record run's own draw, four `--only drc --seed N` draws
+    (seeds 1 to 4) pass on the same layout.
 - **Release 1.2** (commit 6d8335d, tag `v1.2`) is the release before it,
-  with the same outline and interface but for the TAP repair.
+  with the same outline and ports; its TAP has the two faults that 1.2.1
+  mends.
 - **Release 1.1** (commit 2714496, tag `v1.1`), signed off at 909 ps.
 
 ### RTL freeze of release 1.2
@@ -100,7 +108,9 @@ closes at 769 ps, within it.
 
 Figures come from the record run: `make signoff` with `--record` on a clean
 checkout of commit 7118e2b beside the locked limits, 2026-12-22 23:31 to
-2026-12-23 01:24 (`runs/release.rst`, "Record run of 7118e2b"). A row that
+2026-12-23 01:24 (`runs/release.rst`, "Record run of 7118e2b"). The release
+run of 1132660 rebuilt the same layout (`6_final.def` sha256 07b44efc824f)
+and compared every recorded figure with it (30 of 30 within 2%). A row that
 names another run says so.
 
 | Target | Specification | Measured | Run (see `runs/`) | State |
@@ -112,7 +122,7 @@ names another run says so.
 | Throughput, twelve contexts | at least 2.85 bytes/cycle, 0.95 a lane | 2.870 (lanes 0.961, 0.961, 0.959) | record run, bench `test=full_load`; `goals` judges `bench_full_load_bytes_per_cycle` at least 2.85 and `bench_full_load_lane0_bytes_per_cycle` to `lane2` at least 0.95 each (5 of 5) | met, margins 0.020 and 0.009 |
 | Cells | about 50,000 (ceiling 100,000) | 68,978 at synthesis (68,965 by the sign-off's count); 78,035 placed and routed | `make synth`, record run | over the estimate, see below |
 | Die area (outline of the 1.2 freeze) | at most 72,925 um2 (locked); 53% at the 1.2 freeze | 69,015 um2 (core 226.584 x 294.570 um) | record run, `goals` | met |
-| Utilisation | 53% at RTL freeze | 52.98% at the floorplan, 54.8% routed (cells and macros) | `make check`, record run | outline of 1.2 kept |
+| Utilisation | 53% at RTL freeze | 52.98% of the netlist in 1.2's core at the floorplan, 54.0% placed, 54.8% routed (cells and macros) | `make check`, record run | outline of 1.2 kept |
 | Slew, load and fanout limits | none broken | 19 of 19 items; no test or reset tree pin over a limit before the ECO stage (worst 224.1 ps) | record run, `electrical`; `make control_trees` | met |
 | Clock insertion delay | at most 350 ps | 337.3 SS, 259.0 TT, 215.4 FF (max) | `make clock_report` in the record run | met, 12.7 ps to spare at SS |
 | Clock skew, SRAM pins included | at most 80 ps | 40.5 SS, 31.4 TT, 26.0 FF | `make clock_report` in the record run | met |
@@ -132,8 +142,8 @@ names another run says so.
 | Equivalence, final netlist to RTL | proved | `equiv` and `rtl` pass; `make equivalence EQ_STAGE=6_final` passes | record run | met |
 | Timing abstract against the flat block | within the stated margin | 72 rows at SS, TT and FF in func and mbist, every row within 0.41 ps (margins 5.61 to 6.55 ps) | `make abstract_timing` in the record run (`doc/integration.rst`) | met |
 | Hold buffers | counted by class | 3,381 (224.2 um2), against 3,606 in 1.2 | `make hold_buffers` in the record run | fewer than 1.2 |
-| DRC draws | pass | the record run's own draw passes (164,292 markers in the unjudged rules); seeds 1 and 2 pass with 165,151 and 159,286 markers in the unjudged rules, 144 of 720 windows each | record run; `--only drc --seed N`, own `--out` each, on `6_final.def` 07b44efc824f | met |
-| Sign-off | SIGNOFF PASS with `--release` | record run of 7118e2b: SIGNOFF PASS, 29 checks, `make signoff` exit 0 | record run | release run below |
+| DRC draws | pass | the record run's own draw passes (164,292 markers in the unjudged rules); seeds 1, 2, 3 and 4 pass with 165,151, 159,286, 167,062 and 163,033 markers in the unjudged rules, 144 of 720 windows each | record run; `--only drc --seed N`, own `--out` each, on `6_final.def` 07b44efc824f | met |
+| Sign-off | SIGNOFF PASS with `--release` | release run of 1132660: SIGNOFF PASS, 30 checks, `make signoff` exit 0; record run of 7118e2b: SIGNOFF PASS, 29 checks | release run, record run | met |
 
 Cell count. The block synthesises to 68,978 cells (release 1.2: 69,017)
 against the first estimate of about 50,000. Twelve contexts at 2.85 bytes per cycle need three lanes
@@ -180,7 +190,7 @@ unless the row names another run.
 | Hold buffers (`make hold_buffers`) | 4,816 (318.2 um2) | 3,606 (245.0 um2) | 3,381 (224.2 um2) |
 | Flops behind clock gates | 98.4% | 98.4% | 98.4% |
 | Mutants, all / control | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 |
-| Sign-off | SIGNOFF PASS (30 checks, `--release`) | SIGNOFF PASS (30 checks, `--release`, release run of 6d8335d); SIGNOFF PASS (29 checks, `--record`) | SIGNOFF PASS (29 checks, `--record`) |
+| Sign-off | SIGNOFF PASS (30 checks, `--release`) | SIGNOFF PASS (30 checks, `--release`, release run of 6d8335d); SIGNOFF PASS (29 checks, `--record`) | SIGNOFF PASS (30 checks, `--release`, release run of 1132660); SIGNOFF PASS (29 checks, `--record`) |
 
 Release 1.2.1 has 23.1 ps less setup margin at SS than 1.2, on a new
 placement of nearly the same netlist. Its worst path at sign-off is an
@@ -199,7 +209,7 @@ A checkout carries no tags, so each release is named by its commit too.
 
 | Release | Tag | Commit | Sign-off |
 |---|---|---|---|
-| 1.2.1 (769 ps, TAP and BIST repair) | `v1.2.1` once its release run passes | 1132660 (RTL b540cc8) | record run of 7118e2b: SIGNOFF PASS (29 checks), `make signoff` exit 0; release run below |
+| 1.2.1 (769 ps, TAP and BIST repair) | `v1.2.1` | 1132660 (RTL b540cc8) | SIGNOFF PASS (30 checks), `make signoff` exit 0 |
 | 1.2 (769 ps) | `v1.2` | 6d8335d (design of b3bed88, RTL freeze b587dff) | SIGNOFF PASS (30 checks), `make signoff` exit 0 |
 | 1.1 (909 ps) | `v1.1` | 2714496 (RTL freeze 343f00a) | SIGNOFF PASS (30 checks), `make signoff` exit 0 |
 | 1.0.1 | `v1.0.1` | 26af591 | SIGNOFF PASS (30 checks), `make signoff` exit 0 |
@@ -294,7 +304,7 @@ corner; SDC for func, shift and mbist.
   func and mbist modes. No Liberty view holds scan shift, which is timed from
   the netlist.
 - **DRC and LVS.** DRC judges 144 of the die's 720 windows a draw; the
-  1.2.1 layout had the record run's own draw and seeds 1 and 2, whose
+  1.2.1 layout had the record run's own draw and seeds 1 to 4, whose
   windows may repeat, so windows stay unjudged. Rules that stock blocks
   break are not judged (markers lay in 15 or 16 of them), and the macros are
   black boxes. ASAP7 has no LVS deck, so LVS traces the metal to the cells' pins
