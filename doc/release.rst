@@ -188,20 +188,22 @@ integration notes list each file and how to use it.
      - ``joaquinite_func.sdc``, ``joaquinite_shift.sdc``,
        ``joaquinite_mbist.sdc``
 
-The Liberty views and the LEF of release 1.2, timed between registers at the
-ports, give each port group's slack within 0.32 ps of the flat block at SS,
-TT and FF (0.8 ps in release 1.1, 2.9 ps in release 1.0). A trial route reaches all 318 signal pins of
-the LEF without a violation.
+The Liberty views and the LEF of release 1.2.1, timed between registers at
+the ports, give each port group's slack within 0.41 ps of the flat block at
+SS, TT and FF (0.32 ps in release 1.2, 0.8 ps in release 1.1, 2.9 ps in
+release 1.0). A trial route reaches all 318 signal pins of the LEF without a
+violation.
 
 What you must arrange
 ---------------------
 
 - Clock the block at 769 ps, and balance the clock against its mean
-  latency: 307.2 ps at SS, 236.9 ps at TT and 197.6 ps at FF, with at most
-  34.2 ps of spread.
+  latency: 315.0 ps at SS, 243.3 ps at TT and 203.5 ps at FF, with a spread
+  of 40.5 ps at SS, 31.4 ps at TT and 26.0 ps at FF.
 - Land the bumps as the drop analysis assumed: 5 x 6 at 50 um pitch from
   (15.452, 24.445) um, 16 um pads over the M8 and M9 strap pairs. The block
-  uses 1.05% of the 3% static drop at 1.25 times full load.
+  uses 1.07% (VDD) and 0.95% (VSS) of the 3% static drop at 1.25 times full
+  load.
 - Apply the 5% cell-delay derates to the block's Liberty instance, and give
   the outputs their outside load only.
 - Reset the egress receiver's credit count with the same ``rst_n``; a
@@ -211,46 +213,60 @@ What you must arrange
 Figures
 -------
 
-Release 1.2's figures are those of the record run of b587dff, whose layout
-the release run of 6d8335d rebuilt with the same figures
-(``runs/release.rst``).
+Each column comes from one run (``runs/release.rst``). Release 1.2.1's
+figures, here and in the other sections of these notes, are those of the
+record run of 7118e2b, whose layout the release run of 1132660 rebuilt with the same
+figures. Release 1.2's are those of the record run of b587dff, whose layout
+the release run of 6d8335d rebuilt with the same figures. Release 1.1's are
+those of the release run of 2714496 and release 1.0's those of the release
+run of 4c33108. The synthesis cell counts are those of ``make synth`` on the
+same commits.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 1.2.1
      - Release 1.2
      - Release 1.1
      - Release 1.0
    * - Core clock
+     - 769 ps
      - 769 ps
      - 909 ps
      - 909 ps
    * - Throughput, full load
      - 2.870 bytes per cycle
      - 2.870 bytes per cycle
+     - 2.870 bytes per cycle
      - 2.886 bytes per cycle
    * - Setup at SS, hold at FF
+     - +25.1 ps, +4.8 ps
      - +48.2 ps, +3.6 ps
      - +101.2 ps, +4.6 ps
      - +91.5 ps, +2.1 ps
    * - Clock insertion, skew (SS, TT, FF)
+     - 337.3, 259.0, 215.4 ps; 40.5, 31.4, 26.0 ps
      - 322.9, 252.8, 214.1 ps; 32.4, 32.4, 34.2 ps
      - 342.5, 267.7, 227.0 ps; 42.3, 36.6, 35.1 ps
      - 323.3, 252.4, 214.5 ps; 50.3, 40.7, 38.0 ps
    * - Power, full load, one lane, idle
+     - 117.18, 52.82, 20.70 mW (standard cells 56.26, 20.39, 2.56 mW)
      - 116.29, 52.44, 20.66 mW (standard cells 55.37, 20.00, 2.53 mW)
      - 98.90, 44.71, 17.81 mW (standard cells 47.19, 17.10, 2.31 mW)
      - 117.06, 51.31, 18.75 mW (standard cells 65.25, 23.71, 3.26 mW)
    * - Static drop at full load, VDD and VSS
+     - 0.86% and 0.76%
      - 0.84% and 0.82%
      - 0.76% and 0.71%
      - 0.99% and 0.92%
    * - Cells, synthesis and routed
+     - 68,978 and 78,035
      - 69,017 and 78,503
      - 68,724 and 78,844
      - 78,168 and 88,803
    * - ``cell_area_um2``
+     - 14,620.0 um2
      - 14,673.6 um2
      - 14,589.4 um2
      - 18,721.4 um2
@@ -260,10 +276,11 @@ Known weaknesses
 
 - The SRAM macros have a typical-only timing view, no layout and no power
   model beyond their Liberty. Every SRAM path at SS and FF, the thinnest hold
-  check (3.3 ps to spare at a window macro's write data at FF), the power and
-  the drop are estimates. At 769 ps the 256x64 macro's Liberty gives about
-  3.65 mW, twice the specification's 1.8 mW.
-- Hold at FF is +3.6 ps at a window macro's write data, with the 10 ps hold
+  check (a window macro's write data at FF: 4.8 ps to spare in the sign-off,
+  5.2 ps in the SRAM timing budget), the power and the drop are estimates.
+  At 769 ps the 256x64 macro's Liberty gives about 3.65 mW, twice the
+  specification's 1.8 mW.
+- Hold at FF is +4.8 ps at a window macro's write data, with the 10 ps hold
   uncertainty inside; the flow's extraction has read such hold up to 2.6 ps
   better than the sign-off's, so its last stage repairs any end under 3 ps.
 - The drop analysis assumes a 16 um bump pad. The power analysis counts no
